@@ -1,0 +1,175 @@
+BOMET-TFM implementation plan
+=============================
+
+This note is the plan that the RTL, the constraints and the layout follow:
+the units of each level, the clocking, the floorplan and the main budgets.
+The function is in the specification, and what is seen at the ports is in
+the interface specification.
+
+Units
+-----
+
+The top level ``bomet_tfm`` contains:
+
+============  ==================  ==============================================
+instance      module              contents
+============  ==================  ==============================================
+u_reset       reset_sync          two-flop reset synchronizer
+u_regs        tfm_regfile         register port, tables, grid, gains, gate
+u_acq         tfm_acq_ctrl        strobes, firing records, windows, compute start, release, frame bookkeeping
+u_capture     tfm_adc_capture     ADC capture register, EN and SYNC
+u_dist        tfm_sample_dist     one sample register set per partition
+u_compute     tfm_compute         geometry engine, term registers, capture registers, accumulate, readout
+u_img0..3     sram_512x64         image SRAM of band 0 to 3
+u_adc         rxadc16             the analog team's ADC macro
+u_part0..3    tfm_part            hardened partition, elements 4p to 4p+3
+============  ==================  ==============================================
+
+The partition ``tfm_part`` contains the filter bank, the sample store and
+the element SRAMs ``u_mem0`` to ``u_mem3`` (``sram_256x64``), the term
+pipeline with the pair weights, ``LANES`` lanes and the band sum.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, entering at the north edge. The ADC's ``CLK``
+pin, the SRAMs and all flops are sinks of one tree. The ADC view carries a
+0.4 ns internal insertion delay, so the tree builder can balance the macro's
+capture point against the capture registers. The partition is clocked at its
+own ``clk`` pin, and the top's tree allows for the insertion delay that the
+partition's timing views give.
+
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) stop the partition's lanes
+and the top's geometry engine while no firing computes. Their test enable is
+``scan_en``.
+
+``rst_n`` asserts asynchronously and releases through ``reset_sync``. The
+synchronized reset is the asynchronous reset of every top flop and drives the
+partitions' ``rst_n`` ports as a clocked signal, so the partitions need no
+synchronizer of their own. The synchronizer's output is held inactive while
+``scan_en`` is high, and its two flops stay off the scan chains.
+
+Modes:
+
+====== ========== ======== ==============================
+mode   period     scan_en  use
+====== ========== ======== ==============================
+func   8.0 ns     0        normal operation
+shift  20.0 ns    1        scan shift through every chain
+====== ========== ======== ==============================
+
+Cycle budget
+------------
+
+At four lanes a firing's compute takes 4,096 windows. The window of the next
+firing opens at the first pair-0 cycle at or after the release, so with every
+strobe at its earliest accepted cycle the windows are
+
+.. code-block:: text
+
+   8 * ceil((2048 + 16 + 40 + 4096) / 8) = 6,200 cycles apart.
+
+The last firing adds its compute start (2,064 cycles after its window opens),
+at most 30 cycles to the first term, 4,096 windows, the 6-cycle return and
+the readout tail of at most 40 cycles. The first firing adds its strobe to
+window delay of ``1 + 8G`` cycles plus at most 7 of alignment. The frame is
+therefore at most
+
+.. code-block:: text
+
+   8 + 8G + 15 * 6,200 + 2,064 + 30 + 4,096 + 6 + 40 = 99,244 + 8G cycles
+
+against the limit of 16 x (2,150 + 4,096) = 99,936, which leaves a gate of up
+to 86 samples for the first firing. The measured figure is in the README.
+
+The return path from the top's term register to its capture register is six
+register stages (term register, partition input register, SRAM address, SRAM
+read register, lane product, band sum output register, top capture register),
+within the limit of 10, and none is added between the levels.
+
+Memories
+--------
+
+=================  ==================================  =====  =========================
+instances          macro                               level  read clock-to-output, slow
+=================  ==================================  =====  =========================
+u_part*/u_mem0..3  RM_IHPSG13_1P_256x64_c2_bm_bist      part   5.15 ns
+u_img0..3          RM_IHPSG13_1P_512x64_c2_bm_bist      top    6.42 ns
+=================  ==================================  =====  =========================
+
+Each macro's read data goes straight into the wrapper's register. At the slow
+corner the image SRAM's path leaves
+
+.. code-block:: text
+
+   8.0 - 6.42 * 1.05 - 0.24 - 0.15 (flop setup) = 0.87 ns
+
+for wire and clock skew, so the tree must not clock an image SRAM later than
+its read registers. The element SRAMs leave about 2.2 ns.
+
+ADC interface
+-------------
+
+The macro's data is valid 3.4 ns after its ``CLK`` pin at the slow corner, and
+its ``EN`` and ``SYNC`` inputs need 1.8 ns of setup. The capture register
+takes ``DOUT`` and ``DPAIR`` with no logic ahead of it and is placed at the
+macro's north pin edge. With 5% derate and 0.24 ns uncertainty about 4.0 ns
+remain for wire and for the skew between the macro's pin and the capture
+flops. The analog team gives no earliest output change, so the macro's views
+take 0 ns as its minimum clock-to-output at every corner, and hold at the fast
+corner is closed against that. These figures rest on views that the project
+wrote, so they are estimates.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+              north edge: clk rst_n reg_* fire img_* scan_*
+   +--------------+------------------------+--------------+
+   | u_part1 (MX) | register file, readout | u_part2 (R180)|
+   |  pins ->     | image SRAMs u_img0..3  |   <- pins    |
+   |              | accumulate             |              |
+   |--- 40 um ----| geometry engine        |--- 40 um ----|
+   | u_part0 (R0) | sample distribution    | u_part3 (MY) |
+   |  pins ->     | capture  +---------+   |   <- pins    |
+   |              |   30 um  |  u_adc  |   |              |
+   |              |   ring   | 550x800 |   |              |
+   +--------------+----------+---------+---+--------------+
+          south edge: ain[15:0], AVDD, AVSS under the macro only
+
+* The top logic is a spine down the middle, so the north I/O, the ADC and
+  every partition's pin edge face it.
+* The ADC abuts the centre of the south edge with a 30 um ring of placement
+  blockage, and no signal or grid wire crosses it.
+* One partition LEF is placed in four orientations, so that every pin edge
+  faces the spine.
+* Inside a partition the four SRAMs lie horizontally on the side away from
+  the pins, in two pairs whose pin edges face a shared logic channel. The
+  filters and SRAM interfaces sit in those channels, and the term pipeline,
+  lanes and boundary registers in the column next to the pin edge.
+* The image SRAMs are stacked in the spine above the geometry engine, in
+  facing pairs, with their read registers at their pins.
+
+Utilization is the standard-cell area (buffers, clock tree and hold cells
+included, fill and decap excluded) over the core area less the SRAMs and
+their 10 um halos. Each routed partition is held to 62% by this definition,
+which governs routability. Sign-off's ``utilisation_pct`` counts the macros
+too, and the floorplan check reports both figures. The spine is held to at
+most 70% standard-cell utilization.
+
+Power
+-----
+
+========== ================ ===================================================== ==============
+level      signal layers    grid                                                  IR share
+========== ================ ===================================================== ==============
+partition  Metal1 to Metal5 Metal5 straps over the SRAMs' Metal4 pins, TopMetal1   1.5%
+                            straps as the block's pins
+top        Metal1 to Metal5 TopMetal1 straps in the spine, TopMetal2 straps over   1.0%
+                            everything but the ADC
+========== ================ ===================================================== ==============
+
+The drops of the two levels add, so the shares add up to the 2.5% limit.
+AVDD and AVSS run on TopMetal2 and TopMetal1 from their south-edge pins to
+the macro and never join the digital grid.
