@@ -94,6 +94,7 @@ module bomet_tfm
   logic [2:0] adc_dpair;
   logic [2*SAMPLE_W-1:0] cap_data;
   logic [2:0] cap_pair;
+  logic cap_valid;
 
   rxadc16 u_adc (
     .CLK(clk),
@@ -114,7 +115,8 @@ module bomet_tfm
     .ctrl_write(ctrl_write),
     .ctrl_data(write_data),
     .cap_data(cap_data),
-    .cap_pair(cap_pair)
+    .cap_pair(cap_pair),
+    .cap_valid(cap_valid)
   );
 
   // ACQUISITION CONTROL
@@ -170,6 +172,7 @@ module bomet_tfm
     .rst_n(rst_n_sync),
     .cap_data(cap_data),
     .cap_pair(cap_pair),
+    .cap_valid(cap_valid),
     .window_open(window_open),
     .window_index(window_index),
     .smp_valid(smp_valid),

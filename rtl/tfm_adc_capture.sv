@@ -17,7 +17,8 @@ module tfm_adc_capture
 
   // CAPTURE REGISTER
   output logic [2*SAMPLE_W-1:0] cap_data,
-  output logic [2:0] cap_pair
+  output logic [2:0] cap_pair,
+  output logic cap_valid                     // cap_data holds a pair from the macro
 );
 
   // CAPTURE
@@ -28,6 +29,16 @@ module tfm_adc_capture
     end else begin
       cap_data <= adc_dout;
       cap_pair <= adc_dpair;
+    end
+  end
+
+  // In the first cycle after reset the capture register still holds its
+  // reset value, which must not reach the filters as a sample of pair 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= 1'b1;
     end
   end
 

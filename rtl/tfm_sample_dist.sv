@@ -8,6 +8,7 @@ module tfm_sample_dist
   // CAPTURE REGISTER AND WINDOW
   input  logic [2*SAMPLE_W-1:0] cap_data,
   input  logic [2:0] cap_pair,
+  input  logic cap_valid,
   input  logic window_open,
   input  logic [7:0] window_index,
 
@@ -26,7 +27,7 @@ module tfm_sample_dist
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      own_pair[p] = cap_pair[2:1] == 2'(p);
+      own_pair[p] = cap_valid & (cap_pair[2:1] == 2'(p));
     end
   end
 
