@@ -41,7 +41,7 @@ A transfer starts in a cycle in which ``reg_req`` is high and the port is
 ready. The port is ready in every cycle except the two that follow the start
 of a transfer. ``reg_ack`` is high for one cycle, the second cycle after the
 start, and ``reg_rdata`` carries the read data in that cycle and zero in
-every other. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
+every other, and in the acknowledge of a write. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
 ``reg_req`` until it sees ``reg_ack``. It may then drop ``reg_req`` or present
 the next request at once, so back-to-back transfers start every third cycle.
 
@@ -76,9 +76,10 @@ address  name          access  reset       contents
 0x0C0+r  GAIN[r]       RW      0x10101010  byte b: gain of band b at depth row r (0 to 31), unsigned Q4.4
 =======  ============  ======  ==========  ========================================================
 
-Unused bits read zero. STATUS bits 8, 9 and 10 are high while a firing is in
-its gate, alignment or window, while a compute runs, and while a readout pass
-runs.
+Unused bits read zero. STATUS bit 8 is high from the cycle after an
+accepted strobe to the last cycle of its window. Bit 9 is high from the
+compute start to the cycle after its last image write, and bit 10 from the
+start of a readout pass to its last beat.
 
 Firing strobe
 -------------
@@ -114,26 +115,34 @@ firing index 0.
 Where requests meet
 -------------------
 
-==========================================  ======================================================================
-case                                        outcome
-==========================================  ======================================================================
-strobe while a firing is in gate or window  dropped
-strobe while a compute waits to start       dropped
-strobe whose window would open before the   dropped; one cycle later than the earliest accepted strobe is the
-running compute's release                   first one accepted
-fire high in consecutive cycles             the first may be accepted, the second is dropped
-GATE or PROBE_OFFSET written after a strobe the accepted firing keeps the values latched at its strobe
-DIR, TRANS, grid or GAIN written in compute order free: some of the later pixels use the new value; write them
-or readout                                  between frames
-DROP_COUNT written in the cycle of a drop   the write clears the count, and the drop of that cycle is counted after
-                                            it (DROP_COUNT reads 1)
-STATUS bit 0 cleared in the cycle of a drop the drop wins (the bit stays 1)
-accumulator and readout on one image SRAM   fixed slot order, specification section Accumulate
-CTRL.adc_sync or adc_en written during a    the window follows the capture register, so its samples are misaligned;
-window                                      write them between frames
-readout stalled at a frame boundary         the next frame's first compute waits; its later strobes are dropped until
-                                            that compute has started
-==========================================  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A strobe while a firing is in its gate, alignment or window
+     - dropped
+   * - A strobe while a compute waits to start
+     - dropped
+   * - A strobe whose window would open before the running compute's release
+     - dropped; the strobe one cycle after it is the earliest accepted one
+   * - ``fire`` high in consecutive cycles
+     - the first may be accepted, the second is dropped
+   * - GATE or PROBE_OFFSET written after a strobe
+     - the firing keeps the values that stood in its strobe cycle
+   * - DIR, TRANS, grid or GAIN written during compute or readout
+     - order free: some of the later pixels use the new value, so write them between frames
+   * - DROP_COUNT write acknowledged in cycle ``s + 1`` of a dropped strobe
+     - the write clears the count and the drop is counted after it (DROP_COUNT reads 1)
+   * - STATUS bit 0 cleared in that cycle
+     - the drop wins (the bit stays 1)
+   * - Accumulator and readout on one image SRAM
+     - fixed slot order, specification section Accumulate
+   * - CTRL.adc_sync or adc_en written during a window
+     - the window follows the capture register, so its samples are misaligned; write them between frames
+   * - Readout stalled at a frame boundary
+     - the next frame's first compute waits, and strobes are dropped until that compute has started
 
 Partition ports
 ---------------

@@ -48,13 +48,16 @@ The macro converts all 16 channels every 8 cycles (15.625 MS/s) and outputs
 one channel pair per cycle. At every rising edge of ``CLK`` it advances its
 pair counter ``k`` (modulo 8), or sets it to 0 when ``SYNC`` is high, and
 drives ``DPAIR = k`` and ``DOUT = {ch[2k+1], ch[2k]}`` (12 bits each,
-two's complement). ``EN`` low stops conversion and drives zeros. The top
-holds ``EN`` at ``CTRL.adc_en`` and pulses ``SYNC`` for one cycle when
-``CTRL.adc_sync`` is written with 1.
+two's complement). With ``EN`` low the pair counter runs on and ``DOUT`` is
+zero. The top holds ``EN`` at ``CTRL.adc_en`` and pulses ``SYNC`` for one
+cycle when ``CTRL.adc_sync`` is written with 1. The host changes neither
+while a firing acquires.
 
 The top registers ``DOUT`` and ``DPAIR`` in the capture register with no logic
 ahead of it. ``cap_pair(c)`` below is the pair number held in the capture
-register during cycle ``c``.
+register during cycle ``c``. In the first cycle after reset the capture
+register still holds its reset value, and every pair that it captures from
+then on is a sample.
 
 Strobes and acquisition
 -----------------------
@@ -80,7 +83,8 @@ increments (saturating at 65,535). A dropped firing contributes nothing to
 the image.
 
 An accepted strobe latches ``f``, ``GATE`` (``G``) and ``PROBE_OFFSET``
-(``O``) for its firing. Its window opens in cycle ``w``, the first cycle at or
+(``O``) for its firing, as they stand in cycle ``s`` (a write acknowledged in
+cycle ``s`` counts). A drop happens in cycle ``s + 1``. Its window opens in cycle ``w``, the first cycle at or
 after ``s + 1 + 8G`` with ``cap_pair(w) = 0``, and covers cycles ``w`` to
 ``w + 2047``. Window sample ``n`` (0 to 255) of channel ``2k + j`` is the
 sample held in the capture register in cycle ``w + 8n + k``.
@@ -130,7 +134,7 @@ Filter bank
 -----------
 
 Each channel feeds four complex one-pole filters, one per band ``b``. The
-filter runs on every sample of its channel from reset, in or out of a window.
+filter runs on every sample of its channel, in or out of a window.
 With ``x`` the 12-bit sample and the state ``(sI, sQ)`` 18-bit signed, reset to
 zero:
 
@@ -175,7 +179,7 @@ fractional bits (Q.4). Pixel ``P`` (0 to 1,023) lies in column
    x_e   = ELEM_X0 + e * ELEM_PITCH        (signed, e = 0 .. 15)
    dx    = x_pix - x_e
 
-If ``|dx| >= 4096`` or ``z_pix >= 4096`` (256 samples), the term is out of
+These are computed without overflow. If ``|dx| >= 4096`` or ``z_pix >= 4096`` (256 samples), the term is out of
 range: delay 511, weight 0. Otherwise CORDIC vectoring runs on
 ``X0 = z_pix << 2``, ``Y0 = dx << 2``, ``A0 = 0`` for i = 0 to 11:
 
@@ -259,7 +263,8 @@ the element SRAMs (address presented in that cycle), holds the words in the
 read registers in ``I(P) + 3``, and runs window ``k`` through the lane stage
 in cycle ``c0 + 3 + k``. Windows run back to back, one per cycle, from window
 0 to the last, and the pixel whose term 0 first appears in window ``k`` is the
-one presented in ``c0 + k``. A window may need the pixel before that one as
+one presented in ``c0 + k``. The newest pixel that window ``k`` needs is
+``min(floor((k LANES + LANES - 1) / 16), 1023)``. A window may need the pixel before that one as
 well, so the partition keeps the words and weights of the previous pixel. The
 band sums of window ``k`` are in the partition output register in cycle
 ``c0 + k + 5`` and in the top's capture register in cycle ``c0 + k + 6``:
@@ -311,7 +316,9 @@ transfers, and ``img_data`` and ``img_last`` do not change meanwhile.
 During the last accepted firing's compute, readout reads each word after its
 last write. With ``img_ready`` high, the last beat follows the compute's last
 window by at most 40 cycles. Under back-pressure, readout continues after
-compute.
+compute. A readout-only pass streams one beat per cycle while ``img_ready``
+is high, and its first beat is valid at most 8 cycles after the pass starts.
+A zero pass reads no SRAM.
 
 Reset
 -----
@@ -321,48 +328,18 @@ so the logic leaves reset on the second rising edge of ``clk`` after ``rst_n``
 rises. The cycle that starts at that edge is the first cycle after reset.
 
 Reset returns every register and table to its reset value, clears the firing
-index, the drop count and all frame state, and abandons any acquisition,
-compute and readout. ``reg_ack`` and ``img_valid`` are low during reset, a
-request or strobe during reset is ignored, and a request or strobe in the
-first cycle after reset is served as in any other cycle. The filter state
-and the SRAM contents are not cleared by reset; the first frame after reset
-overwrites the image, and the filter state restarts from zero.
+index, the drop count, the filter state and all frame state, and abandons
+any acquisition, compute and readout in progress. A request or strobe during
+reset is ignored, and a request or strobe in the first cycle after reset is
+served as in any other cycle. The SRAM contents are not cleared, and the
+first frame after reset overwrites the image.
 
 Register port
 -------------
 
-A transfer starts in a cycle in which ``reg_req`` is high and the port is
-ready. The port is ready except in the two cycles after it starts a transfer.
-The master holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
-until the cycle in which ``reg_ack`` is high, which is the second cycle after
-the transfer started. ``reg_rdata`` is valid with ``reg_ack`` and zero
-otherwise. A write takes effect in the cycle ``reg_ack`` is high.
-
-=======  ============  ======  =========  =============================================
-address  name          access  reset      contents
-=======  ============  ======  =========  =============================================
-0x000    ID            R       0x7F4D0001 block identification
-0x001    CTRL          RW      0x1        bit 0 adc_en; bit 1 adc_sync (write 1 to pulse, reads 0)
-0x002    STATUS        R/W1C   0          bit 0 dropped (sticky, write 1 to clear); bits 7:4 firing; bit 8 acquiring; bit 9 computing; bit 10 reading out
-0x003    DROP_COUNT    R/W     0          dropped strobes, 16 bits, saturating; any write clears
-0x004    GATE          RW      0          bits 7:0, gate delay in samples
-0x005    PROBE_OFFSET  RW      0          bits 7:0, probe offset in samples
-0x006    ELEM_X0       RW      0          bits 15:0, signed Q11.4
-0x007    ELEM_PITCH    RW      0x10       bits 15:0, signed Q11.4
-0x008    PIX_X0        RW      0          bits 15:0, signed Q11.4
-0x009    PIX_DX        RW      0x10       bits 15:0, signed Q11.4
-0x00A    PIX_Z0        RW      0          bits 15:0, unsigned Q12.4
-0x00B    PIX_DZ        RW      0x10       bits 15:0, unsigned Q12.4
-0x040+i  DIR[i]        RW      0xFF       bits 7:0, directivity for angle index i
-0x080+i  TRANS[i]      RW      0xFF       bits 7:0, transmission for angle index i
-0x0C0+r  GAIN[r]       RW      0x10101010 bytes b = 0..3: gain of band b at depth row r, unsigned Q4.4
-=======  ============  ======  =========  =============================================
-
-Other addresses read zero and ignore writes, and are acknowledged as usual.
-Registers other than GATE and PROBE_OFFSET are read live by the geometry
-engine and readout. A write during compute changes the terms of pixels
-computed after it, so the host writes tables, grid and gains between frames.
-GATE and PROBE_OFFSET are latched at each accepted strobe.
+The register port's protocol and the register map are in the interface
+specification. Registers other than GATE and PROBE_OFFSET are read live by
+the geometry engine and readout.
 
 Scan
 ----
