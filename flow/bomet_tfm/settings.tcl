@@ -1,0 +1,39 @@
+# OUTLINE
+# The die follows from the partition's outline: two partitions and their
+# channel high, two partitions and the spine wide.
+set spine_width 1260.0
+set pair_channel 40.0                ;# between the partitions of a pair
+set core_margin 3.84
+set core_margin_y 3.78
+
+# MACROS
+set adc_ring 30.0                    ;# placement blockage round the ADC
+set image_channel 60.0               ;# between the pin edges of an image SRAM pair
+set image_back_gap 20.0
+set north_strip 120.0                ;# register file and readout above the image SRAMs
+
+# PINS
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pin_spacing_tracks 3
+set south_ports {ain}
+
+# POWER
+set spine_strap_width 3.2            ;# TopMetal1, in the spine
+set spine_strap_pitch 50.4
+set global_strap_width 4.0           ;# TopMetal2, across the die
+set global_strap_pitch 40.0
+set global_strap_offset 10.0
+set supply_pin_length 4.0            ;# VDD and VSS pins at the strap ends
+set sram_strap_width 2.4
+set sram_strap_pitch 19.8
+set sram_strap_offset 6.0
+set analog_strap_layers {TopMetal1 TopMetal2}
+
+# PLACEMENT
+set place_density 0.75
+
+# SCAN
+set scan_chains {8 9 10 11}
+set scan_exclude {u_reset.* u_reset/*}
+set scan_band 40.0

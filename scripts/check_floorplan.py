@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import tkinter
+from collections import defaultdict
+from pathlib import Path
+
+# TARGETS
+PARTITION_UTILIZATION = (56.0, 66.0)   # placed; 62% when routed, after the tree and hold cells
+SPINE_UTILIZATION_MAX = 70.0
+SRAM_HALO = 10.0
+ADC_RING = 30.0
+PAIR_CHANNEL_MAX = 40.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PARTITION_PIN_LAYERS = {"Metal3", "Metal5"}
+GRID_LAYERS = {
+    "tfm_part": {"Metal1", "Metal4", "Metal5", "TopMetal1"},
+    "bomet_tfm": {"Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"},
+}
+SCAN_CHAINS = {"tfm_part": [0, 1], "bomet_tfm": [8, 9, 10, 11]}
+UNSCANNED_FLOPS = {"tfm_part": 0, "bomet_tfm": 2}
+CHAIN_SPREAD_MAX = 1.05                # longest chain over shortest
+FANOUT_MAX = 8                         # the kit's Liberty limit
+PARTITION_ORIENT = {"SW": "R0", "NW": "MX", "NE": "R180", "SE": "MY"}
+FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+
+
+class Box:
+    def __init__(self, x0, y0, x1, y1):
+        self.x0, self.y0, self.x1, self.y1 = min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)
+
+    def grow(self, margin):
+        return Box(self.x0 - margin, self.y0 - margin, self.x1 + margin, self.y1 + margin)
+
+    def clip(self, other):
+        return Box(max(self.x0, other.x0), max(self.y0, other.y0), min(self.x1, other.x1), min(self.y1, other.y1))
+
+    def overlaps(self, other):
+        return self.x0 < other.x1 and other.x0 < self.x1 and self.y0 < other.y1 and other.y0 < self.y1
+
+    @property
+    def area(self):
+        return max(0.0, self.x1 - self.x0) * max(0.0, self.y1 - self.y0)
+
+    @property
+    def centre(self):
+        return (self.x0 + self.x1) / 2, (self.y0 + self.y1) / 2
+
+
+def union_area(boxes):
+    """Area of a union of boxes, by a sweep over their x edges."""
+    boxes = [b for b in boxes if b.area > 0]
+    xs = sorted({b.x0 for b in boxes} | {b.x1 for b in boxes})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b.y0, b.y1) for b in boxes if b.x0 <= left and b.x1 >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
+# LEF
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "cls": "", "pins": defaultdict(list), "use": {}}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macros[name]["cls"] = words[1]
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "USE" and pin:
+                macros[name]["use"][pin] = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                macros[name]["pins"][pin].append((layer, Box(x0, y0, x1, y1)))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return macros
+
+
+# DEF
+def tokens(text):
+    return re.findall(r"\(|\)|;|[^\s();]+", text)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"units": 1000.0, "components": {}, "pins": {}, "nets": {}, "blockages": [],
+              "special": defaultdict(list), "rows": []}
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    design["units"] = float(match.group(1))
+    unit = design["units"]
+    match = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = Box(*(int(v) / unit for v in match.groups()))
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / unit, int(y) / unit, int(count_x), int(step_x) / unit))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        words = tokens(entry)
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "status": None}
+        for i, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component.update(status=word, x=int(words[i + 2]) / unit, y=int(words[i + 3]) / unit, orient=words[i + 5])
+        design["components"][words[1]] = component
+
+    for entry in section("PINS").split(";\n"):
+        words = tokens(entry)
+        if len(words) < 2 or words[0] != "-":
+            continue
+        pin = {"net": None, "use": "SIGNAL", "shapes": []}
+        layer, rect, place = None, None, None
+        for i, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[i + 1]
+            elif word == "USE":
+                pin["use"] = words[i + 1]
+            elif word == "LAYER":
+                layer = words[i + 1]
+                rect = [int(words[i + 3]), int(words[i + 4]), int(words[i + 7]), int(words[i + 8])]
+            elif word in ("PLACED", "FIXED", "FIRM") and rect is not None:
+                x, y, orient = int(words[i + 2]), int(words[i + 3]), words[i + 5]
+                x0, y0, x1, y1 = rect
+                if orient in ("N", "S", "FN", "FS"):
+                    shape = Box(x + x0, y + y0, x + x1, y + y1) if orient in ("N", "FN") else Box(x - x1, y - y1, x - x0, y - y0)
+                else:
+                    shape = Box(x - y1, y + x0, x - y0, y + x1) if orient in ("W", "FW") else Box(x + y0, y - x1, x + y1, y - x0)
+                pin["shapes"].append((layer, Box(shape.x0 / unit, shape.y0 / unit, shape.x1 / unit, shape.y1 / unit)))
+                rect = None
+        design["pins"][words[1]] = pin
+
+    for entry in re.split(r";\s*\n", section("NETS")):
+        words = tokens(entry)
+        if len(words) < 2 or words[0] != "-":
+            continue
+        members = []
+        i = 2
+        while i + 3 < len(words) and words[i] == "(":
+            members.append((words[i + 1], words[i + 2]))
+            i += 4
+        design["nets"][words[1]] = members
+
+    for entry in re.split(r";\s*\n", section("SPECIALNETS")):
+        words = tokens(entry)
+        if len(words) < 2 or words[0] != "-":
+            continue
+        starts = [i for i, word in enumerate(words) if word in ("ROUTED", "FIXED", "COVER", "NEW")]
+        for begin, end in zip(starts, starts[1:] + [len(words)]):
+            layer, width = words[begin + 1], int(words[begin + 2])
+            points = []
+            for i in range(begin + 3, end - 3):
+                if words[i] == "(":
+                    points.append((words[i + 1], words[i + 2]))
+            if len(points) != 2 or width == 0:
+                continue
+            (xa, ya), (xb, yb) = points
+            xa, ya = int(xa), int(ya)
+            xb = xa if xb == "*" else int(xb)
+            yb = ya if yb == "*" else int(yb)
+            half = width / 2
+            if xa == xb:
+                shape = Box(xa - half, min(ya, yb), xa + half, max(ya, yb))
+            else:
+                shape = Box(min(xa, xb), ya - half, max(xa, xb), ya + half)
+            design["special"][words[1]].append((layer, Box(shape.x0 / unit, shape.y0 / unit, shape.x1 / unit, shape.y1 / unit)))
+        for i, word in enumerate(words):
+            if word == "RECT":
+                layer = words[i - 1] if words[i - 1] != "+" else words[i + 1]
+                coordinates = [int(w) for w in words[i:i + 12] if re.fullmatch(r"-?\d+", w)][:4]
+                if len(coordinates) == 4:
+                    xa, ya, xb, yb = coordinates
+                    design["special"][words[1]].append((layer, Box(xa / unit, ya / unit, xb / unit, yb / unit)))
+
+    for entry in section("BLOCKAGES").split(";"):
+        words = tokens(entry)
+        if "PLACEMENT" in words and "RECT" in words:
+            i = words.index("RECT")
+            xa, ya, xb, yb = int(words[i + 2]), int(words[i + 3]), int(words[i + 6]), int(words[i + 7])
+            design["blockages"].append(Box(xa / unit, ya / unit, xb / unit, yb / unit))
+    return design
+
+
+def outline(component, macro):
+    width, height = macro["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return Box(component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+ORIENT_NAMES = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+
+def pin_edge(macro, orient):
+    """The edge (north, south, east, west) on which most signal pins of a macro lie after turning."""
+    width, height = macro["size"]
+    counts = defaultdict(int)
+    for pin, shapes in macro["pins"].items():
+        if macro["use"].get(pin, "SIGNAL") in ("POWER", "GROUND"):
+            continue
+        for _, box in shapes:
+            x, y = box.centre
+            side = min((y, "south"), (height - y, "north"), (x, "west"), (width - x, "east"))[1]
+            counts[side] += 1
+    side = max(counts, key=counts.get) if counts else None
+    flip = {"R0": {}, "MX": {"north": "south", "south": "north"}, "MY": {"east": "west", "west": "east"},
+            "R180": {"north": "south", "south": "north", "east": "west", "west": "east"}}
+    return flip.get(ORIENT_NAMES.get(orient, orient), {}).get(side, side)
+
+
+def read_settings(root, level):
+    interpreter = tkinter.Tcl()
+    interpreter.eval(f"source {root}/common/settings.tcl; source {root}/{level}/settings.tcl")
+    return lambda name: interpreter.eval(f"set {name}")
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, ok, text):
+        print(("ok    " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures.append(text)
+
+    def figure(self, name, value):
+        print(f"      {name}: {value}")
+
+
+# CHECKS
+def check_level(level, design, macros, settings, report):
+    die = design["die"]
+    rows = [Box(x, y, x + count * step, y + 3.78) for x, y, count, step in design["rows"]]
+    core = Box(min(r.x0 for r in rows), min(r.y0 for r in rows), max(r.x1 for r in rows), max(r.y1 for r in rows))
+    blocks, cells = {}, {}
+    for name, component in design["components"].items():
+        macro = macros.get(component["master"])
+        if macro is None:
+            report.check(False, f"{name}: master {component['master']} is in no LEF given")
+            continue
+        if component["status"] is None:
+            report.check(False, f"{name} is not placed")
+            continue
+        (blocks if macro["cls"] == "BLOCK" else cells)[name] = (component, outline(component, macro))
+
+    # UTILIZATION
+    def is_counted(name):
+        return not FILL.match(design["components"][name]["master"])
+
+    cell_area = sum(box.area for name, (_, box) in cells.items() if is_counted(name))
+    macro_area = sum(box.area for _, box in blocks.values())
+    keepouts = []
+    for name, (component, box) in blocks.items():
+        margin = ADC_RING if component["master"] == "rxadc16" else SRAM_HALO
+        keepouts.append(box.grow(margin).clip(core))
+    keepouts += [b.clip(core) for b in design["blockages"]]
+    free = core.area - union_area(keepouts)
+    plan = 100.0 * cell_area / free
+    signoff = 100.0 * (cell_area + macro_area) / core.area
+    report.figure("standard-cell area, um2", f"{cell_area:.0f}")
+    report.figure("utilisation_pct, cells and macros over the core", f"{signoff:.2f}")
+    if level == "tfm_part":
+        low, high = PARTITION_UTILIZATION
+        report.check(low <= plan <= high, f"utilization by the plan's definition {plan:.2f}% within {low} to {high}%")
+    else:
+        report.check(plan <= SPINE_UTILIZATION_MAX, f"spine utilization {plan:.2f}% at most {SPINE_UTILIZATION_MAX}%")
+
+    # KEEP-OUTS
+    intruders = []
+    for name, (component, box) in blocks.items():
+        margin = ADC_RING if component["master"] == "rxadc16" else SRAM_HALO
+        zone = box.grow(margin - 0.01)
+        intruders += [cell for cell, (_, cell_box) in cells.items() if cell_box.overlaps(zone)]
+    report.check(not intruders, f"no cell within the halos and the ADC ring ({len(intruders)} found"
+                 + (f", such as {intruders[0]})" if intruders else ")"))
+
+    # SETTINGS
+    layers = settings("signal_layers").split()
+    report.check(layers[-1] in SIGNAL_LAYERS and SIGNAL_LAYERS.index(layers[-1]) <= 4,
+                 f"signal routing up to {layers[-1]}, at most Metal5")
+    report.check(float(settings("macro_halo")) >= SRAM_HALO, f"flow halo {settings('macro_halo')} um, at least {SRAM_HALO}")
+    pin_layers = {layer for pin in design["pins"].values() if pin["use"] == "SIGNAL" for layer, _ in pin["shapes"]}
+    report.check(pin_layers <= set(SIGNAL_LAYERS), f"signal pins on {', '.join(sorted(pin_layers))}")
+    grid = {layer for shapes in design["special"].values() for layer, _ in shapes}
+    report.check(bool(grid) and grid <= GRID_LAYERS[level], f"grid on {', '.join(sorted(grid)) or 'no layer'}")
+
+    if level == "tfm_part":
+        check_partition(design, macros, blocks, core, settings, report)
+    else:
+        check_top(design, macros, blocks, core, settings, report)
+    check_scan(level, design, macros, report)
+
+
+def check_partition(design, macros, blocks, core, settings, report):
+    die = design["die"]
+    signal = {n: p for n, p in design["pins"].items() if p["use"] == "SIGNAL"}
+    wrong = [n for n, p in signal.items()
+             if not all(abs(b.x1 - die.x1) < 0.01 and b.y0 >= die.y0 + die.y1 * 2 / 3 - 0.01 for _, b in p["shapes"])]
+    report.check(bool(signal) and not wrong, f"{len(signal)} signal pins on the east edge, north third"
+                 + (f" ({len(wrong)} elsewhere, such as {wrong[0]})" if wrong else ""))
+    layers = {layer for p in signal.values() for layer, _ in p["shapes"]}
+    report.check(layers <= PARTITION_PIN_LAYERS, f"partition pins on {', '.join(sorted(layers))}")
+    report.check(set(settings("pin_layers").split()) <= PARTITION_PIN_LAYERS, "flow pin layers Metal3 and Metal5")
+
+    srams = sorted(blocks.items(), key=lambda item: item[1][1].y0)
+    report.check(len(srams) == 4, f"{len(srams)} SRAMs")
+    west = [n for n, (_, box) in srams if box.x0 > core.x0 + 1.0]
+    report.check(not west, "SRAMs flush with the west edge of the core" + (f" ({west[0]} is not)" if west else ""))
+    for (lower, (lc, lbox)), (upper, (uc, ubox)) in zip(srams[0::2], srams[1::2]):
+        lower_edge = pin_edge(macros[lc["master"]], lc["orient"])
+        upper_edge = pin_edge(macros[uc["master"]], uc["orient"])
+        channel = ubox.y0 - lbox.y1
+        report.check(lower_edge == "north" and upper_edge == "south" and channel > 2 * SRAM_HALO,
+                     f"{lower} and {upper} face a channel of {channel:.1f} um ({lower_edge}, {upper_edge})")
+
+
+def check_top(design, macros, blocks, core, settings, report):
+    die = design["die"]
+    cx, cy = die.centre
+    partitions = {n: v for n, v in blocks.items() if v[0]["master"] == "tfm_part"}
+    report.check(len(partitions) == 4, f"{len(partitions)} partitions")
+    for name, (component, box) in sorted(partitions.items()):
+        corner = ("N" if box.centre[1] > cy else "S") + ("E" if box.centre[0] > cx else "W")
+        orient = ORIENT_NAMES.get(component["orient"], component["orient"])
+        edge = pin_edge(macros["tfm_part"], component["orient"])
+        facing = "east" if corner.endswith("W") else "west"
+        pins = [b for shapes in macros["tfm_part"]["pins"].values() for _, b in shapes]
+        report.check(orient == PARTITION_ORIENT[corner] and edge == facing,
+                     f"{name} in the {corner} corner is {orient} with its pins to the {edge}")
+        at_corner = (abs(box.x0 - die.x0) < 0.01 or abs(box.x1 - die.x1) < 0.01) and \
+                    (abs(box.y0 - die.y0) < 0.01 or abs(box.y1 - die.y1) < 0.01)
+        report.check(at_corner, f"{name} at the die's corner")
+    for side in ("W", "E"):
+        pair = sorted((box for _, box in partitions.values() if (box.centre[0] > cx) == (side == "E")), key=lambda b: b.y0)
+        if len(pair) == 2:
+            channel = pair[1].y0 - pair[0].y1
+            report.check(0 < channel <= PAIR_CHANNEL_MAX, f"channel of {channel:.1f} um between the {side} partitions")
+    report.check(float(settings("pair_channel")) <= PAIR_CHANNEL_MAX, "flow pair channel at most 40 um")
+    report.check(float(settings("adc_ring")) >= ADC_RING, f"flow ADC ring {settings('adc_ring')} um")
+
+    adc = [v for v in blocks.values() if v[0]["master"] == "rxadc16"]
+    report.check(len(adc) == 1, "one ADC")
+    if not adc:
+        return
+    component, adc_box = adc[0]
+    report.check(abs(adc_box.y0 - die.y0) < 0.01 and abs(adc_box.centre[0] - cx) < 1.0
+                 and ORIENT_NAMES[component["orient"]] == "R0", "ADC abuts the south edge at its centre, R0")
+    over = [(net, layer) for net, shapes in design["special"].items() if net not in ("AVDD", "AVSS")
+            for layer, box in shapes if box.overlaps(adc_box)]
+    report.check(not over, "no digital grid over the ADC" + (f" ({over[0]})" if over else ""))
+    analog = [box for net in ("AVDD", "AVSS") for _, box in design["special"].get(net, [])]
+    report.check(bool(analog) and all(box.x0 >= adc_box.x0 and box.x1 <= adc_box.x1 and box.y0 <= die.y0 + 0.01
+                                      for box in analog), "AVDD and AVSS run from the south edge to the ADC")
+
+    images = sorted(((n, v) for n, v in blocks.items() if v[0]["master"].startswith("RM_IHPSG13")),
+                    key=lambda item: item[1][1].y0)
+    for (lower, (lc, lbox)), (upper, (uc, ubox)) in zip(images[0::2], images[1::2]):
+        lower_edge = pin_edge(macros[lc["master"]], lc["orient"])
+        upper_edge = pin_edge(macros[uc["master"]], uc["orient"])
+        report.check(lower_edge == "north" and upper_edge == "south",
+                     f"{lower} and {upper} face a channel of {ubox.y0 - lbox.y1:.1f} um")
+
+    spine_low = max(box.x1 for _, box in partitions.values() if box.centre[0] < cx)
+    spine_high = min(box.x0 for _, box in partitions.values() if box.centre[0] > cx)
+    report.figure("spine width, um", f"{spine_high - spine_low:.1f}")
+    misplaced = []
+    for name, pin in design["pins"].items():
+        for layer, box in pin["shapes"]:
+            if pin["use"] in ("POWER", "GROUND") and name in ("VDD", "VSS"):
+                ok = layer == "TopMetal2" and (abs(box.x0 - die.x0) < 0.01 or abs(box.x1 - die.x1) < 0.01)
+            elif name in ("AVDD", "AVSS"):
+                ok = abs(box.y0 - die.y0) < 0.01 and adc_box.x0 <= box.x0 and box.x1 <= adc_box.x1
+            elif name.startswith("ain"):
+                ok = abs(box.y0 - die.y0) < 0.01 and adc_box.x0 <= box.x0 and box.x1 <= adc_box.x1
+            else:
+                ok = abs(box.y1 - die.y1) < 0.01 and spine_low <= box.x0 and box.x1 <= spine_high
+            if not ok:
+                misplaced.append(name)
+    report.check(not misplaced, f"{len(design['pins'])} pins on their edges"
+                 + (f" ({len(misplaced)} not, such as {misplaced[0]})" if misplaced else ""))
+
+
+def check_scan(level, design, macros, report):
+    components = design["components"]
+    flops = [n for n, c in components.items() if FLOP.match(c["master"])]
+    plain = [n for n in flops if not SCAN_FLOP.match(components[n]["master"])]
+    report.check(len(plain) == UNSCANNED_FLOPS[level],
+                 f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops, {len(plain)} left out")
+    if level == "bomet_tfm":
+        report.check(all(n.startswith("u_reset") for n in plain), "only the reset synchronizer's flops are left out")
+
+    drivers, loads = {}, defaultdict(list)
+    pins_of = defaultdict(dict)
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            pins_of[component][pin] = net
+            if component == "PIN":
+                continue
+            master = components.get(component, {}).get("master", "")
+            if pin in ("X", "Q", "Q_N", "GCLK") or (pin == "Y" and master.startswith("sg13g2_")):
+                drivers[net] = (component, pin)
+            else:
+                loads[net].append((component, pin))
+
+    def output(component):
+        return pins_of[component].get("X") or pins_of[component].get("Y")
+
+    def next_flop(net, seen):
+        found = []
+        for component, pin in loads.get(net, []):
+            master = components[component]["master"]
+            if pin == "SCD" and SCAN_FLOP.match(master):
+                found.append(component)
+            elif PASS_THROUGH.match(master) and component not in seen:
+                seen.add(component)
+                found += next_flop(output(component), seen)
+        return found
+
+    def reaches_port(net, port, seen):
+        if any(component == "PIN" and pin == port for component, pin in design["nets"].get(net, [])):
+            return True
+        for component, pin in loads.get(net, []):
+            if PASS_THROUGH.match(components[component]["master"]) and component not in seen:
+                seen.add(component)
+                if reaches_port(output(component), port, seen):
+                    return True
+        return False
+
+    on_chain = set()
+    lengths = []
+    for chain in SCAN_CHAINS[level]:
+        port = f"scan_in[{chain}]"
+        net = design["pins"].get(port, {}).get("net")
+        first = next_flop(net, set()) if net else []
+        length, flop = 0, first[0] if len(first) == 1 else None
+        while flop and flop not in on_chain:
+            on_chain.add(flop)
+            length += 1
+            following = next_flop(pins_of[flop].get("Q"), set())
+            if len(following) != 1:
+                break
+            flop = following[0]
+        ends = flop and reaches_port(pins_of[flop].get("Q"), f"scan_out[{chain}]", set())
+        report.check(length > 0 and ends, f"chain {chain} runs from scan_in to scan_out through {length} flops")
+        lengths.append(length)
+    scan_flops = [n for n in flops if SCAN_FLOP.match(components[n]["master"])]
+    report.check(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on a chain")
+    if lengths and min(lengths) > 0:
+        report.check(max(lengths) / min(lengths) <= CHAIN_SPREAD_MAX, f"chain lengths {min(lengths)} to {max(lengths)}")
+
+    enable = design["pins"].get("scan_en", {}).get("net")
+    fanout = len(loads.get(enable, []))
+    report.check(fanout <= FANOUT_MAX, f"scan_en port drives {fanout} loads, a buffer tree below it")
+    unbuffered = [n for n in scan_flops if not reaches_enable(pins_of[n].get("SCE"), enable, drivers, pins_of, components)]
+    report.check(not unbuffered, "every SCE on the scan_en tree" + (f" ({unbuffered[0]} is not)" if unbuffered else ""))
+
+
+# The enable may pass buffers and pairs of inverters on its way from the port.
+def reaches_enable(net, enable, drivers, pins_of, components):
+    inversions = 0
+    for _ in range(64):
+        if net == enable:
+            return inversions % 2 == 0
+        driver = drivers.get(net)
+        if driver is None or not PASS_THROUGH.match(components[driver[0]]["master"]):
+            return False
+        inversions += bool(INVERTER.match(components[driver[0]]["master"]))
+        net = pins_of[driver[0]].get("A")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed level and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--level", choices=["tfm_part", "bomet_tfm"])
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings", help="folder that holds common/ and LEVEL/ settings, default flow")
+    parser.add_argument("--self-test", metavar="CASE", help="a case folder whose check must fail as its expected.txt says")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return self_test(Path(args.self_test), args.lef)
+    report = Report()
+    macros = read_lef(args.lef)
+    design = read_def(args.def_file)
+    settings = read_settings(Path(args.settings or "flow"), args.level)
+    check_level(args.level, design, macros, settings, report)
+    print(f"{len(report.failures)} failed" if report.failures else "floorplan check passed")
+    return 1 if report.failures else 0
+
+
+# SELF TEST
+# The bad case must fail, and on every line of its expected.txt.
+def self_test(case, lefs):
+    import contextlib
+    import io
+    level = (case / "level").read_text().strip()
+    buffer = io.StringIO()
+    report = Report()
+    with contextlib.redirect_stdout(buffer):
+        macros = read_lef(lefs + [str(p) for p in sorted(case.glob("*.lef"))])
+        design = read_def(case / "case.def")
+        check_level(level, design, macros, read_settings(case / "flow", level), report)
+    print(buffer.getvalue(), end="")
+    expected = [line.strip() for line in (case / "expected.txt").read_text().splitlines() if line.strip()]
+    missing = [line for line in expected if not any(line in failure for failure in report.failures)]
+    if not report.failures:
+        print(f"self-test: {case} passed the check, but it must fail")
+        return 1
+    if missing:
+        print(f"self-test: {case} did not fail on: {missing[0]}")
+        return 1
+    print(f"self-test: {case} failed as expected, on {len(report.failures)} checks")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
