@@ -53,11 +53,24 @@
       "tb/bomet_tfm_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure +seed=11",
+      "+test=reset_acquire",
+      "+test=reset_compute",
+      "+test=reset_readout",
+      "+test=registers",
+      "+test=early",
+      "+test=gate",
+      "+test=saturate",
+      "+test=geometry",
+      "+test=stall"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tfm.py",

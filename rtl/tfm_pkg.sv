@@ -2,7 +2,7 @@
 package tfm_pkg;
 
   // SIZING
-  parameter int LANES = 7;                       // weighting lanes per partition, 1 to 8
+  parameter int LANES = 5;                       // weighting lanes per partition, 1 to 8
 
   // FRAME
   parameter int ELEMENTS = 16;
