@@ -34,7 +34,7 @@ First review
      - high
      - The next strobe may come during the previous compute, so only the
        first firing's gate is serial. The specification gives the earliest
-       accepted strobe, and the plan the largest gate (86 samples at four
+       accepted strobe, and the plan the largest gate (78 samples at five
        lanes).
      - ``gate_limits`` at the largest gate; ``early_strobes`` at all eight
        pair phases.

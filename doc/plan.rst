@@ -61,31 +61,54 @@ shift  20.0 ns    1        scan shift through every chain
 Cycle budget
 ------------
 
-At four lanes a firing's compute takes 4,096 windows. The window of the next
-firing opens at the first pair-0 cycle at or after the release, so with every
-strobe at its earliest accepted cycle the windows are
+LANES is 5 (see LANES below), so a firing's compute takes ceil(16384 / 5) =
+3,277 windows. The window of the next firing opens at the first pair-0 cycle
+at or after the release, so with every strobe at its earliest accepted cycle
+the windows are
 
 .. code-block:: text
 
-   8 * ceil((2048 + 16 + 40 + 4096) / 8) = 6,200 cycles apart.
+   8 * ceil((2048 + 16 + 40 + 3277) / 8) = 5,384 cycles apart.
 
 The last firing adds its compute start (2,064 cycles after its window opens),
-at most 30 cycles to the first term, 4,096 windows, the 6-cycle return and
+at most 30 cycles to the first term, 3,277 windows, the 6-cycle return and
 the readout tail of at most 40 cycles. The first firing adds its strobe to
 window delay of ``1 + 8G`` cycles plus at most 7 of alignment. The frame is
 therefore at most
 
 .. code-block:: text
 
-   8 + 8G + 15 * 6,200 + 2,064 + 30 + 4,096 + 6 + 40 = 99,244 + 8G cycles
+   8 + 8G + 15 * 5,384 + 2,064 + 30 + 3,277 + 6 + 40 = 86,185 + 8G cycles
 
-against the limit of 16 x (2,150 + 4,096) = 99,936, which leaves a gate of up
-to 86 samples for the first firing. The measured figure is in the README.
+against the limit of 16 x (2,150 + 16,384 / 5) = 86,828, which leaves a gate
+of up to 78 samples for the first firing (the model's figure, with the limit
+rounded down to 86,816). At four lanes the same sum gives 6,200-cycle firings
+and a gate of up to 86 samples.
 
 The return path from the top's term register to its capture register is six
 register stages (term register, partition input register, SRAM address, SRAM
 read register, lane product, band sum output register, top capture register),
 within the limit of 10, and none is added between the levels.
+
+LANES
+-----
+
+Trial synthesis gave far smaller lanes than the plan's 2,700 cells (about 800
+to 1,050 each), so no LANES reaches 25,000 cells per partition, while the
+top's geometry engine grows by about 6,500 cells a lane:
+
+======  =========  ======
+LANES   partition  top
+======  =========  ======
+4       14,454     48,970
+5       17,260     59,345
+6       17,159     65,866
+7       19,596     72,107
+======  =========  ======
+
+LANES 7 comes nearest the partition's plan but brings the top within 4% of
+its size ceiling and the outline to about 7.1 mm2. We use LANES 5, the
+nearest value that keeps the 7 mm2 outline and the top's ceiling.
 
 Memories
 --------
