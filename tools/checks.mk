@@ -1,0 +1,95 @@
+# PROJECT CHECKS
+CHECKS := $(BUILD)/checks
+.PHONY: export-tfm_part export-bomet_tfm check-scan test-scan check-xcheck test-xcheck check-flat-timing test-flat-timing
+
+# EXPORT
+# A netlist and parasitics from the stage DEF that the flow wrote last, with
+# the flow's SPEF of that stage where there is one. The newest file is taken,
+# not the highest stage, because a rerun of an early stage leaves stale DEFs
+# of later stages behind.
+latest_def = $(shell ls -t $(BUILD)/$(1)/[0-9]_*.def 2>/dev/null | head -n 1)
+$(foreach level,$(LEVELS),$(eval CHECK_DEF_$(level) ?= $(call latest_def,$(level))))
+
+define export_rule
+export-$(1):
+	@test -n "$$(CHECK_DEF_$(1))" || { echo "FAIL  no DEF under $(BUILD)/$(1)"; exit 1; }
+	mkdir -p $(CHECKS)/export
+	rm -f $(CHECKS)/export/$(1).*
+	PLATFORM=$(PLATFORM) DEF=$$(CHECK_DEF_$(1)) NETLIST_OUT=$(CHECKS)/export/$(1).v \
+	  FLOW_SPEF=$$(wildcard $$(basename $$(CHECK_DEF_$(1))).spef) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  LIBS_slow="$$($(1)_LIBS_slow)" LIBS_fast="$$($(1)_LIBS_fast)" \
+	  $(PNR) -log $(CHECKS)/export/$(1).log scripts/export_level.tcl > /dev/null
+	@echo "export-$(1): netlist from $$(CHECK_DEF_$(1)), parasitics $$$$(cat $(CHECKS)/export/$(1).parasitics)"
+endef
+$(foreach level,$(LEVELS),$(eval $(call export_rule,$(level))))
+
+# SCAN SHIFT
+# The cells are modelled from the typical Liberty's functions, with
+# nonblocking flops, so a clock through buffers or gates cannot race its data.
+SCAN_SIM = $(SIM) sim -f {files} --top {top} --seed 1 --threads $(THREADS) --timescale 1ns/1ps
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(STD_LIBS_typ) --simulate '$(SCAN_SIM)'
+
+check-scan: export-tfm_part export-bomet_tfm
+	mkdir -p $(CHECKS)
+	{ $(SCAN_SHIFT) --netlist $(CHECKS)/export/tfm_part.v --top tfm_part --chains 2 --work $(CHECKS)/scan/tfm_part && \
+	  $(SCAN_SHIFT) --netlist $(CHECKS)/export/bomet_tfm.v --netlist $(CHECKS)/export/tfm_part.v --top bomet_tfm \
+	    --chains 12 --work $(CHECKS)/scan/bomet_tfm; } | tee $(CHECKS)/scan.txt
+
+test-scan:
+	$(SCAN_SHIFT) --netlist tests/cases/scan_shift_bad/bad.v --top scan_pair --chains 2 --work $(CHECKS)/scan/bad \
+	  --expect-failure "FAIL  chain 1:"
+
+# UNKNOWN CONTROL OUTPUTS
+# The RTL runs with the kit's model of the clock gate cell, whose timing
+# checks are off.
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+XCHECK_SIM = $(SIM) sim -f {files} --top {top} --seed 1 --threads $(THREADS) --timescale 1ns/1ps -nospecify {plusargs}
+XCHECK = $(PYTHON) scripts/xcheck.py --cell-model $(CELL_MODELS)/sg13g2_udp.v --cell-model $(CELL_MODELS)/sg13g2_stdcell.v \
+  --simulate '$(XCHECK_SIM)' --cycles 6000
+
+check-xcheck:
+	mkdir -p $(CHECKS)
+	$(XCHECK) --test test=early --test test=registers --work $(CHECKS)/xcheck | tee $(CHECKS)/xcheck.txt
+
+test-xcheck:
+	$(XCHECK) --test test=early --work $(CHECKS)/xcheck_bad --edit tests/cases/xcheck_bad/edit.json \
+	  --expect-failure "unknown values (u_adc.EN)"
+
+# FLAT TIMING
+# One session for each mode and corner. The partition's instances take its
+# netlist and SPEF, and the clock is propagated once the top has a tree.
+FLAT_LIBS_slow := $(STD_LIBS_slow) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_slow).lib \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_slow).lib views/rxadc16_$(CORNER_NAME_slow).lib
+FLAT_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_fast).lib \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_fast).lib views/rxadc16_$(CORNER_NAME_fast).lib
+FLAT_SDC_func := constraints/bomet_tfm.sdc
+FLAT_SDC_shift := constraints/bomet_tfm_shift.sdc
+clock_tree = $(if $(filter 1_% 2_% 3_%,$(notdir $(1))),0,1)
+
+# $(1) folder, $(2) top netlist, $(3) partition netlist, $(4) SPEF stems, $(5) SDC of func, $(6) of shift, $(7) tree
+define flat_runs
+	rm -rf $(1) && mkdir -p $(1)
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  MODE=$(mode) CORNER=$(corner) LIBS="$(FLAT_LIBS_$(corner))" TOP_NETLIST=$(strip $(2)) PART_NETLIST=$(strip $(3)) \
+	  TOP_SPEF=$(word 1,$(4))_$(corner).spef PART_SPEF=$(word 2,$(4))_$(corner).spef \
+	  SDC=$(strip $(if $(filter func,$(mode)),$(5),$(6))) CLOCK_TREE=$(strip $(7)) SUMMARY=$(1)/$(mode)_$(corner).txt \
+	  $(PNR) -log $(1)/$(mode)_$(corner).log scripts/flat_timing.tcl > /dev/null || true;))
+endef
+
+check-flat-timing: export-tfm_part export-bomet_tfm
+	$(call flat_runs,$(CHECKS)/flat,$(CHECKS)/export/bomet_tfm.v,$(CHECKS)/export/tfm_part.v,\
+	  $(CHECKS)/export/bomet_tfm $(CHECKS)/export/tfm_part,$(FLAT_SDC_func),$(FLAT_SDC_shift),\
+	  $(call clock_tree,$(CHECK_DEF_bomet_tfm)))
+	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat | tee $(CHECKS)/flat_timing.txt
+
+test-flat-timing:
+	$(call flat_runs,$(CHECKS)/flat_bad,tests/cases/flat_timing_bad/top.v,tests/cases/flat_timing_bad/part.v,\
+	  tests/cases/flat_timing_bad/top tests/cases/flat_timing_bad/part,tests/cases/flat_timing_bad/case.sdc,\
+	  tests/cases/flat_timing_bad/case.sdc,0)
+	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat_bad --expect-failure "func slow setup WNS"
+
+# ALL
+# The layout checks of the top come from scripts/checks.mk.
+.PHONY: project-checks project-check-tests
+project-checks: check-scan check-xcheck check-flat-timing check-adc-keepout check-analog-em
+project-check-tests: test-scan test-xcheck test-flat-timing test-adc-keepout test-analog-em
