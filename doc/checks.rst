@@ -1,0 +1,224 @@
+Project checks
+==============
+
+Sign-off judges most of the design, but it does not trace scan chains, watch
+for unknown control outputs, time the two levels flat, or judge the analog
+supplies' current density and the ADC's keep-outs. We cover these with five
+short scripts. Each has a make target that runs it on the latest build and a
+test target that runs it on a bad case under ``tests/cases``, which must fail.
+A check that cannot run (a missing file, an unread report line, a crash or a
+time-out) fails.
+
+The targets come from two make includes, ``tools/checks.mk`` for the checks
+that run the simulator or the place and route tool, and ``scripts/checks.mk``
+for those in Python alone. ``make project-checks`` runs all five, and
+``make project-check-tests`` runs all five bad cases. Reports are written to
+``build/checks``.
+
+Netlists and parasitics
+-----------------------
+
+The scan and timing checks read a netlist of each level, written by
+``scripts/export_level.tcl`` from the stage DEF that the flow wrote last
+(``build/LEVEL/N_*.def``). A rerun of an early stage leaves the DEFs of later
+stages behind, so the newest file is taken rather than the highest stage
+number. Fill, decap and antenna cells are left out of the netlist. Parasitics
+come from one of three places:
+
+* the flow's SPEF of the same stage, where there is one;
+* an extraction with the kit's rules, once the DEF holds routing (one nominal
+  extraction stands in for both corners);
+* the placer's estimate, before routing.
+
+``make export-tfm_part`` and ``make export-bomet_tfm`` run this step alone.
+A different DEF can be given as ``CHECK_DEF_tfm_part=...`` or
+``CHECK_DEF_bomet_tfm=...``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifts a pseudo-random stream through every chain
+with ``scan_en`` high and checks that it comes out after exactly the chain's
+length. The partition is simulated alone (chains 0 and 1), and then the top
+with its four partition instances (all twelve chains, so that each partition
+chain is also seen through the top's ``scan_in[2p+1:2p]`` and
+``scan_out[2p+1:2p]``).
+
+* The chain length is first traced in the netlist from ``scan_in[k]`` through
+  buffers, inverters and partition instances to ``scan_out[k]``.
+* Every flop starts unknown, so a chain's output must stay unknown for exactly
+  that many clock edges, and then repeat the stream, inverted where the trace
+  found an odd number of inverters. At least 256 bits are compared after the
+  longest chain is full.
+* Cells are modelled from the functions in the kit's typical Liberty. The clock
+  gate cells have no function there, so the script writes their model. The
+  flops update with nonblocking assignments, so that a clock that reaches a
+  flop through tree buffers or a clock gate cannot race the data.
+* The SRAMs and the ADC are on no chain and stand as empty shells.
+
+``make check-scan`` runs it, and ``make test-scan`` runs
+``tests/cases/scan_shift_bad/bad.v``, in which one flop of chain 1 has its scan
+enable tied low. The netlist trace passes there, and the simulation fails.
+
+Last result, ``make project-checks`` with the partition's ``6_final.def`` and
+the top's ``4_cts.def`` given as ``CHECK_DEF_tfm_part`` and
+``CHECK_DEF_bomet_tfm``:
+
+=====================  ======  =============  =================================
+chains                 level   flops          bits compared after the chain
+=====================  ======  =============  =================================
+0, 1                   part    948, 949       257, 258
+0 to 7 (via the top)   top     948, 949       1,149, 1,150
+8 to 11                top     1,840, 1,841   257, 258
+=====================  ======  =============  =================================
+
+Every chain passed. The whole check took about 25 s.
+
+Unknown control outputs
+-----------------------
+
+``scripts/xcheck.py`` runs the top-level testbench (the files that
+``design.json`` lists for it) in four states, with a monitor bound into
+``bomet_tfm``. From the first cycle after reset (the synchronized reset
+released) it samples these nets at every falling clock edge for 6,000 cycles:
+
+* ``reg_ack``, ``img_valid`` and ``img_last``
+* ``adc_en`` and ``adc_sync``, which drive the ADC's ``EN`` and ``SYNC``
+* ``pix_valid`` into each partition and ``psum_valid`` out of each partition
+
+A run fails if any bit is unknown, if the bench ends before 6,000 cycles, if
+it reports an error, or if no strobe or no register acknowledge was seen. We
+run the bench's ``early`` and ``registers`` cases, which strobe ``fire`` and
+keep the register port busy within those cycles. The clock gate cell runs on
+the kit's Verilog model with its timing checks off.
+
+``make check-xcheck`` runs it, and ``make test-xcheck`` runs the ``early``
+case on a copy of ``tfm_adc_capture.sv`` whose EN flop has lost its reset
+value (``tests/cases/xcheck_bad/edit.json``). ``EN`` is then unknown in every
+cycle.
+
+Last result, same run:
+
+==============  ======  =======  ========  ============  ======
+case            cycles  unknown  strobes   acknowledges  result
+==============  ======  =======  ========  ============  ======
+``early``       6,000   0        2         168           pass
+``registers``   6,000   0        7         1,600         pass
+==============  ======  =======  ========  ============  ======
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's netlist with the partition's
+netlist under all four instances, reads the top's SPEF and the partition's
+SPEF once for each instance (``read_spef -path u_partN``), and times the whole
+design in one session for each mode and corner:
+
+====== ======================================== ======= ================
+mode   constraints                              period  corners
+====== ======================================== ======= ================
+func   ``constraints/bomet_tfm.sdc``            8 ns    slow, fast
+shift  ``constraints/bomet_tfm_shift.sdc``      20 ns   slow, fast
+====== ======================================== ======= ================
+
+The partition's own timing view is not read, so every path inside it is timed
+from its cells. The ADC and the SRAMs are timed by their Liberty views. The
+clock is propagated once the top's DEF is from the clock tree stage or later,
+and is ideal before. Each run writes setup and hold WNS and TNS, the five worst
+setup and hold paths through a pin of a partition instance, and the three
+worst through a pin of ``u_adc``. ``scripts/flat_timing_summary.py`` gathers
+the four runs and fails on any negative WNS, on a missing run or line, and on
+unannotated drivers once both levels have extracted parasitics.
+
+``make check-flat-timing`` runs it, and ``make test-flat-timing`` runs a small
+top and partition in ``tests/cases/flat_timing_bad`` whose path through the
+partition misses 8 ns at the slow corner.
+
+Last result, same run, with the partition extracted from its routed DEF and
+the top estimated after its clock tree (so the figures are estimates, and 907
+top drivers had no parasitics):
+
+======  ======  ============  ============  ===========  ===========
+mode    corner  setup WNS ns  setup TNS ns  hold WNS ns  hold TNS ns
+======  ======  ============  ============  ===========  ===========
+func    slow    0.219         0.000         0.066        0.000
+func    fast    2.166         0.000         -0.196       -7.719
+shift   slow    3.208         0.000         0.066        0.000
+shift   fast    3.559         0.000         -0.196       -7.720
+======  ======  ============  ============  ===========  ===========
+
+* The worst setup path across the boundary is the synchronized reset into the
+  partitions' flops (recovery, 0.902 ns at func slow).
+* The band sums into the top's capture register miss hold by up to 0.015 ns
+  at the fast corner (``u_part1`` ``sum_q[38]``), before the top's hold repair.
+* The ADC interface holds by 0.034 ns at the fast corner (``DOUT[21]``) and
+  meets setup by 3.44 ns at the slow corner (``DPAIR[0]``).
+* The worst hold misses lie inside the top: scan data paths from ``u_regs``
+  into the geometry engine's flops behind its clock gate (-0.196 ns), and the
+  input ``img_ready`` into ``u_acq``.
+
+The check took about 25 s for the four sessions, with the export of both
+levels.
+
+ADC ring and keep-outs
+----------------------
+
+``scripts/check_adc_keepout.py`` reads the top's stage DEF that the flow wrote
+last, so the placed layout now and the routed one later, and checks that:
+
+* no instance lies within 30 um of ``u_adc``;
+* no wire or via of a digital signal net overlaps the macro, except where a net
+  reaches its own pin of the macro (within 0.5 um of that pin);
+* no top port of a digital net and no grid shape of another supply overlaps
+  the macro;
+* AVDD and AVSS touch no shape of another supply net on the same layer, are
+  special nets that join only ``u_adc`` and their ports, and no digital supply
+  net takes an AVDD or AVSS pin.
+
+The analog inputs (the nets on the macro's ``AIN`` pins) and AVDD and AVSS are
+not digital nets and may lie over the macro. The DEF's routing is read with
+each layer's default width and half-width end extensions, and a via by the
+shapes of its definition.
+
+``make check-adc-keepout`` runs it, and ``make test-adc-keepout`` runs
+``tests/cases/adc_keepout_bad/case.def``, which has a cell in the ring, a
+signal wire and a VDD strap over the macro, and a VDD strap that abuts AVDD.
+
+Last result, same run, on ``build/bomet_tfm/5_1_groute.def``: pass. The DEF
+held no detailed routing yet, so the wire and via test found nothing to judge.
+
+AVDD and AVSS current and drop
+------------------------------
+
+Sign-off's IR analysis of the top writes ``ir/NET.current.csv`` (the current
+in amperes through each segment and via of the solved grid, between two nodes
+given by layer and position in um) and ``ir/NET.voltage.csv`` (the voltage at
+each instance pin) into its run folder. ``scripts/check_analog_em.py`` reads
+these files for AVDD and AVSS, and the DEF that the run exported
+(``layout/final.def``), and checks:
+
+* every segment against the technology LEF's ``DCCURRENTDENSITY`` of its layer
+  in mA per um, times the width of the DEF shape that holds both its nodes,
+  measured across the segment;
+* every via against the figure of its cut layer in mA per cut, times the cuts
+  of the DEF via at that point;
+* each pin of ``u_adc`` against the ``DCCURRENTDENSITY`` property of that pin
+  in ``views/rxadc16.lef`` (15 mA per um over the pin's 20 um, so 300 mA). The
+  pin's current is what crosses its outline in the solved grid, or the LEF's
+  ``DCCURRENT`` estimate of 9 mA where that is larger;
+* the worst drop on each net against the specification's limit of 2% of
+  1.2 V, which is 24 mV.
+
+A missing or empty file, a header other than the solver's, a line that does
+not parse, or a segment or via that matches no shape of the net fails the
+check.
+
+``make check-analog-em`` runs it on ``build/signoff/bomet_tfm``, and
+``make test-analog-em`` runs ``tests/cases/analog_em_bad``, a small layout
+with a 2 um TopMetal1 strap carrying 40 mA, a two-cut TopVia2 carrying 25 mA
+and a drop of 30 mV.
+
+Last result: fail, because no sign-off run of the top has written its supply
+files yet. The script has not run on real sign-off files. We checked the file
+format on the solver's own output for the placed top (9 mA on each net, a drop
+of 0.009 mV, and one segment under the macro's pin), where it passed.

@@ -1,0 +1,31 @@
+# LAYOUT CHECKS OF THE TOP
+CHECKS ?= $(BUILD)/checks
+TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bomet_tfm_MACRO_LEFS)
+.PHONY: check-adc-keepout test-adc-keepout check-analog-em test-analog-em
+
+# ADC RING AND KEEP-OUTS
+# The latest stage's DEF of the top: placed now, routed later.
+check-adc-keepout:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_adc_keepout.py --level-dir $(BUILD)/bomet_tfm $(addprefix --lef ,$(TOP_LEFS)) \
+	  | tee $(CHECKS)/adc_keepout.txt
+
+test-adc-keepout:
+	$(PYTHON) scripts/check_adc_keepout.py --def tests/cases/adc_keepout_bad/case.def \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef views/rxadc16.lef \
+	  --expect-failure "FAIL  no cell within" --expect-failure "FAIL  no digital signal wire" \
+	  --expect-failure "FAIL  no grid shape" --expect-failure "FAIL  AVDD touches"
+
+# AVDD AND AVSS CURRENT AND DROP
+# Reads the current and voltage files of the last sign-off run of the top,
+# and the layout that run exported.
+SIGNOFF_TOP := $(BUILD)/signoff/bomet_tfm
+check-analog-em:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_analog_em.py --ir-dir $(SIGNOFF_TOP)/ir --def $(SIGNOFF_TOP)/layout/final.def \
+	  $(addprefix --lef ,$(TOP_LEFS)) | tee $(CHECKS)/analog_em.txt
+
+test-analog-em:
+	$(PYTHON) scripts/check_analog_em.py --ir-dir tests/cases/analog_em_bad/ir --def tests/cases/analog_em_bad/case.def \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef views/rxadc16.lef \
+	  --expect-failure "FAIL  AVDD: every segment and via within" --expect-failure "FAIL  AVDD: drop"

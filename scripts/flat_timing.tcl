@@ -1,0 +1,85 @@
+# LIBRARIES
+# One corner a session. The partition's own timing view is not read, so its
+# instances link to the partition netlist.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design bomet_tfm
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == tfm_part" *] { get_full_name $cell }]]
+if {[llength $partitions] != 4} {
+  error "flat: [llength $partitions] partition instances, expected 4"
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+  read_spef -path $instance $::env(PART_SPEF)
+}
+
+# CONSTRAINTS
+# The clock is propagated once a tree is built; a placed layout has none, so
+# its clock stays ideal.
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# SUMMARY
+set summary [open $::env(SUMMARY) w]
+foreach {level spef} [list top $::env(TOP_SPEF) partition $::env(PART_SPEF)] {
+  set record [open [regsub {_(slow|fast)\.spef$} $spef {.parasitics}]]
+  puts $summary "$mode $corner parasitics $level [string trim [read $record]]"
+  close $record
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {(\d+) unannotated drivers} $annotation -> unannotated]} {
+  set unannotated unknown
+}
+puts $summary "$mode $corner unannotated $unannotated"
+puts $summary "$mode $corner clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+foreach {check delay} {setup max hold min} {
+  set wns [sta::worst_slack_cmd $delay]
+  set tns [sta::total_negative_slack_cmd $delay]
+  puts $summary [format "%s %s %s wns %.4f tns %.4f" $mode $corner $check [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+}
+
+# PATHS ACROSS THE BOUNDARY
+# Every port pin of a partition instance, so that paths into, out of and
+# through the partitions are reported.
+set boundary [get_pins -hierarchical -filter "direction != internal" [lmap instance $partitions { string cat $instance /* }]]
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 5 -sort_by_slack]
+  foreach path $paths {
+    puts $summary [format "%s %s %s crossing %.4f %s %s" $mode $corner $check [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
+# ADC INTERFACE
+set adc [get_pins -quiet u_adc/*]
+if {[llength $adc] == 0} {
+  puts $summary "$mode $corner missing u_adc"
+}
+foreach {check delay} {setup max hold min} {
+  if {[llength $adc] == 0} {
+    break
+  }
+  foreach path [find_timing_paths -through $adc -path_delay $delay -group_path_count 3 -sort_by_slack] {
+    puts $summary [format "%s %s %s adc %.4f %s %s" $mode $corner $check [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+close $summary
+
+# REPORTS
+report_checks -path_delay max -through $boundary -group_path_count 3 -fields {slew cap input_pins} -digits 3
+report_checks -path_delay min -through $boundary -group_path_count 3 -fields {slew cap input_pins} -digits 3
+report_checks -path_delay max -group_path_count 3 -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+CROSSINGS_SHOWN = 3
+
+
+def check(args):
+    failures = []
+    rows = {}
+    crossings = {}
+    sources = set()
+    unannotated = {}
+    clocks = set()
+    for mode in MODES:
+        for corner in CORNERS:
+            path = Path(args.folder) / f"{mode}_{corner}.txt"
+            if not path.is_file():
+                failures.append(f"{mode} {corner}: {path} is missing; see {path.with_suffix('.log')}")
+                continue
+            for line in path.read_text().splitlines():
+                words = line.split()
+                if len(words) < 4 or words[:2] != [mode, corner]:
+                    failures.append(f"{path}: unparsed line '{line}'")
+                elif words[2] == "parasitics":
+                    sources.add(f"{words[3]} {' '.join(words[4:])}")
+                elif words[2] == "clock":
+                    clocks.add(words[3])
+                elif words[2] == "missing":
+                    failures.append(f"{mode} {corner}: no instance {words[3]}")
+                elif words[2] == "unannotated":
+                    unannotated[(mode, corner)] = words[3]
+                elif words[3] == "wns":
+                    rows[(mode, corner, words[2])] = (float(words[4]), float(words[6]))
+                elif words[3] in ("crossing", "adc"):
+                    crossings.setdefault((mode, corner, words[2], words[3]), []).append(
+                        (float(words[4]), words[5], words[6]))
+                else:
+                    failures.append(f"{path}: unparsed line '{line}'")
+
+    # SLACK
+    print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ns':>9} {'TNS ns':>11}")
+    for mode in MODES:
+        for corner in CORNERS:
+            for kind in ("setup", "hold"):
+                if (mode, corner, kind) not in rows:
+                    failures.append(f"{mode} {corner}: no {kind} slack")
+                    continue
+                wns, tns = rows[(mode, corner, kind)]
+                print(f"{mode:6} {corner:6} {kind:6} {wns:9.3f} {tns:11.3f}")
+                if wns < 0:
+                    failures.append(f"{mode} {corner} {kind} WNS {wns:.3f} ns")
+
+    # PATHS ACROSS THE BOUNDARY
+    for (mode, corner, kind, group), paths in sorted(crossings.items()):
+        title = "across the partition boundary" if group == "crossing" else "through the ADC's pins"
+        print(f"{mode} {corner} {kind}, worst paths {title}:")
+        for slack, start, end in sorted(paths)[:CROSSINGS_SHOWN]:
+            print(f"  {slack:8.3f}  {start} -> {end}")
+    for mode in MODES:
+        for corner in CORNERS:
+            for kind in ("setup", "hold"):
+                for group, what in (("crossing", "across the partition boundary"), ("adc", "through the ADC's pins")):
+                    if (mode, corner, kind, group) not in crossings:
+                        failures.append(f"{mode} {corner}: no {kind} path {what} was reported")
+
+    # PARASITICS
+    print(f"parasitics: {', '.join(sorted(sources)) or 'unknown'}")
+    extracted = bool(sources) and all(" extracted" in source for source in sources)
+    for key, count in sorted(unannotated.items()):
+        if not count.isdigit():
+            failures.append(f"{key[0]} {key[1]}: the annotation report was not read")
+        elif int(count) and extracted:
+            failures.append(f"{key[0]} {key[1]}: {count} drivers without extracted parasitics")
+    print(f"clock: {', '.join(sorted(clocks)) or 'unknown'}")
+    if not extracted or clocks != {"propagated"}:
+        print("note: some parasitics are the placer's estimate, or the clock is ideal, so these figures are estimates")
+    if not clocks:
+        failures.append("the clock's mode was not reported")
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print(f"flat timing failed, {len(failures)} findings" if failures else "flat timing passed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Gathers the flat timing runs of every mode and corner.")
+    parser.add_argument("--folder", required=True, help="the folder with MODE_CORNER.txt of each run")
+    parser.add_argument("--expect-failure", metavar="TEXT", action="append",
+                        help="pass only if the check fails with each TEXT in its output")
+    args = parser.parse_args()
+    if not args.expect_failure:
+        return check(args)
+
+    import contextlib
+    import io
+    buffer = io.StringIO()
+    with contextlib.redirect_stdout(buffer):
+        status = check(args)
+    print(buffer.getvalue(), end="")
+    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
+    if status == 0 or missing:
+        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
+        return 1
+    print("self-test: the bad case failed as expected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
