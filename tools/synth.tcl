@@ -48,8 +48,7 @@ foreach file [lsort [glob rtl/*.sv]] {
 read_rtl -top $level {*}$sources
 
 # REGISTERS
-# Registers keep their names and polarity, so that equivalence and the sign-off RTL check pair them by name. The kit's
-# only flop with a set pin is a scan flop, so a register that resets to 1 still stores its complement on a clear pin.
+# Registers keep their names and polarity, so that equivalence and the sign-off RTL check pair them by name.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -69,6 +68,8 @@ if {[llength $clock_gates]} {
 }
 
 # SYNTHESIS
+# Aim at 90% of the period, so that every logic path leaves the clock tree and routing about 0.8 ns.
+set_layout_estimate -figures {aim 0.9}
 synthesize -stages $out/stages
 
 # NETLIST
