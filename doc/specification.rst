@@ -28,7 +28,7 @@ elements ``4p`` to ``4p+3`` and holds one element SRAM per element
 (``u_mem0`` to ``u_mem3``).
 
 The sizing parameter ``LANES`` (package ``tfm_pkg``) sets the weighting lanes
-per partition. It may take any value from 1 to 8 and is 4 as built.
+per partition. It may take any value from 1 to 8 and is 5 as built.
 
 Numbers below are two's complement where signed. ``>>>`` is an arithmetic
 shift (floor division by a power of two), ``sat_N(v)`` clamps ``v`` to the

@@ -43,16 +43,22 @@ module tfm_adc_capture
   end
 
   // EN AND SYNC
+  // EN resets high, and the kit's only flop with a set pin is a scan flop. EN is therefore held
+  // inverted in a flop that resets to zero.
+  logic adc_off;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adc_en <= 1'b1;
+      adc_off <= 1'b0;
       adc_sync <= 1'b0;
     end else begin
       adc_sync <= ctrl_write & ctrl_data[1];
       if (ctrl_write) begin
-        adc_en <= ctrl_data[0];
+        adc_off <= ~ctrl_data[0];
       end
     end
   end
+
+  assign adc_en = ~adc_off;
 
 endmodule

@@ -21,9 +21,11 @@ module tfm_readout
   output logic ro_done
 );
 
-  // Beats that can be in flight from a read decision to the transfer of its second
-  // beat at one beat per cycle; a read is started only when both of its beats have room.
-  localparam int CAPACITY = 6;
+  // Beats in flight from a read decision to the transfer of its second beat, at one beat per cycle.
+  // A read starts only when both of its beats have room. The decision reads the reservation as
+  // registered, before the transfer of its own cycle is known, so that img_ready stays out of it.
+  // The queue holds one beat more to make up for that.
+  localparam int CAPACITY = 7;
   localparam int DEPTH = CAPACITY - 1;
 
   // PASS CONTROL
@@ -33,7 +35,6 @@ module tfm_readout
   logic [9:0] written_q;                        // words whose write has been presented
   logic [9:0] next_word_q;
   logic [2:0] reserved_q;                       // beats read and not yet transferred
-  logic [2:0] reserved_left;
   logic transfer;
   logic issue;
   logic [2:0] issue_q;
@@ -42,13 +43,12 @@ module tfm_readout
   assign start = follow_start || only_start;
   assign transfer = img_valid && img_ready;
   assign ro_done = transfer && img_last;
-  assign reserved_left = reserved_q - 3'(transfer);
   assign issue = active_q
               && !next_word_q[9]
               && next_word_q < written_q
               && !access_next
               && !issue_q[0]
-              && reserved_left <= 3'(CAPACITY - 2);
+              && reserved_q <= 3'(CAPACITY - 2);
   assign read_next = issue && !zero_q;
   assign read_word = next_word_q[8:0];
   assign ro_busy = active_q || start;
@@ -79,7 +79,7 @@ module tfm_readout
         next_word_q <= '0;
       else if (issue)
         next_word_q <= next_word_q + 10'd1;
-      reserved_q <= reserved_left + (issue ? 3'd2 : 3'd0);
+      reserved_q <= reserved_q - 3'(transfer) + (issue ? 3'd2 : 3'd0);
       issue_q <= {issue_q[1:0], issue};
       issue_word_q <= {issue_word_q[1:0], next_word_q[8:0]};
     end
@@ -151,12 +151,17 @@ module tfm_readout
   assign beat_last = envelope_last_q && half_q;
 
   // OUTPUT QUEUE
-  logic [DEPTH-1:0][64:0] queue_q;
+  // Every beat is written into the slot at the tail, which is free whenever a beat arrives, and the
+  // tail moves on only when the beat does not go straight to the output register. img_ready then
+  // reaches the pointers and the output register alone. Slots are selected by comparison, because
+  // DEPTH is not a power of two and an index past the end would leave the read undefined.
   localparam int INDEX_W = $clog2(DEPTH);
 
+  logic [DEPTH-1:0][64:0] queue_q;
   logic [INDEX_W-1:0] head_q;
   logic [INDEX_W-1:0] tail_q;
   logic [$clog2(DEPTH+1)-1:0] count_q;
+  logic [64:0] head_entry;
   logic load;
   logic bypass;
   logic push;
@@ -166,6 +171,13 @@ module tfm_readout
   assign pop = load && count_q != '0;
   assign bypass = load && count_q == '0 && envelope_valid_q;
   assign push = envelope_valid_q && !bypass;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++)
+      if (head_q == INDEX_W'(i))
+        head_entry = queue_q[i];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,17 +189,18 @@ module tfm_readout
       img_last <= 1'b0;
       img_data <= '0;
     end else begin
-      if (push) begin
-        queue_q[tail_q] <= {beat_last, beat};
+      for (int i = 0; i < DEPTH; i++)
+        if (envelope_valid_q && tail_q == INDEX_W'(i))
+          queue_q[i] <= {beat_last, beat};
+      if (push)
         tail_q <= tail_q == INDEX_W'(DEPTH - 1) ? '0 : tail_q + 1'b1;
-      end
       if (pop)
         head_q <= head_q == INDEX_W'(DEPTH - 1) ? '0 : head_q + 1'b1;
       count_q <= count_q + push - pop;
       if (load) begin
         img_valid <= pop || bypass;
         if (pop)
-          {img_last, img_data} <= queue_q[head_q];
+          {img_last, img_data} <= head_entry;
         else if (bypass)
           {img_last, img_data} <= {beat_last, beat};
       end

@@ -98,55 +98,78 @@ module tfm_regfile
   assign write_data = data[1:0];
 
   // SETTINGS
+  // Registers that reset to a value other than zero hold their difference from it, and every flop
+  // resets to zero. The kit's only flop with a set pin is a scan flop, and a flop that synthesis
+  // makes hold the complement instead is not paired by name in equivalence and sign-off.
+  localparam logic [COORD_W-1:0] PITCH_RESET = 16'h0010;
+  localparam logic [7:0] TABLE_RESET = 8'hFF;
+  localparam logic [31:0] GAIN_RESET = 32'h1010_1010;
+
+  logic [COORD_W-1:0] elem_pitch_flipped;
+  logic [COORD_W-1:0] pix_dx_flipped;
+  logic [COORD_W-1:0] pix_dz_flipped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate <= '0;
       probe_offset <= '0;
       elem_x0 <= '0;
-      elem_pitch <= 16'h0010;
+      elem_pitch_flipped <= '0;
       pix_x0 <= '0;
-      pix_dx <= 16'h0010;
+      pix_dx_flipped <= '0;
       pix_z0 <= '0;
-      pix_dz <= 16'h0010;
+      pix_dz_flipped <= '0;
     end else if (write_cycle) begin
       case (address)
         ADDR_GATE: gate <= data[7:0];
         ADDR_PROBE_OFFSET: probe_offset <= data[7:0];
         ADDR_ELEM_X0: elem_x0 <= data[15:0];
-        ADDR_ELEM_PITCH: elem_pitch <= data[15:0];
+        ADDR_ELEM_PITCH: elem_pitch_flipped <= data[15:0] ^ PITCH_RESET;
         ADDR_PIX_X0: pix_x0 <= data[15:0];
-        ADDR_PIX_DX: pix_dx <= data[15:0];
+        ADDR_PIX_DX: pix_dx_flipped <= data[15:0] ^ PITCH_RESET;
         ADDR_PIX_Z0: pix_z0 <= data[15:0];
-        ADDR_PIX_DZ: pix_dz <= data[15:0];
+        ADDR_PIX_DZ: pix_dz_flipped <= data[15:0] ^ PITCH_RESET;
         default: ;
       endcase
     end
   end
 
+  assign elem_pitch = elem_pitch_flipped ^ PITCH_RESET;
+  assign pix_dx = pix_dx_flipped ^ PITCH_RESET;
+  assign pix_dz = pix_dz_flipped ^ PITCH_RESET;
+
   // TABLES
+  logic [63:0][7:0] dir_flipped;
+  logic [63:0][7:0] trans_flipped;
+  logic [31:0][31:0] gain_flipped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dir_table <= {64{8'hFF}};
+      dir_flipped <= '0;
     end else if (write_cycle & in_dir) begin
-      dir_table[address[5:0]] <= data[7:0];
+      dir_flipped[address[5:0]] <= data[7:0] ^ TABLE_RESET;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trans_table <= {64{8'hFF}};
+      trans_flipped <= '0;
     end else if (write_cycle & in_trans) begin
-      trans_table[address[5:0]] <= data[7:0];
+      trans_flipped[address[5:0]] <= data[7:0] ^ TABLE_RESET;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_table <= {32{32'h1010_1010}};
+      gain_flipped <= '0;
     end else if (write_cycle & in_gain) begin
-      gain_table[address[4:0]] <= data;
+      gain_flipped[address[4:0]] <= data ^ GAIN_RESET;
     end
   end
+
+  assign dir_table = dir_flipped ^ {64{TABLE_RESET}};
+  assign trans_table = trans_flipped ^ {64{TABLE_RESET}};
+  assign gain_table = gain_flipped ^ {32{GAIN_RESET}};
 
   // READ MUX
   logic [7:0] dir_read;

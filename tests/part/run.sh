@@ -24,7 +24,7 @@ failed=0
 for n in $lanes; do
   work=$build/lanes$n
   mkdir -p "$work"
-  sed "s/parameter int LANES = 4;/parameter int LANES = $n;/" rtl/tfm_pkg.sv > "$work/tfm_pkg.sv"
+  sed "s/parameter int LANES = [0-9]*;/parameter int LANES = $n;/" rtl/tfm_pkg.sv > "$work/tfm_pkg.sv"
 
   # LINT
   verilator --lint-only -Wall "${options[@]}" --top-module tfm_part tests/part/lint.vlt \
