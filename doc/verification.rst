@@ -117,3 +117,12 @@ them:
 
 The saturation and the generic hold registers are part of the formula and
 of the LANES range respectively, so they stay.
+
+The partition's own run (``signoff run signoff/tfm_part.toml --only
+lock,design,bench,mutants``, the partition tested where it stands in the top's
+bench) passed both bars too. Its four survivors are of the same kinds: the
+element SRAM's read enable during writes, a weight register that is loaded
+before its first use, the previous-pixel weight copy loaded in the other
+cycles (pixels are at least two cycles apart, so it holds the same value), and
+an inverted top bit of the window count, whose last value 3,276 is reached at
+the same window either way.

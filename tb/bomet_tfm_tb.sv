@@ -156,9 +156,16 @@ module bomet_tfm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // POWER-ON RESET
+  // A falling edge at 1 ns resets every flop before the first clock edge,
+  // whatever state the simulation starts from.
+  initial begin
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
+  end
+
   // START
   initial begin
-    rst_n = 1'b0;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 12'd0;
