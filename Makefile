@@ -30,6 +30,7 @@ CORNER_NAME_fast := fast_1p32V_m40C
 RTL := $(sort $(wildcard rtl/*.sv))
 TOOLS_MK := tools/tools.mk
 FLOW_COMMON := flow/common/open.tcl flow/common/settings.tcl flow/common/report.tcl flow/scan.tcl $(TOOLS_MK)
+KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
 
 # PARTITION
 tfm_part_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -39,6 +40,7 @@ tfm_part_LIBS_slow := $(STD_LIBS_slow) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_S
 tfm_part_LIBS_typ := $(STD_LIBS_typ) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_typ).lib
 tfm_part_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_fast).lib
 tfm_part_INPUTS :=
+tfm_part_GDS := $(PLATFORM)/gds/$(tfm_part_SRAM).gds
 tfm_part_PICTURE_WIDTH := 600
 
 # TOP
@@ -53,10 +55,38 @@ bomet_tfm_LIBS_typ := $(STD_LIBS_typ) $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_S
 bomet_tfm_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_fast).lib \
   views/rxadc16_$(CORNER_NAME_fast).lib $(ABSTRACT)/tfm_part_fast.lib
 bomet_tfm_INPUTS := views/rxadc16.lef $(wildcard views/rxadc16_*.lib)
+bomet_tfm_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part/6_final.gds
+# The top's GDS takes in the partition's.
+bomet_tfm_FINISH_AFTER = $(call stamp,tfm_part,finish)
 # Cells of the top show only above about 3 um a pixel.
 bomet_tfm_PICTURE_WIDTH := 900
 
 LEVELS := tfm_part bomet_tfm
+
+# STAGES
+# Each layout stage reads the database of the one before and writes its own,
+# with a DEF beside it. Stages behind the clock tree read the constraints
+# with the tree marked built.
+LAYOUT_STAGES := floorplan pdn place cts groute route eco finish
+DB_floorplan := 1_floorplan
+DB_pdn := 2_pdn
+DB_place := 3_place
+DB_cts := 4_cts
+DB_groute := 5_1_groute
+DB_route := 5_2_route
+DB_eco := 5_3_eco
+DB_finish := 6_final
+PREVIOUS_pdn := floorplan
+PREVIOUS_place := pdn
+PREVIOUS_cts := place
+PREVIOUS_groute := cts
+PREVIOUS_route := groute
+PREVIOUS_eco := route
+PREVIOUS_finish := eco
+TREE_STAGES := groute route eco finish
+STAGE_INPUTS_floorplan := flow/LEVEL/floorplan.tcl flow/LEVEL/pins.tcl
+STAGE_INPUTS_place := flow/LEVEL/place.tcl flow/LEVEL/pins.tcl
+STAGE_INPUTS_finish := flow/LEVEL/finish.tcl flow/common/gds.py
 
 # STAMPS
 # A stage is done when its stamp, named by a hash of its inputs' content and
@@ -64,43 +94,62 @@ LEVELS := tfm_part bomet_tfm
 # checkout lays the files anew.
 content_hash = $(firstword $(shell { echo '$(1)'; cat $(sort $(wildcard $(2))) /dev/null; } | sha256sum))
 stamp = $(BUILD)/$(1)/stamps/$(2)-$(KEY_$(1)_$(2))
+stage_inputs = $(subst LEVEL,$(1),$(or $(STAGE_INPUTS_$(2)),flow/LEVEL/$(2).tcl))
 
 # A netlist given on the command line (NETLIST_tfm_part=...) takes the place
 # of synthesis.
 define level_keys
 KEY_$(1)_synth := $$(if $$(NETLIST_$(1)),$$(call content_hash,given,$$(NETLIST_$(1))),$$(call content_hash,$(1) $$(KEY_tfm_part_abstract_for_$(1)),$$(RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_INPUTS) $(TOOLS_MK)))
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
-KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$(FLOW_COMMON) $$($(1)_SDC) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl)
-KEY_$(1)_pdn := $$(call content_hash,$$(KEY_$(1)_floorplan),$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
-KEY_$(1)_place := $$(call content_hash,$$(KEY_$(1)_pdn),$(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/place.tcl flow/$(1)/pins.tcl)
+KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$(FLOW_COMMON) $$($(1)_SDC) flow/$(1)/settings.tcl $$(call stage_inputs,$(1),floorplan))
+$$(foreach stage,$$(filter-out floorplan,$(LAYOUT_STAGES)),$$(eval KEY_$(1)_$$(stage) := $$(call content_hash,$$(KEY_$(1)_$$(PREVIOUS_$$(stage))),$(FLOW_COMMON) $$($(1)_SDC) flow/$(1)/settings.tcl $$(call stage_inputs,$(1),$$(stage)))))
 endef
 
 KEY_tfm_part_abstract_for_tfm_part :=
 $(eval $(call level_keys,tfm_part))
-KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_place),$(FLOW_COMMON) flow/tfm_part/abstract.tcl $(tfm_part_SDC))
+# The abstract comes from the routed partition; ABSTRACT_FROM=place gives an
+# early one from the placement.
+ABSTRACT_FROM ?= finish
+KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_$(ABSTRACT_FROM)),$(FLOW_COMMON) flow/tfm_part/abstract.tcl $(tfm_part_SDC))
 KEY_tfm_part_abstract_for_bomet_tfm := $(KEY_tfm_part_abstract)
 $(eval $(call level_keys,bomet_tfm))
 
 # Each stage runs from the root, with its own log and a line of run time.
-# $(1) level, $(2) stage, $(3) script, $(4) input database or empty
+# $(1) level, $(2) stage
 define run_stage
 	rm -f $(BUILD)/$(1)/stamps/$(2)-*
 	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs
 	start=$$$$(date +%s); \
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$($(1)_SDC) \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" CORNERS="slow fast" LIBS_slow="$($(1)_LIBS_slow)" LIBS_fast="$($(1)_LIBS_fast)" \
-	$(if $(4),IN_DB=$(BUILD)/$(1)/$(4).odb) \
-	$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null; \
+	CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) \
+	$(if $(PREVIOUS_$(2)),IN_DB=$(BUILD)/$(1)/$(DB_$(PREVIOUS_$(2))).odb) \
+	$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(firstword $(call stage_inputs,$(1),$(2))) > /dev/null; \
 	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/runtimes.txt
+endef
+
+# The finished layout is streamed with the cells' and macros' own layouts.
+define merge_gds
+	start=$$$$(date +%s); \
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$(BUILD)/$(1)/6_final.gds \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $($(1)_GDS)" \
+	  -r flow/common/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1; \
+	echo "$(1) gds $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/runtimes.txt
+endef
+
+define stage_rule
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call stamp,$(1),$(2))
+$(call stamp,$(1),$(2)): $(call stamp,$(1),$(or $(PREVIOUS_$(2)),synth)) $(if $(filter finish,$(2)),$($(1)_FINISH_AFTER))
+	$(call run_stage,$(1),$(2))
+	$(if $(filter finish,$(2)),$(call merge_gds,$(1)))
 	touch $$@
 endef
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1) early-$(1) picture-$(1)
+.PHONY: synth-$(1) check-$(1) check-flow-$(1) early-$(1) picture-$(1) signoff-$(1)
 synth-$(1): $(call stamp,$(1),synth)
-floorplan-$(1): $(call stamp,$(1),floorplan)
-pdn-$(1): $(call stamp,$(1),pdn)
-place-$(1): $(call stamp,$(1),place)
 
 # The top is synthesized against the partition's timing view.
 $(call stamp,$(1),synth): $(if $(filter bomet_tfm,$(1)),$(call stamp,tfm_part,abstract))
@@ -109,31 +158,32 @@ $(call stamp,$(1),synth): $(if $(filter bomet_tfm,$(1)),$(call stamp,tfm_part,ab
 	$(if $(findstring command,$(origin NETLIST_$(1))),test -f $(NETLIST_$(1)),$(SYNTH) $(1) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/logs/synth.log)
 	touch $$@
 
-$(call stamp,$(1),floorplan): $(call stamp,$(1),synth)
-	$(call run_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,)
-
-$(call stamp,$(1),pdn): $(call stamp,$(1),floorplan)
-	$(call run_stage,$(1),pdn,flow/$(1)/pdn.tcl,1_floorplan)
-
-$(call stamp,$(1),place): $(call stamp,$(1),pdn)
-	$(call run_stage,$(1),place,flow/$(1)/place.tcl,2_pdn)
-
 check-$(1): place-$(1)
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_place.def \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$($(1)_MACRO_LEFS))
 
+# The routed level against the gate of CI: constraints, macros, supplies,
+# routing and slack, with signoff/pending for the misses that stand.
+check-flow-$(1): eco-$(1)
+	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --pending signoff/pending
+
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def
 
-picture-$(1): place-$(1)
+signoff-$(1): finish-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS)
+
+picture-$(1): place-$(1) finish-$(1)
 	mkdir -p runs
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/3_place.def IMAGE=runs/$(1)_place.png WIDTH=$($(1)_PICTURE_WIDTH) \
-	LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log
+	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
+	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
+	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log &&) true
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
 # PARTITION ABSTRACT
 # Each corner's timing view is written in a session of its own, from the
@@ -142,25 +192,31 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: abstract-tfm_part
 abstract-tfm_part: $(call stamp,tfm_part,abstract)
 
-$(call stamp,tfm_part,abstract): $(call stamp,tfm_part,place)
+$(call stamp,tfm_part,abstract): $(call stamp,tfm_part,$(ABSTRACT_FROM))
 	rm -f $(BUILD)/tfm_part/stamps/abstract-*
 	mkdir -p $(ABSTRACT)
 	grep -v '^[[:space:]]*set_driving_cell' $(tfm_part_SDC) > $(ABSTRACT)/tfm_part_views.sdc
-	$(foreach corner,$(CORNERS),LEVEL=tfm_part RESULTS=$(ABSTRACT) IN_DB=$(BUILD)/tfm_part/3_place.odb \
+	$(foreach corner,$(CORNERS),LEVEL=tfm_part RESULTS=$(ABSTRACT) IN_DB=$(BUILD)/tfm_part/$(DB_$(ABSTRACT_FROM)).odb \
 	  SDC=$(ABSTRACT)/tfm_part_views.sdc MACRO_LEFS="$(tfm_part_MACRO_LEFS)" \
+	  CLOCK_TREE_BUILT=$(if $(filter $(ABSTRACT_FROM),$(TREE_STAGES)),1,0) \
 	  CORNERS=$(corner) LIBS_$(corner)="$(tfm_part_LIBS_$(corner))" \
 	  $(PNR) -log $(BUILD)/tfm_part/logs/abstract_$(corner).log flow/tfm_part/abstract.tcl > /dev/null &&) true
 	touch $@
 
 # WHOLE FLOW
-.PHONY: all ci-flow checks pictures early clean-flow tool-versions
+# CI runs every level through detailed routing and holds it to the gate.
+.PHONY: all ci-flow checks flow-gate-test pictures early clean-flow tool-versions
 all: ci-flow
 
-ci-flow: place-tfm_part abstract-tfm_part place-bomet_tfm checks
+ci-flow: eco-tfm_part abstract-tfm_part eco-bomet_tfm checks
 
-checks: check-tfm_part check-bomet_tfm
+checks: check-tfm_part check-bomet_tfm check-flow-tfm_part check-flow-bomet_tfm flow-gate-test
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan_bad \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(tfm_part_MACRO_LEFS)
+
+# The gate must fail on a level whose reports hold every kind of fault.
+flow-gate-test:
+	$(PYTHON) scripts/check_flow.py --self-test tests/cases/flow_bad
 
 pictures: picture-tfm_part picture-bomet_tfm
 

@@ -73,6 +73,10 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
+[[timing.macro_pin]]
+name = ["u_img*.u_macro/A_DOUT*"]
+reason = "The kit's 512x64 SRAM views give each read data pin a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that even the read register's own pin breaks. The read registers sit at these pins, and the pins are held to the constraints' limits."
+
 [[timing.analog_port]]
 name = ["ain*"]
 reason = "The ADC's analog inputs go straight from the ports to the macro's AIN pins, which have no timing arcs."

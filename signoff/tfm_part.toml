@@ -1,10 +1,14 @@
 include = "signoff/tfm_part.limits.toml"
 design = "designs/tfm_part.json"
 
+# A run on a copy of the layout names its folder: -D layout=FOLDER.
+[vars]
+layout = "build/tfm_part"
+
 [files]
-synth = "build/tfm_part/synth/tfm_part.v"
-def = "build/tfm_part/6_final.def"
-gds = "build/tfm_part/6_final.gds"
+synth = "$layout/synth/tfm_part.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -16,6 +20,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "rxadc16"
+lef = "views/rxadc16.lef"
+lib = { slow_1p08V_125C = "views/rxadc16_slow_1p08V_125C.lib", typ_1p20V_25C = "views/rxadc16_typ_1p20V_25C.lib", fast_1p32V_m40C = "views/rxadc16_fast_1p32V_m40C.lib" }
 model = ["tb/rxadc16.sv"]
 
 # MODES

@@ -34,7 +34,13 @@ if {[info exists ::env(IN_DB)]} {
 }
 
 # CONSTRAINTS
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the SDC reads from clock_tree_built.
+set clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(SDC)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(IN_DB)]} {

@@ -1,6 +1,21 @@
 source flow/common/open.tcl
+source flow/common/report.tcl
 
 set corner $::env(CORNERS)
+
+# PARASITICS
+# A routed partition is extracted, a placed one estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set parasitics extraction
+}
+stage_parasitics
 
 # LAYOUT VIEW
 # Every layer in use is closed over the block, so the top reaches it only at

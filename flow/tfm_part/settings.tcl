@@ -1,5 +1,5 @@
 # OUTLINE
-set core_sites 1750                  ;# 840.00 um
+set core_sites 1879                  ;# 901.92 um
 set core_rows 267                    ;# 1,009.26 um
 set core_margin 3.84                 ;# x; y keeps one row height
 set core_margin_y 3.78
@@ -24,8 +24,23 @@ set sram_strap_offset 6.0
 
 # PLACEMENT
 set place_density 0.72
+set lower_channel_units {u_filter_bank.*}
 
 # SCAN
 set scan_chains {0 1}
 set scan_exclude {}
 set scan_band 40.0                   ;# serpentine band height, um
+
+# CLOCK TREE
+set clock_max_skew 0.15
+
+# REPAIR
+# The SRAMs ask up to 0.40 ns of hold at the fast corner, and the routed
+# wires still move it, so hold is repaired with this much in hand.
+set setup_margin 0.1
+set hold_margin 0.1
+set eco_setup_margin 0.05            ;# on extracted wires
+set eco_hold_margin 0.05
+
+# ROUTING
+set antenna_margin 30                ;# percent below the kit's ratios
