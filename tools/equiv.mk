@@ -5,8 +5,8 @@
 
 # Wall seconds for each proof, and the layout stage whose DEF is proved.
 EQUIV_BUDGET ?= 300
-EQUIV_STAGE ?= place
-EQUIV_DEF ?= 3_place
+EQUIV_STAGE ?= finish
+EQUIV_DEF ?= 6_final
 
 # The sources as synthesis reads them: the package first, and the top without the partition's RTL, which its
 # timing view replaces.
