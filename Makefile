@@ -227,3 +227,33 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# PROOFS AND PROJECT CHECKS
+include tools/equiv.mk
+include tools/checks.mk
+include scripts/checks.mk
+
+# FUNCTION
+# Sign-off's lock, design, bench and mutant checks at each level, each run in
+# its own folder.
+.PHONY: function-tfm_part function-bomet_tfm model-test
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# CONTINUOUS INTEGRATION
+# The test command. The flow runs at full size through detailed routing and
+# the final netlist at every level, which the proofs then compare with the RTL.
+.PHONY: ci signoff
+ci: model-test function-tfm_part function-bomet_tfm ci-flow finish-tfm_part finish-bomet_tfm early \
+  equiv-tfm_part equiv-bomet_tfm project-check-tests
+
+# SIGN-OFF
+# Every level from its committed files to GDS, the whole sign-off of the
+# partition and then of the top, and the project's own checks.
+signoff: finish-tfm_part finish-bomet_tfm
+	signoff run signoff/tfm_part.toml -j $(THREADS)
+	signoff run signoff/bomet_tfm.toml -j $(THREADS)
+	$(MAKE) project-checks
