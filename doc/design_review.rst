@@ -36,7 +36,7 @@ First review
        first firing's gate is serial. The specification gives the earliest
        accepted strobe, and the plan the largest gate (78 samples at five
        lanes).
-     - ``gate_limits`` at the largest gate; ``early_strobes`` at all eight
+     - ``gate`` at the largest gate; ``early`` at all eight
        pair phases.
    * - DR3
      - A per-pixel sum in the partition made the return path 21 cycles at one
@@ -54,7 +54,7 @@ First review
      - medium
      - The accumulator reads each word once, adds both pixels and writes it
        once, in a fixed slot order.
-     - ``geometry_edges`` with different reflectors in even and odd pixels;
+     - ``geometry`` with different reflectors in even and odd pixels;
        an assertion that no image SRAM gets two accesses in one cycle.
    * - DR5
      - ``fire`` carries no element number, so a dropped strobe shifted every
@@ -62,8 +62,8 @@ First review
      - high
      - The firing index advances on every strobe; a dropped firing
        contributes nothing and is counted and flagged.
-     - ``early_strobes``; ``reset_*`` runs with a strobe in the first cycle
-       after reset; ``ready_stall``.
+     - ``early``; ``reset_*`` runs with a strobe in the first cycle
+       after reset; ``stall``.
    * - DR6
      - A pair delay of up to 511 against 256 stored samples read an unrelated
        word, pixels above a non-zero gate gave negative addresses, and a pixel
@@ -72,13 +72,13 @@ First review
      - The address is the pair delay less the gate and offset, a term outside
        0 to 255 gets weight zero, and the path length is clamped to 2
        samples.
-     - ``geometry_edges``.
+     - ``geometry``.
    * - DR7
      - The accumulate add wrapped, so a saturated reflector read as background.
      - medium
      - Saturating accumulate, with the per-firing scaling in the
        specification.
-     - ``saturation``.
+     - ``saturate``.
    * - DR8
      - The plan's 62% utilization is not sign-off's utilisation_pct; sized to
        the latter the die grows past 7 mm2.
@@ -113,7 +113,7 @@ Second review
      - The strobe of firing 15 ends the frame even when dropped. A
        readout-only pass then follows the last accepted firing's compute, and
        the next frame's first compute waits for it.
-     - ``early_strobes`` with the strobe of firing 15 dropped.
+     - ``early`` with the strobe of firing 15 dropped.
    * - SR2
      - The partition had to subtract the gate and offset, which no port
        carried, and a 9-bit transmit field wrapped at a gate of 200, adding a
@@ -122,7 +122,7 @@ Second review
      - The top subtracts twice the gate and offset latched for the firing, and
        ``pix_tx_delay`` is a 10-bit signed field, saturated. The partition
        range-checks the full sum.
-     - ``gate_limits`` at a gate of 200.
+     - ``gate`` at a gate of 200.
    * - SR3
      - The ADC view had no earliest output change, so the hold check at the
        ADC interface proved nothing.
@@ -137,4 +137,4 @@ Second review
      - high
      - Each accepted strobe saves its own index with the firing, and compute
        uses that copy.
-     - ``early_strobes`` with a strobe dropped during firing 4's window.
+     - ``early`` with a strobe dropped during firing 4's window.

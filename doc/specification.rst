@@ -103,7 +103,9 @@ cycles apart (6,200 at four lanes). The earliest accepted strobe of firing
 ``cap_pair(c) = 0``; the strobe one cycle earlier is dropped.
 
 The first cycle in which a strobe is accepted after reset is the first cycle
-after reset (see Reset).
+after reset (see Reset). Only the first firing's gate delay adds to the frame,
+and at five lanes the frame limit holds for gates up to 78 samples (the
+implementation plan derives it).
 
 Frame bookkeeping is done at the strobe, in strobe order:
 

@@ -1,0 +1,103 @@
+BOMET-TFM runs
+==============
+
+One row per run that decided something. Setup is the worst slack at the slow
+corner and hold at the fast corner, both on the stage's own parasitics
+(estimated up to global route, extracted after routing). Overflow counts
+global-route edges over the adjusted capacity. Area is the die's. Commits are
+those whose files the run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 11 9 9 9 10 7 10
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - setup WNS, ns
+     - setup TNS, ns
+     - hold WNS, ns
+     - overflow
+     - DRC
+     - area, mm2
+   * - first placement, four lanes
+     - partition
+     - 0b4a66a
+     - placement
+     - +0.486
+     - 0
+     - -0.247
+     - not run
+     - not run
+     - 0.862
+   * - first placement, four lanes
+     - top
+     - 0b4a66a
+     - placement
+     - +0.143
+     - 0
+     - -0.253
+     - not run
+     - not run
+     - 6.128
+   * - LANES trial (``lanes_trial.rst``)
+     - both
+     - 17f6fcb
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - five lanes, routed (``tfm_part_layout.rst``)
+     - partition
+     - 007b779
+     - GDS
+     - +0.510
+     - 0
+     - +0.098
+     - 0 (518 edges over adjusted, all with free tracks)
+     - 0
+     - 0.925
+   * - sign-off r2 (``tfm_part_signoff.rst``)
+     - partition
+     - 007b779
+     - whole sign-off
+     - +0.560
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 0.925
+   * - five lanes, routed (``bomet_tfm_layout.rst``)
+     - top
+     - 007b779
+     - GDS
+     - +0.052
+     - 0
+     - +0.083
+     - 9,937 edges over adjusted
+     - 0
+     - 6.925
+
+Function runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - run
+     - commit
+     - result
+   * - bench, mutants (top configuration)
+     - c773e8c
+     - bench 11 of 11 runs, mutants pass both bars, 7 survivors traced in the
+       verification notes
+   * - bench, mutants (partition configuration)
+     - c773e8c
+     - pass, 4 survivors traced in the verification notes
+   * - coverage (top configuration)
+     - 3d546b7
+     - lines 100% (855 of 855), branches 99.46% (369 of 371)
