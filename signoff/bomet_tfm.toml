@@ -1,10 +1,15 @@
 include = "signoff/bomet_tfm.limits.toml"
 design = "design.json"
 
+# A run on a copy of the layouts names their folders: -D layout=FOLDER -D partition=FOLDER.
+[vars]
+layout = "build/bomet_tfm"
+partition = "build/tfm_part"
+
 [files]
-synth = "build/bomet_tfm/synth/bomet_tfm.v"
-def = "build/bomet_tfm/6_final.def"
-gds = "build/bomet_tfm/6_final.gds"
+synth = "$layout/synth/bomet_tfm.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -21,9 +26,9 @@ model = ["tb/rxadc16.sv"]
 
 [[macro]]
 name = "tfm_part"
-lef = "build/tfm_part/abstract/tfm_part.lef"
-gds = "build/tfm_part/6_final.gds"
-lib = { slow_1p08V_125C = "build/tfm_part/abstract/tfm_part_slow.lib", typ_1p20V_25C = "build/tfm_part/abstract/tfm_part_typ.lib", fast_1p32V_m40C = "build/tfm_part/abstract/tfm_part_fast.lib" }
+lef = "$partition/abstract/tfm_part.lef"
+gds = "$partition/6_final.gds"
+lib = { slow_1p08V_125C = "$partition/abstract/tfm_part_slow.lib", typ_1p20V_25C = "$partition/abstract/tfm_part_typ.lib", fast_1p32V_m40C = "$partition/abstract/tfm_part_fast.lib" }
 
 # MODES
 [[mode]]
