@@ -3,6 +3,7 @@ SYNTH = gatesyn tools/synth.tcl
 
 # LAYOUT
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # SIMULATION
 SIM = poppy
