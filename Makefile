@@ -29,7 +29,7 @@ CORNER_NAME_fast := fast_1p32V_m40C
 
 RTL := $(sort $(wildcard rtl/*.sv))
 TOOLS_MK := tools/tools.mk
-FLOW_COMMON := flow/common/open.tcl flow/common/settings.tcl flow/common/report.tcl flow/scan.tcl $(TOOLS_MK)
+FLOW_COMMON := flow/common/open.tcl flow/common/settings.tcl flow/common/report.tcl flow/scan.tcl $(TOOLS_MK) $(PNR_HOOKS)
 KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
 
 # PARTITION
@@ -58,8 +58,10 @@ bomet_tfm_INPUTS := views/rxadc16.lef $(wildcard views/rxadc16_*.lib)
 bomet_tfm_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part/6_final.gds
 # The top's GDS takes in the partition's.
 bomet_tfm_FINISH_AFTER = $(call stamp,tfm_part,finish)
+# The ADC stays a black box in the top's GDS.
+bomet_tfm_BLACK_BOXES := rxadc16
 # Cells of the top show only above about 3 um a pixel.
-bomet_tfm_PICTURE_WIDTH := 900
+bomet_tfm_PICTURE_WIDTH := 1150
 
 LEVELS := tfm_part bomet_tfm
 
@@ -110,9 +112,12 @@ $(eval $(call level_keys,tfm_part))
 # The abstract comes from the routed partition; ABSTRACT_FROM=place gives an
 # early one from the placement.
 ABSTRACT_FROM ?= finish
-KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_$(ABSTRACT_FROM)),$(FLOW_COMMON) flow/tfm_part/abstract.tcl $(tfm_part_SDC))
+ABSTRACT_FROM_tfm_part := $(ABSTRACT_FROM)
+ABSTRACT_FROM_bomet_tfm := finish
+KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_$(ABSTRACT_FROM)),$(FLOW_COMMON) flow/common/abstract.tcl $(tfm_part_SDC))
 KEY_tfm_part_abstract_for_bomet_tfm := $(KEY_tfm_part_abstract)
 $(eval $(call level_keys,bomet_tfm))
+KEY_bomet_tfm_abstract := $(call content_hash,$(KEY_bomet_tfm_finish),$(FLOW_COMMON) flow/common/abstract.tcl $(bomet_tfm_SDC))
 
 # Each stage runs from the root, with its own log and a line of run time.
 # $(1) level, $(2) stage
@@ -122,18 +127,20 @@ define run_stage
 	start=$$$$(date +%s); \
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$($(1)_SDC) \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" CORNERS="slow fast" LIBS_slow="$($(1)_LIBS_slow)" LIBS_fast="$($(1)_LIBS_fast)" \
-	CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) \
+	CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) PNR_HOOKS=$(PNR_HOOKS) \
 	$(if $(PREVIOUS_$(2)),IN_DB=$(BUILD)/$(1)/$(DB_$(PREVIOUS_$(2))).odb) \
 	$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(firstword $(call stage_inputs,$(1),$(2))) > /dev/null; \
 	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/runtimes.txt
 endef
 
 # The finished layout is streamed with the cells' and macros' own layouts.
+# KLayout finds LEF files relative to the DEF's folder, so the project's own
+# views are passed by absolute path.
 define merge_gds
 	start=$$$$(date +%s); \
 	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$(BUILD)/$(1)/6_final.gds \
-	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
-	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $($(1)_GDS)" \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $($(1)_MACRO_LEFS))" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(abspath $($(1)_GDS))" -rd black_boxes="$($(1)_BLACK_BOXES)" \
 	  -r flow/common/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1; \
 	echo "$(1) gds $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/runtimes.txt
 endef
@@ -174,34 +181,56 @@ early-$(1): place-$(1)
 signoff-$(1): finish-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS)
 
+# The pictures are cut to 32 colours to keep them small.
 picture-$(1): place-$(1) finish-$(1)
 	mkdir -p runs
 	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
 	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
 	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log &&) true
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log && \
+	  magick runs/$(1)_$(stage).png -colors 32 runs/$(1)_$(stage).png &&) true
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-# PARTITION ABSTRACT
+# ABSTRACTS
 # Each corner's timing view is written in a session of its own, from the
 # constraints without set_driving_cell, so that no view carries another
-# corner's delays or the driver's delay.
-.PHONY: abstract-tfm_part
-abstract-tfm_part: $(call stamp,tfm_part,abstract)
+# corner's delays or the driver's delay. The slow session also writes the LEF
+# and the netlist, and every session leaves its corner's SPEF.
+define abstract_rule
+.PHONY: abstract-$(1)
+abstract-$(1): $(call stamp,$(1),abstract)
 
-$(call stamp,tfm_part,abstract): $(call stamp,tfm_part,$(ABSTRACT_FROM))
-	rm -f $(BUILD)/tfm_part/stamps/abstract-*
-	mkdir -p $(ABSTRACT)
-	grep -v '^[[:space:]]*set_driving_cell' $(tfm_part_SDC) > $(ABSTRACT)/tfm_part_views.sdc
-	$(foreach corner,$(CORNERS),LEVEL=tfm_part RESULTS=$(ABSTRACT) IN_DB=$(BUILD)/tfm_part/$(DB_$(ABSTRACT_FROM)).odb \
-	  SDC=$(ABSTRACT)/tfm_part_views.sdc MACRO_LEFS="$(tfm_part_MACRO_LEFS)" \
-	  CLOCK_TREE_BUILT=$(if $(filter $(ABSTRACT_FROM),$(TREE_STAGES)),1,0) \
-	  CORNERS=$(corner) LIBS_$(corner)="$(tfm_part_LIBS_$(corner))" \
-	  $(PNR) -log $(BUILD)/tfm_part/logs/abstract_$(corner).log flow/tfm_part/abstract.tcl > /dev/null &&) true
-	touch $@
+$(call stamp,$(1),abstract): $(call stamp,$(1),$(ABSTRACT_FROM_$(1)))
+	rm -f $(BUILD)/$(1)/stamps/abstract-*
+	mkdir -p $(BUILD)/$(1)/abstract
+	grep -v '^[[:space:]]*set_driving_cell' $($(1)_SDC) > $(BUILD)/$(1)/abstract/$(1)_views.sdc
+	$(foreach corner,$(CORNERS),LEVEL=$(1) RESULTS=$(BUILD)/$(1)/abstract IN_DB=$(BUILD)/$(1)/$(DB_$(ABSTRACT_FROM_$(1))).odb \
+	  SDC=$(BUILD)/$(1)/abstract/$(1)_views.sdc MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	  CLOCK_TREE_BUILT=$(if $(filter $(ABSTRACT_FROM_$(1)),$(TREE_STAGES)),1,0) \
+	  CORNERS=$(corner) LIBS_$(corner)="$($(1)_LIBS_$(corner))" PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR) -log $(BUILD)/$(1)/logs/abstract_$(corner).log flow/common/abstract.tcl > /dev/null &&) true
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call abstract_rule,$(level))))
+
+# HAND-OFF
+# The views that chip integration takes, named by full corner.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(call stamp,bomet_tfm,abstract) $(call stamp,tfm_part,abstract)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/bomet_tfm/6_final.gds $(HANDOFF)/bomet_tfm.gds
+	cp $(BUILD)/bomet_tfm/abstract/bomet_tfm.lef $(BUILD)/bomet_tfm/abstract/bomet_tfm.v $(BUILD)/tfm_part/abstract/tfm_part.v $(HANDOFF)/
+	$(foreach corner,$(CORNERS),cp $(BUILD)/bomet_tfm/abstract/bomet_tfm_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
+	  $(foreach level,$(LEVELS),cp $(BUILD)/$(level)/abstract/extracted_$(corner).spef $(HANDOFF)/$(level)_$(CORNER_NAME_$(corner)).spef &&) true && ) true
+	cp constraints/bomet_tfm.sdc constraints/bomet_tfm_shift.sdc $(HANDOFF)/
+	cp views/rxadc16.lef views/rxadc16_*.lib doc/budgets.rst $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # WHOLE FLOW
 # CI runs every level through detailed routing and holds it to the gate.

@@ -2,43 +2,72 @@ Partition layout at five lanes
 ==============================
 
 We took ``tfm_part`` from synthesis to a routed database, a GDS and its
-abstract after ``LANES`` went from 4 to 5. The flow runs in ``make eco-tfm_part``
-(routed database), ``make finish-tfm_part`` (fill, final DEF, GDS) and
-``make abstract-tfm_part`` (LEF and one Liberty view per corner, from the
-routed layout). Sign-off of this layout is in ``runs/tfm_part_signoff.rst``.
+abstract after ``LANES`` went from 4 to 5, first on a wide outline and then on
+a narrower, taller one. The flow runs in ``make eco-tfm_part`` (routed
+database), ``make finish-tfm_part`` (fill, final DEF, GDS) and
+``make abstract-tfm_part`` (LEF, netlist, and one Liberty view and SPEF per
+corner, from the routed layout). Sign-off of the first outline is in
+``runs/tfm_part_signoff.rst``. The second outline has not been through
+sign-off.
 
 Outline
 -------
 
-Synthesis gives 16,896 cells and 1,897 flops, against 13,572 and 1,683 at four
-lanes. The growth lies in the lanes, the band sum and the term pipeline, which
-sit next to the pin edge, so we widened the pin column and kept the height,
-the SRAM stack and the single pin edge.
+Synthesis gives 16,896 cells and 1,897 flops. The first outline at five lanes
+widened the pin column to 909.60 x 1,016.82 um, and since the partitions set
+the die's height, the die came out at 1.61:1. The second outline is narrower
+and taller, so that the top comes closer to 1.3:1. The SRAM stack, the single
+pin edge and the two channels stay as the plan has them.
 
-The free area is the core less the four SRAMs and their halos:
+The free area is the core less the SRAMs and their 10 um halos, and it must
+hold the routed cell area at 62%:
 
 .. code-block:: text
 
-   free = W x H - 794.9 x 535.12 um2      (SRAM width with halo, stack height with halos)
+   routed cell area   about 303,000 um2
+   free area          303,000 / 0.62 = 488,700 um2 at most
+   each row           core width x 3.78 um  (3,248 um2 at 859.20 um)
 
-At the height of 1,009.26 um each micron of core width adds 1,009 um2. The
-routed cell area of about 303,000 um2 at 62% needs about 488,000 um2 of free
-area, which gives a core width near 902 um.
+The rows that the flow cuts round the SRAMs lose a little more than the
+halos, so the stage reports, which count rows, read about 1.4% higher than
+the floorplan check, which follows the definition. The first try at 284 rows
+read 62.93% by rows but 61.59% by the definition, and we took two rows off.
+
+The narrowest outline is set by the pin column, the strip beside the SRAMs
+that is the only way between the two channels. About 280 nets must cross it
+beside the middle SRAMs (the shared write word, the lower pair's read words,
+the read addresses and the samples), and global routing counts about 2.6
+tracks a micron there on Metal2 and Metal4 after the layer adjustments.
+
+===========  ==========  ==========  ================================================
+core sites   core, um    column, um  global route, place to groute only
+===========  ==========  ==========  ================================================
+1,750        840.00      55.5        failed: 278 nets across, 143 tracks (GRT-1285)
+1,770        849.60      65.1        failed: 289 nets across, 168 tracks
+1,780        854.40      69.9        passed, 16 gcell edges over the physical tracks
+1,790        859.20      74.7        passed, every edge with free tracks
+1,813        870.24      85.8        passed, every edge with free tracks
+===========  ==========  ==========  ================================================
+
+We take 1,790 sites and 282 rows:
 
 =================  ======================  ======================
-                   four lanes              five lanes
+                   first outline           second outline
 =================  ======================  ======================
-core sites, rows   1,750 x 267             1,879 x 267
-core, um           840.00 x 1,009.26       901.92 x 1,009.26
-die, um            847.68 x 1,016.82       909.60 x 1,016.82
-free area, um2     422,421                 484,910
+core sites, rows   1,879 x 267             1,790 x 282
+core, um           901.92 x 1,009.26       859.20 x 1,065.96
+die, um            909.60 x 1,016.82       866.88 x 1,073.52
+routed cell area   302,764 um2             303,005 um2
+routed util, rows  62.44%                  63.53%
+routed util, plan  not measured            62.16%
 =================  ======================  ======================
 
-The die stays on the site and row grid (0.48 and 3.78 um), so the four copies
-at the top (R0, MX, R180, MY) keep their rows and pin tracks on the top's
-grid. Routed area moved by about 1% between outlines a few sites apart
-(1,870 sites gave 63.1%, 1,888 gave 61.1%), which is as fine as the flow
-resolves 62%.
+The die is wider than the 850 um that a die of 1.3:1 asked of it, because
+the column carries the crossing nets. A narrower partition needs fewer nets
+between the channels, which is an RTL matter (for example a band sum of the
+lower pair's elements in the lower channel). The die stays on the site and
+row grid (0.48 and 3.78 um), so the four copies at the top keep their rows
+and pin tracks on the top's grid.
 
 Stages
 ------
@@ -46,22 +75,24 @@ Stages
 =========  ==========================================================  ========
 stage      work                                                        run time
 =========  ==========================================================  ========
-place      channels held for the first placement, scan stitching,      5 s
+place      channels held for the first placement, scan stitching,      6 s
            port buffers, timing-driven placement, repair
-cts        tree with leaves of 8 and a skew bound of 150 ps, SDC read  11 s
+cts        tree with leaves of 8 and a skew bound of 150 ps, SDC read  10 s
            again behind the tree, setup then hold repair
-groute     137 pin diodes, global route, antenna repair, repair on     10 s
+groute     137 pin diodes, global route, antenna repair, repair on     7 s
            global routes
-route      detailed route on Metal2 to Metal5, antenna check           14 s
-eco        repair on extracted wires, incremental route                15 s
-finish     plain fillers, final DEF, GDS merged with the kit's cells   16 s
+route      detailed route on Metal2 to Metal5, antenna check           26 s
+eco        repair on extracted wires, incremental route                14 s
+finish     plain fillers, final DEF, GDS merged with the kit's cells   15 s
            and SRAM
 =========  ==========================================================  ========
 
 Hold is repaired with scan_en free, so the shift paths along the chains get
 it too, and with 0.1 ns in hand because the SRAMs ask up to 0.40 ns of hold at
 the fast corner. Every input pin has its own ``sg13g2_antennanp``, since the
-top's wires end on these pins.
+top's wires end on these pins. The place and route tool's own settings (the
+skew bound, and no buffering against crosstalk) come from its hook in
+``tools/``, for both levels.
 
 Results
 -------
@@ -70,43 +101,45 @@ Timing is at the slow corner for setup and the fast corner for hold, with the
 kit's nominal extraction scaled by 1.12 and 0.88 as sign-off scales it.
 
 ===========  ======  ==============  ===========  ==========  =========
-stage        cells   cell area, um2  plan util    setup WNS   hold WNS
+stage        cells   cell area, um2  row util     setup WNS   hold WNS
 ===========  ======  ==============  ===========  ==========  =========
-3_place      20,232  292,020         60.23%       +1.171      -0.284
-4_cts        20,704  299,772         61.83%       +0.966      +0.101
-5_1_groute   21,089  302,602         62.40%       +0.754      +0.100
-5_2_route    21,089  302,602         62.40%       +0.510      +0.038
-5_3_eco      21,110  302,764         62.44%       +0.510      +0.098
-6_final      21,110  302,764         62.44%       +0.510      +0.098
+3_place      20,200  290,435         60.90%       +0.795      -0.259
+4_cts        20,620  300,363         62.98%       +0.721      +0.100
+5_1_groute   20,988  302,800         63.49%       +0.033      +0.100
+5_2_route    20,988  302,800         63.49%       -0.035      +0.062
+5_3_eco      21,015  303,005         63.53%       +0.452      +0.101
+6_final      21,015  303,005         63.53%       +0.452      +0.101
 ===========  ======  ==============  ===========  ==========  =========
 
-TNS is 0 for setup and hold from the tree on. ``utilisation_pct``, which
-counts the SRAMs, is 74.21%. The routed figures:
+TNS is 0 for setup and hold on the final database. By the plan's definition
+the routed utilization is 62.16%, and ``utilisation_pct``, which counts the
+SRAMs, is 73.78%. The routed figures:
 
-* global route: no overflow, 518 gcell edges over the adjusted capacity, all
-  with free tracks
-* detailed route: 0 markers, 1,186,834 um of wire, 156,897 vias
-* antennas: 27 nets bridged by the router, 0 left
-* tree: 306 buffers, latency 0.90 to 1.02 ns, skew 124.5 ps (slow)
-* hold cells: 248 at the tree, 186 on global routes, 21 in the ECO
+* global route: no overflow, 1,163 gcell edges over the adjusted capacity,
+  all with free tracks
+* detailed route: 0 markers and 0 unrouted nets, 1,175,577 um of wire,
+  157,375 vias
+* antennas: 0 left
+* tree: 306 buffers
 
-Each SRAM is clocked 0.04 to 0.11 ns before its read registers, so neither
-its read path nor the hold into it loses by the tree.
+Each SRAM is clocked 0.07 to 0.16 ns before its read registers:
 
 .. code-block:: text
 
-   u_mem0.u_macro           clock 0.940 ns, read registers 0.999 to 1.022 ns (64)
-   u_mem2.u_macro           clock 0.960 ns, read registers 1.002 to 1.074 ns (64)
+   u_mem0.u_macro           clock 1.000 ns, read registers 1.154 to 1.165 ns (64)
+   u_mem2.u_macro           clock 1.090 ns, read registers 1.158 to 1.252 ns (64)
 
-The worst setup path runs from the term pipeline's window count to a lane
-product (+0.51 ns). The worst hold paths are inputs into the boundary
-registers (+0.10 ns).
+The hold margin of 0.1 ns that the repair keeps is now met on the routed
+layout (+0.101 ns, against +0.099 ns on the first outline). The ECO's hold
+repair keeps 0.05 ns in hand, so this is not assured by the flow. The worst
+setup paths on the routed layout before the ECO missed by 0.035 ns, and the
+ECO repaired them.
 
 Channels
 --------
 
-A change of the port buffers reshuffled the placement, and global routing
-then failed:
+A change of the port buffers reshuffled the placement of the first outline,
+and global routing then failed:
 
 .. code-block:: text
 
@@ -114,24 +147,13 @@ then failed:
    but at these settings the router counts 287 tracks across it, so the route can't finish.
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The only way between the two channels runs up the pin column beside the
-middle SRAMs. The placer had put the lanes and band sum in the lower channel
-and the filters in the upper one, so the band sums, the pixel terms and the
-upper pair's words all crossed the column. The earlier layout had the planned
-arrangement by chance. We now hold the filters and the lower pair's wrappers
-to the lower channel and every other cell to the upper one for the first
-placement, each with its stretch of the pin column, then drop the regions and
-let the timing-driven placement go on from there. Freeing the first placement
-from ``-skip_io`` did not cure it, and regions that held only part of the
-cells left the upper pair's wrappers with the filters.
-
-==============================  ===========  ========
-                                before       after
-==============================  ===========  ========
-nets across the column          489          198
-gcell edges over adjusted cap.  failed       518
-setup WNS after routing, ns     n/a          +0.510
-==============================  ===========  ========
+The placer had put the lanes and band sum in the lower channel and the
+filters in the upper one, so the band sums, the pixel terms and the upper
+pair's words all crossed the column. We now hold the filters and the lower
+pair's wrappers to the lower channel and every other cell to the upper one for
+the first placement, each with its stretch of the pin column, then drop the
+regions and let the timing-driven placement go on from there. This brought
+the crossing down to about 200 to 290 nets, which sets the column width above.
 
 Extraction
 ----------
@@ -144,6 +166,9 @@ the flag for the built tree was not taken from the environment.
 
 Not checked here
 ----------------
+
+* The second outline has not been through sign-off. Its flow gate, floorplan
+  check and equivalence proofs of the synthesized and final netlists pass.
 
 * The SRAMs' ``A_DOUT`` pins carry a capacitance limit of 6.4e-14 pF in the
   kit's Liberty, which no wire meets; the flow's electrical report lists all

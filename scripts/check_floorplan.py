@@ -12,6 +12,7 @@ SPINE_UTILIZATION_MAX = 70.0
 SRAM_HALO = 10.0
 ADC_RING = 30.0
 PAIR_CHANNEL_MAX = 40.0
+DIE_AREA_MAX = 7.0                     # mm2, macros included
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PARTITION_PIN_LAYERS = {"Metal3", "Metal5"}
 GRID_LAYERS = {
@@ -351,6 +352,10 @@ def check_partition(design, macros, blocks, core, settings, report):
 
 def check_top(design, macros, blocks, core, settings, report):
     die = design["die"]
+    width, height = die.x1 - die.x0, die.y1 - die.y0
+    report.figure("aspect ratio", f"{max(width, height) / min(width, height):.3f}")
+    report.check(die.area / 1e6 <= DIE_AREA_MAX,
+                 f"die {width:.2f} x {height:.2f} um, {die.area / 1e6:.3f} mm2, at most {DIE_AREA_MAX} mm2")
     cx, cy = die.centre
     partitions = {n: v for n, v in blocks.items() if v[0]["master"] == "tfm_part"}
     report.check(len(partitions) == 4, f"{len(partitions)} partitions")

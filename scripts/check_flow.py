@@ -9,6 +9,7 @@ from pathlib import Path
 ROUTED_STAGE = "5_3_eco"
 SLOW_CORNER = "slow_1p08V_125C"
 FAST_CORNER = "fast_1p32V_m40C"
+MACRO_CLOCK = re.compile(r"^(\S+)\s+clock (\S+) ns, read registers (\S+) to (\S+) ns")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|names nothing|lists is empty)")
 
 
@@ -82,6 +83,17 @@ def check_level(level, results, rows):
     hold = float(figures.get("hold_wns_ns", "nan"))
     listed = hold < 0 and pending(rows, level, "slack", f"hold/func/{FAST_CORNER}")
     check(hold >= 0 or listed, f"hold slack {hold:.3f} ns at the fast corner" + (" (pending)" if listed else ""))
+
+    # The image SRAMs' read paths leave under 1 ns, so no image SRAM may be clocked after its first read register.
+    clocks = results / f"{ROUTED_STAGE}_macro_clocks.rpt"
+    if level == "bomet_tfm":
+        lines = clocks.read_text().splitlines() if clocks.exists() else []
+        images = [MACRO_CLOCK.match(line) for line in lines if line.startswith("u_img")]
+        late = [f"{m.group(1)} by {1000 * (float(m.group(2)) - float(m.group(3))):.0f} ps" for m in images
+                if m and float(m.group(2)) > float(m.group(3))]
+        check(len(images) == 4 and not late,
+              f"image SRAMs clocked no later than their read registers ({len(images)} read"
+              + (f", {late[0]} late)" if late else ")"))
     return failures
 
 

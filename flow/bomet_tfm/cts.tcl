@@ -1,8 +1,5 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)
-}
 
 # LAYERS
 # The tree's trunks keep to the two upper signal layers, whose resistance is a

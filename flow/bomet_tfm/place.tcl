@@ -1,9 +1,6 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/scan.tcl
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)
-}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,6 +78,115 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $anchored] read registers at their SRAM pins"
 
+# GEOMETRY AND TABLES
+# Every lane reads both angle tables whole, so the table registers would pull
+# 5,120 mux inputs across the spine if they followed the register port. They
+# are held with the lanes' weight stages and the term issue through global
+# placement, in a band across the spine between the ADC and the image SRAMs,
+# next to the partitions' pins. The lanes' CORDIC pipelines, deep but with
+# about 50 bits in and out each, fill the columns beside the ADC, where every
+# net must pass the ADC's top corners.
+set die [$block getDieArea]
+set spine_low [$die xMin]
+set spine_high [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tfm_part"} {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$die xMin]} {
+      set spine_low [expr {max($spine_low, [$box xMax] + $halo)}]
+    } else {
+      set spine_high [expr {min($spine_high, [$box xMin] - $halo)}]
+    }
+  }
+}
+set cordic_members {}
+set geometry_members {}
+set geometry_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_compute.u_geometry.g_lane*.u_cordic.* $name]} {
+    lappend cordic_members $inst
+  } elseif {[string match u_compute.u_geometry.* $name] || [string match u_compute.u_term_issue.* $name]
+      || [string match u_regs.dir_* $name] || [string match u_regs.trans_* $name]} {
+    lappend geometry_members $inst
+  }
+}
+
+# The register port's read mux takes every table bit too, so the register
+# file's gates that the table registers feed, up to the next register, join
+# the group. Only the read word then leaves the band for the north edge.
+set frontier $geometry_members
+set read_mux {}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {[string match u_regs._* [$gate getName]] && ![dict exists $read_mux $gate]
+            && ![regexp {dfrbp} [[$gate getMaster] getName]]} {
+          dict set read_mux $gate 1
+          lappend next $gate
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+lappend geometry_members {*}[dict keys $read_mux]
+foreach inst $geometry_members {
+  set master [$inst getMaster]
+  set geometry_area [expr {$geometry_area + double([$master getWidth]) * [$master getHeight]}]
+}
+
+# The band runs up to the image SRAMs' halo, so none of its traffic has to
+# pass the SRAM stack, and grows down a row at a time, into the columns beside
+# the ADC, until its rows hold the group at the density set.
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set band_high [expr {min($band_high, [[$inst getBBox] yMin] - $halo)}]
+  }
+}
+set band_low $band_high
+set band_rows 0.0
+while {$band_rows * $geometry_density < $geometry_area} {
+  set band_low [expr {$band_low - $row_height}]
+  set band_rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+      set left [expr {max([$box xMin], $spine_low)}]
+      set right [expr {min([$box xMax], $spine_high)}]
+      if {$right > $left} {
+        set band_rows [expr {$band_rows + double($right - $left) * [$box dy]}]
+      }
+    }
+  }
+}
+set geometry_region [odb::dbRegion_create $block geometry]
+odb::dbBox_create $geometry_region $spine_low $band_low $spine_high $band_high
+foreach inst $geometry_members {
+  $geometry_region addInst $inst
+}
+puts [format "place: %d weight, term, table and read mux cells (%d of the read mux, %.0f um2) in a band from %.1f to %.1f um" \
+  [llength $geometry_members] [dict size $read_mux] [expr {$geometry_area / $dbu / $dbu}] \
+  [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}]]
+
+set adc_box [$adc getBBox]
+set ring [expr {round($adc_ring * $dbu)}]
+set cordic_region [odb::dbRegion_create $block cordic]
+set cordic_top [expr {min($band_low, [$adc_box yMax])}]
+odb::dbBox_create $cordic_region $spine_low $core_bottom [expr {[$adc_box xMin] - $ring}] $cordic_top
+odb::dbBox_create $cordic_region [expr {[$adc_box xMax] + $ring}] $core_bottom $spine_high $cordic_top
+foreach inst $cordic_members {
+  $cordic_region addInst $inst
+}
+puts "place: [llength $cordic_members] CORDIC cells beside the ADC"
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
@@ -92,6 +198,8 @@ global_placement -timing_driven -density $place_density
 foreach flop $anchored {
   $flop setPlacementStatus PLACED
 }
+odb::dbRegion_destroy $geometry_region
+odb::dbRegion_destroy $cordic_region
 
 # ELECTRICAL REPAIR
 # The functional constraints hold scan_en at 0, which hides its load from

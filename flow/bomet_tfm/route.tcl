@@ -1,8 +1,5 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)
-}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
 # DETAILED ROUTE

@@ -1,7 +1,7 @@
 # OUTLINE
 # The die follows from the partition's outline: two partitions and their
 # channel high, two partitions and the spine wide.
-set spine_width 1520.16
+set spine_width 1286.40
 set pair_channel 40.0                ;# between the partitions of a pair
 set core_margin 3.84
 set core_margin_y 3.78
@@ -34,6 +34,7 @@ set analog_strap_layers {TopMetal1 TopMetal2}
 set place_density 0.75
 set capture_fence_rows 8             ;# ADC capture registers, above the ring
 set capture_fence_margin 20.0        ;# beyond the outer ADC pins on each side
+set geometry_density 0.62            ;# geometry lanes and angle tables, in their band
 
 # SCAN
 set scan_chains {8 9 10 11}

@@ -33,6 +33,9 @@ if len(top) != 1:
 drawn = {cell.name for cell_layout in cell_layouts for cell in cell_layout.each_cell()}
 missing = sorted({layout.cell(index).name for index in top[0].each_child_cell()} - drawn
                  - {name for name in (layout.cell(index).name for index in top[0].each_child_cell()) if name.startswith("VIA_")})
+# A named black box (the ADC) keeps its LEF view, pins and obstructions, until
+# its owners' layout replaces it.
+missing = [name for name in missing if name not in black_boxes.split()]
 if missing:
     raise SystemExit(f"gds: no layout for {len(missing)} cells, such as {missing[0]}")
 

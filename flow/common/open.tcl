@@ -46,3 +46,9 @@ set_dont_use $dont_use_cells
 if {[info exists ::env(IN_DB)]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 }
+
+# TOOL SETTINGS
+# Commands of the place and route tool's own, kept apart from the flow.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}

@@ -3,7 +3,7 @@ source flow/common/report.tcl
 
 # CLOCK TREE
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
 # CONSTRAINTS BEHIND THE TREE
 set clock_tree_built 1

@@ -1,6 +1,6 @@
 # OUTLINE
-set core_sites 1879                  ;# 901.92 um
-set core_rows 267                    ;# 1,009.26 um
+set core_sites 1790                  ;# 859.20 um
+set core_rows 282                    ;# 1,065.96 um
 set core_margin 3.84                 ;# x; y keeps one row height
 set core_margin_y 3.78
 
@@ -33,6 +33,7 @@ set scan_band 40.0                   ;# serpentine band height, um
 
 # CLOCK TREE
 set clock_max_skew 0.15
+set clock_tree_options {}            ;# the tool's own, from its hook
 
 # REPAIR
 # The SRAMs ask up to 0.40 ns of hold at the fast corner, and the routed
