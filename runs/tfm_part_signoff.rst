@@ -12,8 +12,41 @@ of the flow's outputs so that later flow runs could not change its inputs:
 The second run is of the layout described in ``runs/tfm_part_layout.rst``.
 It took 22 minutes, as did the first.
 
-Verdict
--------
+Final run
+---------
+
+The reshaped partition (866.88 x 1,073.52 um, ``runs/tfm_part_layout.rst``)
+was signed off on a copy of the flow's outputs at commit ca63011:
+
+.. code-block:: text
+
+   signoff run signoff/tfm_part.toml -j 4 --record -D layout=build/snap/p2
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_part: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+
+=============  ==============================================================
+figure         value
+=============  ==============================================================
+setup slack    +0.454 ns (slow)
+hold slack     +0.091 ns (fast)
+synth cells    17,739
+cell area      303,000 um2
+die            930,610 um2
+power          22.84 mW over the workload
+=============  ==============================================================
+
+The run took 23 minutes. gatesim passed all 22 items after the bench's
+power-on reset was mended, and rtl all 7 after the configuration named the
+reset asynchronous. ``runs/signoff.csv`` holds this run's figures.
+
+Earlier runs
+------------
+
+Verdict of the second run
+-------------------------
 
 .. code-block:: text
 
