@@ -265,9 +265,15 @@ include scripts/checks.mk
 # FUNCTION
 # Sign-off's lock, design, bench and mutant checks at each level, each run in
 # its own folder.
-.PHONY: function-tfm_part function-bomet_tfm model-test
-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$*
+# Make searches no pattern rule for a phony target, so each level gets its own.
+define function_rule
+.PHONY: function-$(1)
+function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
+
+.PHONY: model-test
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py

@@ -90,6 +90,9 @@ Caveats
 * The kit's SRAM views give the read data pins a maximum capacitance that no
   load meets. Sign-off lists those pins (``[[timing.macro_pin]]``), and the
   constraints hold them to the SDC's limits.
+* The SDC files take the port budgets from the mean clock arrival through the
+  sign-off command's helper (``/opt/signoff/sdc.tcl``), so they need that
+  helper, or its ``at_mean_arrival`` procedure replaced, in another flow.
 * ``CTRL.adc_sync`` and ``CTRL.adc_en`` must not change while a firing
   acquires, and the angle tables, grid and gains must be written between
   frames (interface specification, section Where requests meet).

@@ -174,6 +174,23 @@ Floorplan
 * The image SRAMs are stacked in the spine above the geometry engine, in
   facing pairs, with their read registers at their pins.
 
+The sizes follow from the routed areas at five lanes (the derivation is in
+the layout run records):
+
+==========================  =========================  ===============================
+item                        size                       governed by
+==========================  =========================  ===============================
+partition                   866.88 x 1,073.52 um       62% utilization; the narrowest
+                                                       width whose centre column routes
+spine                       1,286.40 um wide           70% spine utilization
+channels                    40 um                      requirement
+die                         3,020.16 x 2,187.04 um     6.605 mm2, 1.381:1
+==========================  =========================  ===============================
+
+The partitions set the die's height. With the partition's area fixed by its
+62% and its width held at the narrowest that routes, the 70% spine gives
+1.38:1 at best; 1.3:1 would need the spine at about 91%.
+
 Utilization is the standard-cell area (buffers, clock tree and hold cells
 included, fill and decap excluded) over the core area less the SRAMs and
 their 10 um halos. Each routed partition is held to 62% by this definition,
