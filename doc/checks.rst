@@ -60,19 +60,19 @@ chain is also seen through the top's ``scan_in[2p+1:2p]`` and
 ``tests/cases/scan_shift_bad/bad.v``, in which one flop of chain 1 has its scan
 enable tied low. The netlist trace passes there, and the simulation fails.
 
-Last result, ``make project-checks`` with the partition's ``6_final.def`` and
-the top's ``4_cts.def`` given as ``CHECK_DEF_tfm_part`` and
-``CHECK_DEF_bomet_tfm``:
+Last result, ``make check-scan check-xcheck check-flat-timing
+check-adc-keepout`` on the final databases of both levels (``6_final.def``)
+at commit c6878ce:
 
 =====================  ======  =============  =================================
 chains                 level   flops          bits compared after the chain
 =====================  ======  =============  =================================
-0, 1                   part    948, 949       257, 258
-0 to 7 (via the top)   top     948, 949       1,149, 1,150
-8 to 11                top     1,840, 1,841   257, 258
+0, 1                   part    948, 949       258, 257
+0 to 7 (via the top)   top     948, 949       1,166, 1,165
+8 to 11                top     1,857 each     257
 =====================  ======  =============  =================================
 
-Every chain passed. The whole check took about 25 s.
+Every chain passed.
 
 Unknown control outputs
 -----------------------
@@ -97,7 +97,9 @@ case on a copy of ``tfm_adc_capture.sv`` whose EN flop has lost its reset
 value (``tests/cases/xcheck_bad/edit.json``). ``EN`` is then unknown in every
 cycle.
 
-Last result, same run:
+Last result, same run: pass. ``reg_ack``, ``img_valid``, ``img_last``, the
+ADC's ``EN`` and ``SYNC``, ``pix_valid`` to every partition and
+``psum_valid`` from every partition were known in every cycle of both cases:
 
 ==============  ======  =======  ========  ============  ======
 case            cycles  unknown  strobes   acknowledges  result
@@ -134,28 +136,29 @@ unannotated drivers once both levels have extracted parasitics.
 top and partition in ``tests/cases/flat_timing_bad`` whose path through the
 partition misses 8 ns at the slow corner.
 
-Last result, same run, with the partition extracted from its routed DEF and
-the top estimated after its clock tree (so the figures are estimates, and 907
-top drivers had no parasitics):
+Last result, same run, both levels routed and extracted:
 
 ======  ======  ============  ============  ===========  ===========
 mode    corner  setup WNS ns  setup TNS ns  hold WNS ns  hold TNS ns
 ======  ======  ============  ============  ===========  ===========
-func    slow    0.219         0.000         0.066        0.000
-func    fast    2.166         0.000         -0.196       -7.719
-shift   slow    3.208         0.000         0.066        0.000
-shift   fast    3.559         0.000         -0.196       -7.720
+func    slow    0.430         0.000         0.239        0.000
+func    fast    2.493         0.000         0.072        0.000
+shift   slow    3.369         0.000         0.239        0.000
+shift   fast    3.738         0.000         0.072        0.000
 ======  ======  ============  ============  ===========  ===========
 
-* The worst setup path across the boundary is the synchronized reset into the
-  partitions' flops (recovery, 0.902 ns at func slow).
-* The band sums into the top's capture register miss hold by up to 0.015 ns
-  at the fast corner (``u_part1`` ``sum_q[38]``), before the top's hold repair.
-* The ADC interface holds by 0.034 ns at the fast corner (``DOUT[21]``) and
-  meets setup by 3.44 ns at the slow corner (``DPAIR[0]``).
-* The worst hold misses lie inside the top: scan data paths from ``u_regs``
-  into the geometry engine's flops behind its clock gate (-0.196 ns), and the
-  input ``img_ready`` into ``u_acq``.
+* The ADC interface meets setup by 3.49 ns at the slow corner and hold by
+  0.106 ns at the fast corner (``DOUT[19]``), against the views' 0 ns
+  minimum clock-to-output.
+* The worst setup across the partition boundary is the synchronized reset
+  into the partitions' flops (recovery, 0.940 ns, func slow). The worst hold
+  across it is on the scan inputs (0.258 ns, fast), and on the term registers
+  into the partitions (0.777 ns, slow).
+* The extraction is nominal, so both corners see the same wires; sign-off
+  scales capacitance by 1.12 and 0.88 instead.
+
+Earlier, on the placed top before its hold repair, the fast corner missed
+hold by 0.196 ns inside the top; the clock tree stage's hold repair closed it.
 
 The check took about 25 s for the four sessions, with the export of both
 levels.
@@ -184,8 +187,9 @@ shapes of its definition.
 ``tests/cases/adc_keepout_bad/case.def``, which has a cell in the ring, a
 signal wire and a VDD strap over the macro, and a VDD strap that abuts AVDD.
 
-Last result, same run, on ``build/bomet_tfm/5_1_groute.def``: pass. The DEF
-held no detailed routing yet, so the wire and via test found nothing to judge.
+Last result, same run, on the routed ``6_final.def``: pass. No cell lies in
+the ring, no digital wire, via, port or grid shape lies over the macro, and
+AVDD and AVSS touch no digital shape.
 
 AVDD and AVSS current and drop
 ------------------------------
