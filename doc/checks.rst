@@ -222,7 +222,11 @@ check.
 with a 2 um TopMetal1 strap carrying 40 mA, a two-cut TopVia2 carrying 25 mA
 and a drop of 30 mV.
 
-Last result: fail, because no sign-off run of the top has written its supply
-files yet. The script has not run on real sign-off files. We checked the file
-format on the solver's own output for the placed top (9 mA on each net, a drop
+Last result, ``make check-analog-em`` on the final top sign-off's files
+(``build/signoff/bomet_tfm``, layout at commit ca63011): pass. Each net's
+9 mA stays far under the 300 mA of its 20 um pin, and the drop is 0.009 mV
+against 24 mV. The macro abuts the south edge, so each supply runs only from
+its port over the macro's pin: the solver saw one segment a net, and the
+current is checked at the pin from the LEF's 9 mA. Before that run the file
+format was checked on the solver's own output for the placed top (9 mA on each net, a drop
 of 0.009 mV, and one segment under the macro's pin), where it passed.

@@ -81,6 +81,67 @@ those whose files the run read.
      - 9,937 edges over adjusted
      - 0
      - 6.925
+   * - second iteration, reshaped (``tfm_part_layout.rst``)
+     - partition
+     - ca63011
+     - GDS
+     - +0.452
+     - 0
+     - +0.101
+     - 0 (1,163 edges over adjusted, all with free tracks)
+     - 0
+     - 0.931
+   * - final sign-off (``tfm_part_signoff.rst``), SIGNOFF PASS
+     - partition
+     - ca63011
+     - whole sign-off
+     - +0.454
+     - 0
+     - +0.091
+     -
+     - 0
+     - 0.931
+   * - first top sign-off (``bomet_tfm_signoff.rst``)
+     - top
+     - 007b779
+     - whole sign-off
+     - +0.006
+     - 0
+     - +0.080
+     -
+     - not judged (GDS cells misplaced)
+     - 6.925
+   * - second iteration, resized (``bomet_tfm_layout.rst``)
+     - top
+     - ca63011
+     - GDS
+     - +0.169
+     - 0
+     - +0.072
+     - 0 (11,503 edges over adjusted, all with free tracks)
+     - 0
+     - 6.605
+   * - port buffers and ain wires (trial, not kept)
+     - top
+     - ca63011 and two stage edits
+     - ECO route, stopped
+     - -1.417 after route
+     - -5.799
+     - +0.063
+     - 0
+     - 7 to 14 markers in the ECO route
+     - 6.605
+   * - final top sign-off (``bomet_tfm_signoff.rst``)
+     - top
+     - ca63011
+     - whole sign-off
+     - +0.226
+     - 0
+     - +0.049
+     -
+     - 0
+     - 6.605
+
 
 Function runs:
 
