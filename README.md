@@ -82,8 +82,9 @@ Open (each stands in `signoff/pending` where sign-off measures it):
 - The ADC's views are the project's own, so every figure resting on them is
   an estimate.
 
-**RTL freeze** is declared at the commit that adds this line. Later RTL
-changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 252fa24, with the RTL as it last changed
+in 7001c2a. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Using the repository
 
