@@ -193,6 +193,19 @@ global_placement -density $place_density
 # SCAN CHAINS
 scan_stitch_chains $scan_enable $scan_input $scan_output $scan_chains $scan_band
 
+# PORT BUFFERS
+# Every digital port meets a buffer. The analog inputs run straight to the
+# ADC, so their nets are held out of buffering.
+foreach port [get_ports ain*] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+buffer_ports -inputs -outputs
+
+# buffer_ports passes over inputs under case analysis, so scan_en gets its
+# buffer here.
+set enable_net [[$block findBTerm $scan_enable] getNet]
+insert_buffer -net [$enable_net getName] -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 foreach flop $anchored {
