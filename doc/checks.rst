@@ -60,9 +60,8 @@ chain is also seen through the top's ``scan_in[2p+1:2p]`` and
 ``tests/cases/scan_shift_bad/bad.v``, in which one flop of chain 1 has its scan
 enable tied low. The netlist trace passes there, and the simulation fails.
 
-Last result, ``make check-scan check-xcheck check-flat-timing
-check-adc-keepout`` on the final databases of both levels (``6_final.def``)
-at commit c6878ce:
+Last result, ``make project-checks`` on the final databases of both levels
+(``6_final.def``) at commit 113c627, after the top's third layout:
 
 =====================  ======  =============  =================================
 chains                 level   flops          bits compared after the chain
@@ -141,19 +140,21 @@ Last result, same run, both levels routed and extracted:
 ======  ======  ============  ============  ===========  ===========
 mode    corner  setup WNS ns  setup TNS ns  hold WNS ns  hold TNS ns
 ======  ======  ============  ============  ===========  ===========
-func    slow    0.430         0.000         0.239        0.000
-func    fast    2.493         0.000         0.072        0.000
-shift   slow    3.369         0.000         0.239        0.000
-shift   fast    3.738         0.000         0.072        0.000
+func    slow    0.467         0.000         0.176        0.000
+func    fast    2.526         0.000         0.019        0.000
+shift   slow    2.523         0.000         0.176        0.000
+shift   fast    3.376         0.000         0.019        0.000
 ======  ======  ============  ============  ===========  ===========
 
-* The ADC interface meets setup by 3.49 ns at the slow corner and hold by
-  0.106 ns at the fast corner (``DOUT[19]``), against the views' 0 ns
+* The ADC interface meets setup by 3.227 ns at the slow corner and hold by
+  0.099 ns at the fast corner (``DOUT[1]``), against the views' 0 ns
   minimum clock-to-output.
 * The worst setup across the partition boundary is the synchronized reset
-  into the partitions' flops (recovery, 0.940 ns, func slow). The worst hold
-  across it is on the scan inputs (0.258 ns, fast), and on the term registers
-  into the partitions (0.777 ns, slow).
+  into the partitions' flops (recovery, 0.730 ns, func slow). The worst hold
+  across it is from the band sums into the accumulator (0.233 ns, fast, and
+  0.714 ns, slow).
+* The worst hold of all, 0.019 ns at the fast corner, is on neither kind of
+  path above.
 * The extraction is nominal, so both corners see the same wires; sign-off
   scales capacitance by 1.12 and 0.88 instead.
 
@@ -223,7 +224,7 @@ with a 2 um TopMetal1 strap carrying 40 mA, a two-cut TopVia2 carrying 25 mA
 and a drop of 30 mV.
 
 Last result, ``make check-analog-em`` on the final top sign-off's files
-(``build/signoff/bomet_tfm``, layout at commit ca63011): pass. Each net's
+(``build/signoff/bomet_tfm``, layout at commit 113c627): pass. Each net's
 9 mA stays far under the 300 mA of its 20 um pin, and the drop is 0.009 mV
 against 24 mV. The macro abuts the south edge, so each supply runs only from
 its port over the macro's pin: the solver saw one segment a net, and the

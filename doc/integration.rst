@@ -37,7 +37,9 @@ Placement and supplies
 * The block's signal pins are on its north edge (clock, reset, register port,
   strobe, image stream, scan). The ADC's analog inputs ``ain[15:0]`` and its
   ``AVDD`` and ``AVSS`` pins are on the south edge, under the macro, which
-  abuts that edge. The south edge must face the analog pads.
+  abuts that edge. Each ``ain`` pin lies 1 um east of the ADC pin that it
+  feeds, joined to it by a Metal4 wire. The south edge must face the analog
+  pads.
 * Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2, and the
   ``VDD`` and ``VSS`` pins are the ends of the TopMetal2 straps on the west and
   east edges, where the chip's core ring meets the block.

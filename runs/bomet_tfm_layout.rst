@@ -6,7 +6,8 @@ We took ``bomet_tfm`` from synthesis to a routed database and a GDS after
 the routed partition's GDS, and the ADC stays a black box with its LEF pins.
 The stages are floorplan, pdn, place, cts, groute, route, eco and finish, each
 with a database and a DEF. Sign-off reads ``build/bomet_tfm/6_final.def``.
-This is the second layout. It takes a narrower, taller partition, holds the
+This is the second layout; the third, with port buffers and the ``ain``
+wires, is recorded in ``bomet_tfm_ports.rst``. It takes a narrower, taller partition, holds the
 angle tables with the lanes, and runs from the committed files through
 ``make finish-bomet_tfm``. ``make handoff`` then writes the top's abstract
 and collects the views of ``doc/integration.rst`` in ``build/handoff/``.

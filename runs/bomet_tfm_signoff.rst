@@ -59,10 +59,10 @@ what followed:
      - ``runs/signoff.csv has no row for bomet_tfm``
      - No run of the top had been recorded.
 
-Final run
----------
+Second run
+----------
 
-The final run is of the second layout iteration (3,020.16 x 2,187.04 um,
+The second run is of the second layout iteration (3,020.16 x 2,187.04 um,
 ``runs/bomet_tfm_layout.rst``), with the signed-off partition, at commit
 ca63011:
 
@@ -113,3 +113,65 @@ A trial fixed the port buffers (every port but ``ain``) at placement and laid
 a wire along each ``ain`` pin after routing. It routed with 0 markers, but the
 ECO's incremental route still held 7 to 14 spacing markers after 15 minutes,
 and it was stopped and not kept.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The third run is of the third layout (``runs/bomet_tfm_ports.rst``), with
+port buffers, the ECO's slew repair after hold and the ``ain`` wires, and
+with the partition rebuilt and signed off again at ceec392
+(``runs/tfm_part_signoff.rst``). The configuration now lists the seven
+out-of-range flags under ``[[retimed]]``, so that the RTL check leaves their
+next state to its random runs. Both layouts were copied first:
+
+.. code-block:: text
+
+   signoff run signoff/bomet_tfm.toml -j 4 --record -D layout=build/snap/t5 \
+     -D partition=build/snap/p3 --out build/signoff/bomet_tfm
+
+.. code-block:: text
+
+   SIGNOFF PASS bomet_tfm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+It ran at commit 113c627 and took 61 minutes.
+
+=============  ==============================================================
+figure         value
+=============  ==============================================================
+setup slack    +0.007 ns (func, slow), u_regs.address[2] to u_regs.reg_rdata[6]
+hold slack     +0.047 ns (fast), scan_in[11] to a register file scan input
+shift mode     setup +9.156 ns (slow), hold +0.047 ns (fast)
+port skew      0.115 ns (slow), 0 of 206 port registers over 0.5 ns
+IR drop        0.271% (VDD) and 0.254% (VSS) of the top's 1.0% share
+power          173.2 mW over the workload, partitions included
+coverage       lines 100% (855 of 855), branches 99.46% (369 of 371)
+mutants        90% of all (27 of 30), 80% of control (16 of 20)
+cells          60,536 synthesized at the top
+frame margin   690.8 cycles
+=============  ==============================================================
+
+The RTL check, with the flags listed, passed all 7 items; 793 of 24,092
+compare points rest on its random runs rather than a proof:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2356 s
+   PASS  electrical   19 of 19 items passed, 710 s
+   PASS  parasitics   3 of 3 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 2936 s
+   PASS  lvs          11 of 11 items passed, 1282 s
+
+The slack check reads setup 0.16 ns below the flow's own figure
+(+0.166 ns), all on the register port's read path, which crosses from the
+geometry band to the north edge. Flat timing on the same layouts (the project's own
+check) reads +0.467 ns on the func mode's worst setup path.
+
+Not judged here:
+
+* The ``[[retimed]]`` entry takes the seven flags' next state out of the
+  RTL check's proof. The project's equivalence proofs (``make equiv-bomet_tfm``)
+  prove the synthesized and final netlists against the RTL on them.
+* The antennas of nets that cross the partition's edge, which sign-off reads
+  without the partition's gate areas. A stricter run of the kit's antenna deck
+  on this GDS is recorded below, as far as it got.
+

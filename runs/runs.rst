@@ -131,13 +131,44 @@ those whose files the run read.
      - 0
      - 7 to 14 markers in the ECO route
      - 6.605
-   * - final top sign-off (``bomet_tfm_signoff.rst``)
+   * - second top sign-off (``bomet_tfm_signoff.rst``)
      - top
      - ca63011
      - whole sign-off
      - +0.226
      - 0
      - +0.049
+     -
+     - 0
+     - 6.605
+   * - partition rebuilt from committed files on a new machine, whole
+       sign-off again (``tfm_part_signoff.rst``), SIGNOFF PASS
+     - partition
+     - ceec392
+     - whole sign-off
+     - +0.454
+     - 0
+     - +0.091
+     -
+     - 0
+     - 0.931
+   * - third iteration, port buffers and ain wires (``bomet_tfm_ports.rst``)
+     - top
+     - 0e2feb9
+     - GDS
+     - +0.166
+     - 0
+     - +0.040
+     - 0 (11,960 edges over adjusted, all with free tracks)
+     - 0
+     - 6.605
+   * - third top sign-off (``bomet_tfm_signoff.rst``), SIGNOFF PASS
+     - top
+     - 113c627
+     - whole sign-off
+     - +0.007
+     - 0
+     - +0.047
      -
      - 0
      - 6.605

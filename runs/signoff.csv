@@ -1,20 +1,20 @@
 name,figure,value
 bomet_tfm,bench_frame_cycles,86138
 bomet_tfm,bench_lanes,5
-bomet_tfm,cell_area_um2,1.07792e+06
+bomet_tfm,cell_area_um2,1.08095e+06
 bomet_tfm,core_area_um2,6.55901e+06
 bomet_tfm,die_area_um2,6.60521e+06
 bomet_tfm,excepted_endpoints,8
 bomet_tfm,exceptions,6
 bomet_tfm,frame_cycles_margin,690.8
-bomet_tfm,hold_slack_ns,0.048813
+bomet_tfm,hold_slack_ns,0.047233
 bomet_tfm,max_delays_ns,4
 bomet_tfm,period_ns,8
-bomet_tfm,power_mw,172.381
-bomet_tfm,setup_slack_ns,0.2263
+bomet_tfm,power_mw,173.235
+bomet_tfm,setup_slack_ns,0.00704
 bomet_tfm,synth_cells,60536
 bomet_tfm,timed_endpoints,38778
-bomet_tfm,wire_length_um,4.74924e+06
+bomet_tfm,wire_length_um,4.77551e+06
 tfm_part,bench_frame_cycles,86138
 tfm_part,bench_lanes,5
 tfm_part,cell_area_um2,303005

@@ -42,6 +42,28 @@ The run took 23 minutes. gatesim passed all 22 items after the bench's
 power-on reset was mended, and rtl all 7 after the configuration named the
 reset asynchronous. ``runs/signoff.csv`` holds this run's figures.
 
+Rebuilt on a new machine
+------------------------
+
+The build folder did not survive a change of machine, so both levels were
+rebuilt from committed files at ceec392, with the partition's inputs as at
+ca63011. The partition's final database came out with the flow's same
+figures (setup +0.452 ns, hold +0.101 ns), and its whole sign-off ran again
+on a copy, since the top's ``levels`` check reads this run:
+
+.. code-block:: text
+
+   signoff run signoff/tfm_part.toml -j 4 --record -D layout=build/snap/p3 --out build/signoff/tfm_part
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_part: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+
+It took 22 minutes, and every figure that it recorded in
+``runs/signoff.csv`` equals the earlier run's (setup +0.45372 ns, hold
++0.090501 ns, 17,739 cells, 22.842 mW).
+
 Earlier runs
 ------------
 
