@@ -110,8 +110,9 @@ hours and runs outside CI.
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
 simulation and equivalence tools, their versions and which step each runs are
-in [tools/README.rst](tools/README.rst). Python 3 with numpy runs the model and
-the project's own scripts.
+in [tools/README.rst](tools/README.rst). Python 3 with numpy, pytest and tkinter
+runs the model and the project's own scripts, and `.ci/run` installs what is
+missing.
 
 | folder | contents |
 |---|---|
