@@ -107,7 +107,31 @@ Open
 
 * The detailed route takes seven times as long as before. Its first
   iteration has 46,255 markers, and the last 70 lay at the band's top-left
-  corner below ``u_img0``. A partial placement blockage at that corner is the
-  fix to try at placement. It is not tried here.
+  corner below ``u_img0``.
+
+Trial: thinned SRAM corners (not kept)
+--------------------------------------
+
+One trial, on the files of commit 776fd15 in a separate build folder, put a
+partial placement blockage of 40% density on each lower corner of
+``u_img0`` (from 80 um outside to 40 um inside the macro's edge, and from
+60 um below it to 40 um above) ahead of the first placement:
+
+==========================  ============  ============
+figure                      kept layout   trial
+==========================  ============  ============
+edges over adjusted, groute 11,960        9,734
+setup WNS at groute, ns     -0.363        -0.915
+detailed route, s           1,244         676
+ECO, s                      531           187
+final setup WNS, ns         +0.166        -0.202
+final hold WNS, ns          +0.040        +0.071
+==========================  ============  ============
+
+It halved the routing time but spread the register port's read mux, and its
+read path missed by 0.202 ns after the ECO's four rounds, so it was not kept.
+A blockage that leaves the read mux's rows alone, or the move of the table
+read muxes into the register file (``bomet_tfm_layout.rst``), is the next
+thing to try.
 * The register port's read path is the top's worst in sign-off at
   +0.007 ns.
