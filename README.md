@@ -82,7 +82,8 @@ Open (each stands in `signoff/pending` where sign-off measures it):
   is not found.
 - The top's detailed route takes about 21 minutes, against 3 before the port
   buffers, with its last markers at the geometry band's top-left corner
-  below `u_img0`; CI took 55 minutes from an empty build folder. A trial
+  below `u_img0`; CI took 55 minutes from an empty build folder and
+  19 with the layout stages kept. A trial
   that thinned the cells at that SRAM's corners halved the route time but
   missed setup by 0.202 ns, and was not kept (`runs/bomet_tfm_ports.rst`).
 - Antennas on nets that cross the partition's edge are not judged by
