@@ -172,6 +172,9 @@ Not judged here:
   RTL check's proof. The project's equivalence proofs (``make equiv-bomet_tfm``)
   prove the synthesized and final netlists against the RTL on them.
 * The antennas of nets that cross the partition's edge, which sign-off reads
-  without the partition's gate areas. A stricter run of the kit's antenna deck
-  on this GDS is recorded below, as far as it got.
+  without the partition's gate areas. As a probe, not a check of the
+  project's, a stricter copy of the kit's antenna deck, in which only a
+  diode protects a gate, ran once on this GDS (``build/snap/t5``, the
+  partitions merged) in KLayout: 0 markers in all 31 antenna rules, in 37
+  minutes. It is not run by ``make``.
 

@@ -88,7 +88,9 @@ Open (each stands in `signoff/pending` where sign-off measures it):
   missed setup by 0.202 ns, and was not kept (`runs/bomet_tfm_ports.rst`).
 - Antennas on nets that cross the partition's edge are not judged by
   sign-off, which reads the partition without its gate areas. The flow puts
-  a diode beside each such gate and pin.
+  a diode beside each such gate and pin, and one probe with a stricter copy
+  of the kit's antenna deck found 0 markers on the top's GDS at 113c627
+  (`runs/bomet_tfm_signoff.rst`); no check of the project's repeats it.
 - The ADC's views are the project's own, so every figure resting on them is
   an estimate.
 
