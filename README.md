@@ -36,7 +36,7 @@ specification's.
 | frame cycles at LANES 5 | <= 86,828 | 86,138 (margin 690) | | bench in sign-off, 113c627 |
 | largest first-firing gate within the frame limit | stated | 78 samples | | model, c773e8c |
 | partition utilization (plan's definition, routed) | 62% | 62.16% | | flow, ca63011 |
-| spine standard-cell utilization (routed) | <= 70% | | 66.26% of the rows | flow, 0e2feb9 |
+| spine standard-cell utilization (plan's definition, routed) | <= 70% | | 68.69% | floorplan check on the final DEF, 0e2feb9 |
 | channels between partitions | <= 40 um | | 40 um | flow, 0e2feb9 |
 | outline, macros included | <= 7 mm2 | | 6.605 mm2 (3,020.16 x 2,187.04 um) | flow, 0e2feb9 |
 | aspect ratio | about 1.3:1 | | 1.381:1 (open) | flow, 0e2feb9 |
@@ -82,10 +82,10 @@ Open (each stands in `signoff/pending` where sign-off measures it):
   is not found.
 - The top's detailed route takes about 21 minutes, against 3 before the port
   buffers, with its last markers at the geometry band's top-left corner
-  below `u_img0`; CI took 55 minutes from an empty build folder and
-  19 with the layout stages kept. A trial
-  that thinned the cells at that SRAM's corners halved the route time but
-  missed setup by 0.202 ns, and was not kept (`runs/bomet_tfm_ports.rst`).
+  below `u_img0`; CI took 55 minutes from an empty build folder and 19 with
+  the layout stages kept. A trial that thinned the cells at that SRAM's
+  corners halved the route time but missed setup by 0.202 ns, and was not
+  kept (`runs/bomet_tfm_ports.rst`).
 - Antennas on nets that cross the partition's edge are not judged by
   sign-off, which reads the partition without its gate areas. The flow puts
   a diode beside each such gate and pin, and one probe with a stricter copy
