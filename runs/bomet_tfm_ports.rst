@@ -83,7 +83,8 @@ free tracks (11,503 before). At global route the register port's read path
 (``u_regs.address`` to ``u_regs.reg_rdata``) missed by 0.363 ns, against
 +0.459 ns in the second layout, and the ECO's first round took it back. The
 layout has 0 router markers and 0 unrouted nets, and CI's gate and the
-floorplan check pass on it.
+floorplan check pass on it. By the plan's definition the spine is 68.69%
+full when routed (the floorplan check on ``6_final.def``).
 
 ==========  ======
 stage       run, s
