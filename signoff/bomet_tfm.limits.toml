@@ -62,3 +62,13 @@ load_ff = 20.0
 figure = "frame_cycles_margin"
 value = "16 * (2150 + 16384 / bench_lanes) - bench_frame_cycles"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35

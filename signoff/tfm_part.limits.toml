@@ -35,3 +35,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.24]
+
+[[goal]]
+figure = "die_area_um2"
+max = 935000
