@@ -38,22 +38,24 @@ Register port
 -------------
 
 A transfer starts in a cycle in which ``reg_req`` is high and the port is
-ready. The port is ready in every cycle except the two that follow the start
-of a transfer. ``reg_ack`` is high for one cycle, the second cycle after the
-start, and ``reg_rdata`` carries the read data in that cycle and zero in
-every other, and in the acknowledge of a write. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
-``reg_req`` until it sees ``reg_ack``. It may then drop ``reg_req`` or present
-the next request at once, so back-to-back transfers start every third cycle.
+ready. The port is ready in every cycle except the three that follow the
+start of a transfer. ``reg_ack`` is high for one cycle, the third cycle after
+the start, and ``reg_rdata`` carries the read data in that cycle and zero in
+every other, and in the acknowledge of a write. The master holds ``reg_we``,
+``reg_addr`` and ``reg_wdata`` with ``reg_req`` until it sees ``reg_ack``. It
+may then drop ``reg_req`` or present the next request at once, so
+back-to-back transfers start every fourth cycle. A read returns the value
+that the register held in the cycle after the start.
 
 .. code-block:: text
 
-   cycle       0     1     2     3     4     5
-   reg_req     1     1     1     1     1     1      (held, then next request from 3)
-   reg_ack     0     0     1     0     0     1
-   transfer    A starts        B starts
+   cycle       0     1     2     3     4     5     6     7
+   reg_req     1     1     1     1     1     1     1     1   (held, then next request from 4)
+   reg_ack     0     0     0     1     0     0     0     1
+   transfer    A starts              B starts
 
-A write takes effect in the cycle in which ``reg_ack`` is high, so a read
-that starts in that cycle returns the new value. Other addresses than those
+A write takes effect in the cycle in which ``reg_ack`` is high, so the next
+transfer reads the new value. Other addresses than those
 below read zero, ignore writes and are acknowledged as usual.
 
 =======  ============  ======  ==========  ========================================================

@@ -63,22 +63,27 @@ module tfm_regfile
   end
 
   // TRANSFER CONTROL
-  // A transfer is decoded in the cycle after its start. The request register
-  // still holds the master's held request while reg_ack is high and in the
-  // cycle after, so those two cycles are ignored.
+  // A transfer is decoded in the cycle after its start, takes effect in the
+  // next one and is acknowledged in the one after that, so that the read data
+  // crosses a pipeline register on its way from the tables to the port. The
+  // request register still holds the master's held request until the cycle
+  // after reg_ack, so those cycles are ignored.
+  logic pending;
   logic ack_delayed;
   logic transfer;
   logic write_cycle;
 
-  assign transfer = request & ~reg_ack & ~ack_delayed;
-  assign write_cycle = transfer & write;
+  assign transfer = request & ~pending & ~reg_ack & ~ack_delayed;
+  assign write_cycle = pending & write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending <= 1'b0;
       reg_ack <= 1'b0;
       ack_delayed <= 1'b0;
     end else begin
-      reg_ack <= transfer;
+      pending <= transfer;
+      reg_ack <= pending;
       ack_delayed <= reg_ack;
     end
   end
@@ -214,11 +219,22 @@ module tfm_regfile
     end
   end
 
+  // READ PIPELINE
+  logic [31:0] read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (transfer & ~write) begin
+      read_data <= read_value;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (transfer & ~write) begin
-      reg_rdata <= read_value;
+    end else if (pending & ~write) begin
+      reg_rdata <= read_data;
     end else begin
       reg_rdata <= '0;
     end
