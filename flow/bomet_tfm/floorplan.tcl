@@ -57,7 +57,7 @@ set part_height [microns [[[lindex $partitions 0 1] getMaster] getHeight]]
 set site_width 0.48
 set row_height 3.78
 set die_width [expr {2 * $part_width + $spine_width}]
-set die_height [expr {2 * $part_height + $pair_channel}]
+set die_height [expr {2 * $part_height + $pair_channel + $north_band}]
 set core_sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
 set core_rows [expr {int(($die_height - 2 * $core_margin_y) / $row_height)}]
 initialize_floorplan -site $site \

@@ -44,23 +44,23 @@ add_global_connection -net AVSS -inst_pattern "^[$adc getName]$" -pin_pattern {^
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# SPINE
-# TopMetal1 straps run only over the spine, between the partitions' halos.
+# TOPMETAL1 STRAPS
+# The straps keep the spine's pitch and phase across the whole core. Over the
+# partitions and the ADC the macros' obstructions cut them, so they stay in
+# the spine, the channels and the north band.
 set spine_low [expr {double([$die xMax]) / $dbu}]
-set spine_high 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partition_cells} {
     set box [$inst getBBox]
     if {[$box xMin] == [$die xMin]} {
       set spine_low [expr {double([$box xMax]) / $dbu}]
-    } else {
-      set spine_high [expr {double([$box xMin]) / $dbu}]
     }
   }
 }
 set core_left [expr {double([$core xMin]) / $dbu}]
-set spine_offset [expr {$spine_low + $macro_halo - $core_left}]
-set spine_straps [expr {int(($spine_high - $spine_low - 2 * $macro_halo - $spine_strap_width) / $spine_strap_pitch) + 1}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set spine_offset [expr {fmod($spine_low + $macro_halo - $core_left, $spine_strap_pitch)}]
+set spine_straps [expr {int(($core_width - $spine_offset - $spine_strap_width) / $spine_strap_pitch) + 1}]
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE

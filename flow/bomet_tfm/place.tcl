@@ -187,6 +187,27 @@ foreach inst $cordic_members {
 }
 puts "place: [llength $cordic_members] CORDIC cells beside the ADC"
 
+# STACK CORNERS
+# The geometry band's traffic turns north past the lowest image SRAM at its
+# two lower corners, where the detailed route spent most of its time. Partial
+# blockages there leave those rows part empty for the turning wires.
+set lowest ""
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]
+      && ($lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin])} {
+    set lowest $inst
+  }
+}
+set box [$lowest getBBox]
+set bottom [expr {double([$box yMin]) / $dbu}]
+foreach {edge outward} [list [expr {double([$box xMin]) / $dbu}] -1 [expr {double([$box xMax]) / $dbu}] 1] {
+  set outer [expr {$edge + $outward * $stack_corner_outside}]
+  set inner [expr {$edge - $outward * $stack_corner_inside}]
+  create_blockage -region [list [expr {min($outer, $inner)}] [expr {$bottom - $stack_corner_below}] \
+    [expr {max($outer, $inner)}] [expr {$bottom + $stack_corner_inside}]] -max_density $stack_corner_density
+}
+puts "place: partial blockages at the lower corners of [$lowest getName]"
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 

@@ -3,6 +3,9 @@
 # channel high, two partitions and the spine wide.
 set spine_width 1286.40
 set pair_channel 40.0                ;# between the partitions of a pair
+# A band across the whole north edge, above the upper partitions, brings the
+# outline to about 1.3:1 within 7 mm2.
+set north_band 113.40
 set core_margin 3.84
 set core_margin_y 3.78
 
@@ -35,6 +38,10 @@ set place_density 0.75
 set capture_fence_rows 8             ;# ADC capture registers, above the ring
 set capture_fence_margin 20.0        ;# beyond the outer ADC pins on each side
 set geometry_density 0.62            ;# geometry lanes and angle tables, in their band
+set stack_corner_density 40          ;# percent, at the lowest image SRAM's lower corners
+set stack_corner_outside 80.0
+set stack_corner_inside 40.0
+set stack_corner_below 60.0
 
 # SCAN
 set scan_chains {8 9 10 11}
