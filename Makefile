@@ -198,7 +198,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_r
 # Each corner's timing view is written in a session of its own, from the
 # constraints without set_driving_cell, so that no view carries another
 # corner's delays or the driver's delay. The slow session also writes the LEF
-# and the netlist, and every session leaves its corner's SPEF.
+# and the netlist, and every session leaves its corner's SPEF. The antenna
+# figures of the LEF's pins are then replaced by the project's own, taken from
+# the level's DEF and the cells' LEFs.
 define abstract_rule
 .PHONY: abstract-$(1)
 abstract-$(1): $(call stamp,$(1),abstract)
@@ -212,6 +214,9 @@ $(call stamp,$(1),abstract): $(call stamp,$(1),$(ABSTRACT_FROM_$(1)))
 	  CLOCK_TREE_BUILT=$(if $(filter $(ABSTRACT_FROM_$(1)),$(TREE_STAGES)),1,0) \
 	  CORNERS=$(corner) LIBS_$(corner)="$($(1)_LIBS_$(corner))" PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -log $(BUILD)/$(1)/logs/abstract_$(corner).log flow/common/abstract.tcl > /dev/null &&) true
+	$(PYTHON) flow/common/antenna_lef.py --def $(BUILD)/$(1)/$(DB_$(ABSTRACT_FROM_$(1))).def \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$($(1)_MACRO_LEFS)) \
+	  --abstract $(BUILD)/$(1)/abstract/$(1).lef --table $(BUILD)/$(1)/abstract/antenna.tsv > $(BUILD)/$(1)/logs/antenna_lef.log
 	touch $$@
 endef
 
@@ -263,13 +268,13 @@ include tools/checks.mk
 include scripts/checks.mk
 
 # FUNCTION
-# Sign-off's lock, design, bench and mutant checks at each level, each run in
-# its own folder.
+# Sign-off's lock, design, bench, coverage and mutant checks at each level,
+# each run in its own folder.
 # Make searches no pattern rule for a phony target, so each level gets its own.
 define function_rule
 .PHONY: function-$(1)
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call function_rule,$(level))))
 
