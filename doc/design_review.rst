@@ -138,3 +138,70 @@ Second review
      - Each accepted strobe saves its own index with the firing, and compute
        uses that copy.
      - ``early`` with a strobe dropped during firing 4's window.
+
+Register port latency review
+----------------------------
+
+This review covers the register port's changed latency (RTL at commit
+14aa69d): ``reg_ack`` in the third cycle after the start, a transfer every
+fourth cycle, a write effective in the cycle of ``reg_ack``, and a read that
+returns the value of the cycle after the start. We worked each case below
+cycle by cycle, first from the interface specification and the
+specification alone, then against the RTL and the reference model:
+
+* reads and writes back to back, and a write followed by a read of the same
+  register;
+* CTRL writes with ``adc_sync``, STATUS clears and DROP_COUNT writes
+  acknowledged from two cycles before to three cycles after a strobe;
+* STATUS read while its fields change;
+* GATE and PROBE_OFFSET writes acknowledged around a strobe;
+* a reset asserted in each cycle of a transfer, from the start to
+  ``reg_ack``;
+* a request in the first cycle after reset, presented there or held from
+  inside reset.
+
+The RTL meets the specification in every case. Relative to ``reg_ack``, the
+write strobes to the acquisition control and the ADC capture keep their old
+timing, so every row of the interface specification's section Where requests
+meet stands unchanged. Bench runs covered the transfers back to back, the
+STATUS read, the STATUS clears, the resets and the requests after reset. The
+CTRL, DROP_COUNT, GATE and PROBE_OFFSET writes next to a strobe were worked
+on paper only, because the model refuses the DROP_COUNT, GATE and
+PROBE_OFFSET cases and does not follow a ``SYNC`` pulse.
+
+Both findings are in the reference model, which sets what the top-level
+bench expects. The first predates the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - LR1
+     - A STATUS clear acknowledged in cycle ``s + 1`` of a dropped strobe,
+       then a STATUS read. The interface specification lets the drop win, and
+       the RTL reads 0x121, but the model expected 0x120, so the bench failed
+       the design. A clear acknowledged in ``s + 2`` failed the same way.
+     - medium
+     - The model lets a drop win over a clear acknowledged in the same cycle
+       or earlier, and refuses a case with a clear in ``s + 2``, which the
+       specification leaves open.
+     - ``registers``; model self-test
+       ``test_status_clear_next_to_drop``.
+   * - LR2
+     - A write requested in the cycle in which ``rst_n`` falls, with the
+       first cycle after reset three cycles later. The RTL samples the request in reset and drops it,
+       but the model kept its acknowledge, which now falls in the first cycle
+       after reset. The bench then held the request and reported a missing
+       ``reg_ack``, an extra one three cycles later and a wrong read-back.
+       At the old latency that acknowledge fell inside reset, where the bench
+       abandons the transfer, so the fault never showed.
+     - low
+     - The model drops every transfer whose start lies between the cycle in
+       which reset asserts and its ``reg_ack``.
+     - model self-test ``test_reset_cuts_transfer``; the register port's
+       unit bench resets in every cycle of a transfer.

@@ -16,7 +16,7 @@ Testbench
 ``tb/bomet_tfm_tb.sv`` plays a command file and an ADC stimulus per run and
 compares every image beat with the model's, together with the status and
 drop counts where a run reads them. It also checks the port rules of the
-interface specification in every cycle: ``reg_ack`` two cycles after the
+interface specification in every cycle: ``reg_ack`` three cycles after the
 start of a transfer, ``reg_rdata`` zero outside the acknowledge, ``img_valid``
 held and data stable until the beat transfers, ``img_last`` on beat 1,024,
 and no acknowledge or beat in reset. The ADC's behavioural model
@@ -37,6 +37,8 @@ reset_compute   reset in firing 3's compute, shortest reset pulse
 reset_readout   reset while firing 15's readout waits on ``img_ready``
 registers       every register: reset value, write and read back, W1C,
                 DROP_COUNT, unmapped addresses, transfers back to back
+                (one every fourth cycle), a STATUS clear acknowledged in
+                the cycle after a dropped strobe
 early           strobes inside a window, one cycle before the earliest, at
                 every pair phase, in the store gap and in a gate count; the
                 strobe of firing 15 dropped, so a readout-only pass streams
@@ -63,6 +65,9 @@ The partition is tested where it stands by the top's bench. Unit benches of
 the partition (``tests/part``), the compute datapath (``tests/compute``) and
 the acquisition control and register port (``tests/top``) were written by the
 units' authors and run at every LANES from 1 to 8.
+The register port's bench also checks the acknowledge three cycles after the
+start, that a read returns the value of the cycle after the start, and a
+reset in every cycle of a transfer.
 
 LANES sweep
 -----------

@@ -12,7 +12,8 @@ RELEASE_EXTRA = 40
 START_SLACK = 30           # c0 - cs
 RETURN_DELAY = 6
 READOUT_TAIL = 40          # last beat after the last window, img_ready high
-REGISTER_LATENCY = 2       # transfer start to reg_ack
+REGISTER_LATENCY = 3       # transfer start to reg_ack
+READ_SAMPLE = 1            # transfer start to the cycle whose value a read returns
 
 # BENCH ASSUMPTIONS
 # The specification gives no readout rate once img_ready returns after a
@@ -140,8 +141,9 @@ class Block:
         self._advance(assert_cycle)
         if release < assert_cycle + 3:
             raise ValueError("reset too short")
+        # A request in the cycle in which rst_n falls is sampled in reset.
         for transfer in self.transfers:
-            if transfer.start < assert_cycle <= transfer.ack:
+            if transfer.ack is not None and transfer.start <= assert_cycle <= transfer.ack:
                 transfer.ack = None
         self.history = [item for item in self.history if item[0] < assert_cycle]
         self.history.append((assert_cycle, None, None))
@@ -262,7 +264,12 @@ class Block:
         index = len(strobes) % 16
         clears = [transfer for transfer in self._writes_since_reset(cycle, tfm.ADDR_STATUS) if transfer.data & 1]
         since = clears[-1].ack if clears else -1
-        dropped = any(not strobe.accepted and strobe.cycle + 1 > since for strobe in strobes)
+        # A drop in cycle s + 1 wins over a clear acknowledged in that cycle or
+        # before. The specification leaves a clear acknowledged in s + 2 open.
+        drops = [strobe.cycle for strobe in strobes if not strobe.accepted]
+        if since - 2 in drops:
+            raise Ambiguous("STATUS cleared in the cycle after a drop")
+        dropped = any(strobe + 1 >= since for strobe in drops)
         value = (index << 4) | int(dropped)
         mask = 0xFFFFFFFF
         for bit, (sure, possible) in zip((8, 9, 10), self._activity(cycle)):
@@ -273,8 +280,8 @@ class Block:
         return value, mask
 
     def _activity(self, cycle):
-        """(sure, possible) of acquiring, computing and reading out over cycles cycle .. cycle + 2."""
-        first, last = cycle, cycle + REGISTER_LATENCY
+        """(sure, possible) of acquiring, computing and reading out, one cycle either side of the sampled cycle."""
+        first, last = cycle + READ_SAMPLE - 1, cycle + READ_SAMPLE + 1
         assert_cycle, _ = self._last_reset_before(cycle)
 
         def covers(lo, hi):

@@ -2,11 +2,12 @@ import os
 import sys
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import tfm                     # noqa: E402
-from model.block import Block             # noqa: E402
+from model.block import Ambiguous, Block  # noqa: E402
 
 
 def test_filter_step():
@@ -63,6 +64,46 @@ def test_earliest_strobe():
     assert block.earliest_strobe() == earliest
     assert not block.fire(earliest - 1).accepted
     assert block.fire(earliest).accepted
+
+
+def test_register_port():
+    # first cycle after the power-on reset: 16
+    block = Block(4)
+    held = block.write(10, tfm.ADDR_GATE, 5)
+    assert (held.start, held.ack) == (16, 19)
+    with pytest.raises(ValueError):
+        block.read(19, tfm.ADDR_GATE)
+    read = block.read(20, tfm.ADDR_GATE)
+    assert (read.ack, read.data) == (23, 5)
+
+
+def test_reset_cuts_transfer():
+    block = Block(4)
+    at_start = block.write(100, tfm.ADDR_PIX_X0, 7)
+    block.reset(100, 103)
+    assert at_start.ack is None
+    assert block.read(103, tfm.ADDR_PIX_X0).data == 0
+    at_ack = block.write(200, tfm.ADDR_PIX_X0, 7)
+    block.reset(203, 206)
+    assert at_ack.ack is None
+    after_ack = block.write(300, tfm.ADDR_PIX_X0, 7)
+    block.reset(304, 307)
+    assert after_ack.ack == 303
+
+
+def test_status_clear_next_to_drop():
+    # strobe 200 falls in the window of strobe 16 and is dropped
+    for request, dropped in ((198, 1), (199, None), (200, 0)):
+        block = Block(4)
+        block.fire(16)
+        block.write(request, tfm.ADDR_STATUS, 1)
+        assert not block.fire(200).accepted
+        if dropped is None:
+            with pytest.raises(Ambiguous):
+                block.read(210, tfm.ADDR_STATUS)
+        else:
+            read = block.read(210, tfm.ADDR_STATUS)
+            assert read.data & 0xF1 == 0x20 | dropped
 
 
 def test_window_spacing():

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import tfm                                   # noqa: E402
 from model.adc import AdcStream, SHAPE_LENGTH           # noqa: E402
-from model.block import Block, window_open, WINDOW_CYCLES, STORE_GAP, RELEASE_EXTRA  # noqa: E402
+from model.block import Block, window_open, WINDOW_CYCLES, STORE_GAP, RELEASE_EXTRA, REGISTER_LATENCY  # noqa: E402
 
 # BENCH COMMANDS
 OP_HEADER = 1
@@ -31,6 +31,7 @@ RUNS = ("workload", "backpressure", "reset_acquire", "reset_compute", "reset_rea
 FILTER_DELAY = 20          # pulse start to the peak of the band outputs, in samples
 POWER_ON_RELEASE = 16      # first cycle after the power-on reset
 NOISE_LEVEL = 2
+SPACING = REGISTER_LATENCY + 1   # back-to-back transfer starts
 
 
 def package_lanes():
@@ -356,11 +357,11 @@ def reset_and_restart(case, assert_cycle, length, held, scene_grid, gate):
         block.write(release, tfm.ADDR_PIX_Z0, scene_grid[4])
     block.fire(release)
     pairs = [pair for pair in setup_writes(scene_grid, gate=0) if pair[0] != tfm.ADDR_PIX_Z0]
-    end = case.setup(release + 3, pairs)
+    end = case.setup(release + SPACING, pairs)
     block.read(end, tfm.ADDR_DROP_COUNT)
-    block.read(end + 3, tfm.ADDR_STATUS)
-    block.read(end + 6, tfm.ADDR_GATE)
-    block.write(end + 9, tfm.ADDR_GATE, gate)
+    block.read(end + SPACING, tfm.ADDR_STATUS)
+    block.read(end + 2 * SPACING, tfm.ADDR_GATE)
+    block.write(end + 3 * SPACING, tfm.ADDR_GATE, gate)
     case.frame_earliest(15)
     return release
 
@@ -466,14 +467,21 @@ def run_registers(case):
     cycle = block.read(cycle + 40, tfm.ADDR_STATUS).ack + 1
     cycle = block.read(cycle, tfm.ADDR_DROP_COUNT).ack + 1
 
+    # a STATUS clear acknowledged in the cycle after a dropped strobe, which the drop wins
+    strobe = cycle + 10
+    block.write(strobe + 1 - REGISTER_LATENCY, tfm.ADDR_STATUS, 1)
+    assert not case.fire(strobe).accepted
+    cycle = block.read(strobe + 8, tfm.ADDR_STATUS).ack + 1
+
     # ADC control last, because it moves the pair counter
     for value in (0x0, 0xFFFFFFFC, 0x1, 0x3):
         cycle = block.write(cycle, tfm.ADDR_CTRL, value).ack + 1
         cycle = block.read(cycle, tfm.ADDR_CTRL).ack + 1
     block.read(cycle + 50, tfm.ADDR_ID)
     case.note("Every register: reset value, three patterns written and read back, then a distinct value each.")
-    case.note("Unmapped addresses read zero. STATUS and DROP_COUNT with drops, W1C and clear.")
-    case.note("All transfers back to back at one every three cycles.")
+    case.note("Unmapped addresses read zero. STATUS and DROP_COUNT with drops, W1C and clear, and a STATUS clear")
+    case.note("acknowledged in the cycle after a dropped strobe.")
+    case.note("All transfers back to back, one every %d cycles." % SPACING)
 
 
 def run_early(case):
@@ -488,9 +496,9 @@ def run_early(case):
     dropped = case.fire(firing.window + 700)
     assert dropped.index == 5 and not dropped.accepted
     block.read(firing.window + 800, tfm.ADDR_STATUS)
-    block.read(firing.window + 803, tfm.ADDR_DROP_COUNT)
-    block.write(firing.window + 806, tfm.ADDR_STATUS, 1)
-    block.read(firing.window + 809, tfm.ADDR_STATUS)
+    block.read(firing.window + 800 + SPACING, tfm.ADDR_DROP_COUNT)
+    block.write(firing.window + 800 + 2 * SPACING, tfm.ADDR_STATUS, 1)
+    block.read(firing.window + 800 + 3 * SPACING, tfm.ADDR_STATUS)
     phases = set()
     for phase in range(8):
         strobe = case.fire_earliest(phase)
@@ -515,7 +523,7 @@ def run_early(case):
     early = case.fire(block.earliest_strobe() - 1)
     assert early.index == 15 and not early.accepted
     block.read(early.cycle + 20, tfm.ADDR_STATUS)
-    block.read(early.cycle + 23, tfm.ADDR_DROP_COUNT)
+    block.read(early.cycle + 20 + SPACING, tfm.ADDR_DROP_COUNT)
     workload_scene(case)
     case.note("Frame A: firing 5's strobe inside firing 4's window (dropped), firings 6 to 13 at the earliest")
     case.note("accepted cycle plus 0 to 7 cycles, so at every pair phase.")
@@ -537,7 +545,7 @@ def run_gate(case):
     case.measures.append((block.frames[0], False))
     last = block.firings[-1]
     block.write(last.strobe + 100, tfm.ADDR_GATE, 200)
-    block.write(last.strobe + 103, tfm.ADDR_PROBE_OFFSET, 30)
+    block.write(last.strobe + 100 + SPACING, tfm.ADDR_PROBE_OFFSET, 30)
     case.fire_earliest()
     readout = block.readout_end(block.frames[0])
     pairs = [pair for pair in setup_writes(DEEP_GRID, gate=200, offset=30, tables=False)

@@ -182,6 +182,7 @@ module tb_regfile;
   // MASTER
   // Presents a request in the current cycle and returns in the cycle of its
   // reg_ack, with the cycles of the start and the acknowledge.
+  localparam int ACK_DELAY = 3;             // start to reg_ack
   int port_free_from = 0;
 
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
@@ -195,13 +196,13 @@ module tb_regfile;
     started = presented > port_free_from ? presented : port_free_from;
     @(negedge clk);
     while (!reg_ack) begin
-      check(cycle <= started + 2, "reg_ack late");
+      check(cycle <= started + ACK_DELAY, "reg_ack late");
       @(negedge clk);
     end
     acked = cycle;
     rdata = reg_rdata;
     port_free_from = acked + 1;
-    check(acked == started + 2, $sformatf("reg_ack in cycle %0d, expected %0d", acked, started + 2));
+    check(acked == started + ACK_DELAY, $sformatf("reg_ack in cycle %0d, expected %0d", acked, started + ACK_DELAY));
   endtask
 
   task automatic idle();
@@ -260,11 +261,11 @@ module tb_regfile;
     read_check(12'h7C0);
     read_check(12'hFFF);
 
-    // TRANSFERS EVERY THIRD CYCLE WITH reg_req HELD
+    // TRANSFERS EVERY FOURTH CYCLE WITH reg_req HELD
     transfers_before = checks;
     transfer(1'b0, ADDR_ID, '0, rdata, started, acked);
     transfer(1'b0, ADDR_PIX_DZ, '0, rdata, started, acked);
-    check(rdata == 32'h10 && acked == started + 2, "second of two back-to-back reads");
+    check(rdata == 32'h10 && acked == started + ACK_DELAY, "second of two back-to-back reads");
     transfer(1'b0, ADDR_ELEM_PITCH, '0, rdata, started, acked);
     idle();
     idle();
@@ -276,8 +277,10 @@ module tb_regfile;
     reg_addr = ADDR_GATE;
     reg_wdata = 32'hFFFF_FF5A;
     gate_before = gate;
-    @(negedge clk);
-    check(gate == gate_before && !reg_ack, "GATE unchanged in the cycle after the start");
+    repeat (ACK_DELAY - 1) begin
+      @(negedge clk);
+      check(gate == gate_before && !reg_ack, "GATE unchanged before reg_ack");
+    end
     @(negedge clk);
     check(reg_ack && gate == 8'h5A, "GATE written in the cycle of reg_ack");
     model[ADDR_GATE] = 32'h5A;
@@ -290,30 +293,37 @@ module tb_regfile;
     reg_addr = ADDR_CTRL;
     reg_wdata = 32'h3;
     @(negedge clk);
-    check(ctrl_write && write_data == 2'b11 && !status_write && !drop_count_write, "CTRL write strobe in the cycle after the start");
+    check(!ctrl_write && !reg_ack, "no CTRL write strobe in the cycle after the start");
+    @(negedge clk);
+    check(ctrl_write && write_data == 2'b11 && !status_write && !drop_count_write, "CTRL write strobe in the cycle before reg_ack");
     @(negedge clk);
     check(!ctrl_write && reg_ack, "CTRL write strobe lasts one cycle");
+
+    // The STATUS request is presented in the cycle of reg_ack, so it starts
+    // one cycle later and its strobe comes in the cycle before its reg_ack.
     reg_addr = ADDR_STATUS;
     reg_wdata = 32'h1;
-    @(negedge clk);
-    check(!status_write, "no STATUS strobe while the port is busy");
-    port_free_from = cycle;
+    repeat (ACK_DELAY - 1) begin
+      @(negedge clk);
+      check(!status_write, "no STATUS strobe while the port is busy");
+    end
     @(negedge clk);
     check(status_write && write_data[0], "STATUS write strobe");
     @(negedge clk);
+    check(reg_ack && !status_write, "STATUS write acknowledged");
     reg_addr = ADDR_DROP_COUNT;
     reg_wdata = 32'h0;
-    port_free_from = cycle;
-    @(negedge clk);
-    @(negedge clk);
+    repeat (ACK_DELAY) @(negedge clk);
     check(drop_count_write, "DROP_COUNT write strobe");
     @(negedge clk);
     idle();
     reg_req = 1'b1;
     reg_we = 1'b0;
     reg_addr = ADDR_CTRL;
-    @(negedge clk);
-    check(!ctrl_write, "no CTRL strobe on a read");
+    repeat (ACK_DELAY - 1) begin
+      @(negedge clk);
+      check(!ctrl_write, "no CTRL strobe on a read");
+    end
     @(negedge clk);
     idle();
 
@@ -334,6 +344,23 @@ module tb_regfile;
     read_check(ADDR_STATUS);
     idle();
 
+    // READ OF STATUS WHILE IT CHANGES
+    // The value of the cycle after the start is returned.
+    port_free_from = cycle;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_STATUS;
+    status_firing = 4'h1;
+    @(negedge clk);
+    status_firing = 4'h2;
+    for (int i = 2; i <= ACK_DELAY; i++) begin
+      @(negedge clk);
+      status_firing = 4'(i + 1);
+    end
+    check(reg_ack && reg_rdata[7:4] == 4'h2, $sformatf("STATUS read while it changes gave firing %0d, expected 2",
+                                                      reg_rdata[7:4]));
+    idle();
+
     // RANDOM TRAFFIC
     port_free_from = cycle;
     for (int i = 0; i < 3000; i++) begin
@@ -352,37 +379,41 @@ module tb_regfile;
     idle();
     check_outputs("after random traffic");
 
-    // RESET IN MID-TRANSFER
-    port_free_from = cycle;
-    reg_req = 1'b1;
-    reg_we = 1'b1;
-    reg_addr = ADDR_PIX_X0;
-    reg_wdata = 32'h1234;
-    @(negedge clk);
-    rst_n = 1'b0;
-    reg_req = 1'b0;
-    repeat (4) begin
+    // RESET IN EVERY CYCLE OF A TRANSFER
+    // rst_n falls in the middle of the cycle, from the start to reg_ack.
+    for (int offset = 0; offset <= ACK_DELAY; offset++) begin
+      port_free_from = cycle;
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = ADDR_PIX_X0;
+      reg_wdata = 32'h1234;
+      repeat (offset) @(negedge clk);
+      rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (4) begin
+        @(negedge clk);
+        check(!reg_ack && reg_rdata == '0, $sformatf("no reg_ack in reset, reset %0d cycles after the start", offset));
+        check(!ctrl_write && !status_write && !drop_count_write, "no write strobe in reset");
+      end
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = ADDR_ID;
+      repeat (2) begin
+        @(negedge clk);
+        check(!reg_ack, "request in reset is ignored");
+      end
+      rst_n = 1'b1;
+      model_reset();
+      idle();
+      check_outputs($sformatf("after a reset %0d cycles after the start of a write", offset));
+      reg_req = 1'b0;
+      @(posedge rst_n_sync);
       @(negedge clk);
-      check(!reg_ack && reg_rdata == '0, "no reg_ack in reset");
+      port_free_from = cycle;
+      write_model(ADDR_PIX_X0, 32'hABCD);
+      read_check(ADDR_PIX_X0);
+      idle();
     end
-    reg_req = 1'b1;
-    reg_we = 1'b0;
-    reg_addr = ADDR_ID;
-    repeat (2) begin
-      @(negedge clk);
-      check(!reg_ack, "request in reset is ignored");
-    end
-    rst_n = 1'b1;
-    model_reset();
-    idle();
-    check_outputs("after a reset in mid-transfer");
-    reg_req = 1'b0;
-    @(posedge rst_n_sync);
-    @(negedge clk);
-    port_free_from = cycle;
-    write_model(ADDR_PIX_X0, 32'hABCD);
-    read_check(ADDR_PIX_X0);
-    idle();
 
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0) begin
