@@ -225,7 +225,9 @@ proc stage_parasitics {} {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
     extraction {
+      set session [cut_resistance [kit_cut_resistance]]
       extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+      cut_resistance $session
       write_spef $::results/extracted.spef
       foreach corner $::env(CORNERS) {
         scale_spef $::results/extracted.spef $::results/extracted_$corner.spef [dict get $::corner_capacitance $corner]
@@ -233,6 +235,50 @@ proc stage_parasitics {} {
       }
     }
   }
+}
+
+# The platform's setRC.tcl overwrites every via layer's resistance in the
+# database with its estimate, ten times below the technology LEF's, and each
+# stage's database keeps that. The extractor reads the database, so it gets
+# the LEF's values for the extraction alone, as sign-off does.
+proc kit_cut_resistance {} {
+  set file [open $::platform/lef/sg13g2_tech.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set layer ""
+  set cut 0
+  set found {}
+  foreach line $lines {
+    set line [regsub {#.*} $line {}]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  foreach layer {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $found $layer]} {
+      error "extraction: no resistance for $layer in the technology LEF"
+    }
+  }
+  return $found
+}
+
+# Sets each named cut layer's resistance and returns the values it replaced.
+proc cut_resistance {values} {
+  set tech [ord::get_db_tech]
+  set old {}
+  dict for {name ohms} $values {
+    set layer [$tech findLayer $name]
+    dict set old $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  return $old
 }
 
 # The kit's rules are nominal, so each corner's capacitance is scaled as
