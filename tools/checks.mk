@@ -56,8 +56,10 @@ test-xcheck:
 	  --expect-failure "unknown values (u_adc.EN)"
 
 # FLAT TIMING
-# One session for each mode and corner. The partition's instances take its
-# netlist and SPEF, and the clock is propagated once the top has a tree.
+# Two sessions for each mode and corner, the first of which picks the port
+# budgets' reference register from the top's own registers. The partition's
+# instances take its netlist and SPEF, and the clock is propagated once the
+# top has a tree.
 FLAT_LIBS_slow := $(STD_LIBS_slow) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_slow).lib \
   $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_slow).lib views/rxadc16_$(CORNER_NAME_slow).lib
 FLAT_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_fast).lib \
@@ -70,10 +72,12 @@ clock_tree = $(if $(filter 1_% 2_% 3_%,$(notdir $(1))),0,1)
 define flat_runs
 	rm -rf $(1) && mkdir -p $(1)
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  MODE=$(mode) CORNER=$(corner) LIBS="$(FLAT_LIBS_$(corner))" TOP_NETLIST=$(strip $(2)) PART_NETLIST=$(strip $(3)) \
+	  export MODE=$(mode) CORNER=$(corner) LIBS="$(FLAT_LIBS_$(corner))" TOP_NETLIST=$(strip $(2)) PART_NETLIST=$(strip $(3)) \
 	  TOP_SPEF=$(word 1,$(4))_$(corner).spef PART_SPEF=$(word 2,$(4))_$(corner).spef \
 	  SDC=$(strip $(if $(filter func,$(mode)),$(5),$(6))) CLOCK_TREE=$(strip $(7)) SUMMARY=$(1)/$(mode)_$(corner).txt \
-	  $(PNR) -log $(1)/$(mode)_$(corner).log scripts/flat_timing.tcl > /dev/null || true;))
+	  REFERENCE=$(1)/$(mode)_$(corner).reference; \
+	  STEP=reference $(PNR) -log $(1)/$(mode)_$(corner)_reference.log scripts/flat_timing.tcl > /dev/null || true; \
+	  STEP=timing $(PNR) -log $(1)/$(mode)_$(corner).log scripts/flat_timing.tcl > /dev/null || true;))
 endef
 
 check-flat-timing: export-tfm_part export-bomet_tfm
@@ -82,11 +86,14 @@ check-flat-timing: export-tfm_part export-bomet_tfm
 	  $(call clock_tree,$(CHECK_DEF_bomet_tfm)))
 	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat | tee $(CHECKS)/flat_timing.txt
 
+# The case's clock is marked built, so that a reference register is picked
+# which its constraints, having no port budgets from the helper, do not take.
 test-flat-timing:
 	$(call flat_runs,$(CHECKS)/flat_bad,tests/cases/flat_timing_bad/top.v,tests/cases/flat_timing_bad/part.v,\
 	  tests/cases/flat_timing_bad/top tests/cases/flat_timing_bad/part,tests/cases/flat_timing_bad/case.sdc,\
-	  tests/cases/flat_timing_bad/case.sdc,0)
-	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat_bad --expect-failure "func slow setup WNS"
+	  tests/cases/flat_timing_bad/case.sdc,1)
+	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat_bad --expect-failure "func slow setup WNS" \
+	  --expect-failure "func fast: the constraints took the reference none"
 
 # ALL
 # The layout checks of the top come from scripts/checks.mk.
