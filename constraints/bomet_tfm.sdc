@@ -20,7 +20,13 @@ set_load 0.020 [all_outputs]
 # PORT BUDGETS
 # Counted from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flat timing check's netlist holds the partitions' registers too, so that
+# check names the register that the top's own registers give.
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]

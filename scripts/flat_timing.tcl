@@ -26,9 +26,65 @@ foreach instance $partitions {
 # The clock is propagated once a tree is built; a placed layout has none, so
 # its clock stays ideal.
 set ::clock_tree_built $::env(CLOCK_TREE)
+set step $::env(STEP)
+if {$step eq "timing"} {
+  set record [open $::env(REFERENCE)]
+  set reference [string trim [read $record]]
+  close $record
+  if {$reference ne "none"} {
+    set ::port_reference_pin [lindex [split $reference] 0]
+  }
+}
 read_sdc $::env(SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+
+# PORT REFERENCE
+# Sign-off times the top with the partitions as blocks, so the port budgets
+# count from the top's own registers alone. The first session of each mode and
+# corner finds the register nearest their mean arrival, and the second reads
+# the constraints once with it, because OpenSTA can crash after an input delay
+# with a reference pin is deleted, as a second reading would do. Macros have no
+# sequential function in their Liberty views, which leaves them out as
+# sign-off's block test does.
+if {$step eq "reference"} {
+  set record [open $::env(REFERENCE) w]
+  if {!$::clock_tree_built} {
+    puts $record none
+    close $record
+    exit
+  }
+  set sequential {}
+  set top {}
+  set all {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set master [get_property $cell ref_name]
+    if {![dict exists $sequential $master]} {
+      set library_cell [get_lib_cells -of_objects $cell]
+      dict set sequential $master [expr {[get_property $library_cell is_sequential] && ![get_property $library_cell is_clock_gate]}]
+    }
+    if {![dict get $sequential $master]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { get_property $out is_clock }]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    set name [get_full_name $pin]
+    dict set all $name [expr {($early + $late) / 2}]
+    if {[lindex [split $name /] 0] ni $partitions} {
+      dict set top $name [dict get $all $name]
+    }
+  }
+  if {![dict size $top]} {
+    error "flat: no register of the top has a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+  set flat_mean [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap {name time} $top { list [expr {abs($time - $mean)}] $name }]]]
+  puts $record [format "%s top %.4f %d all %.4f %d" [lindex $ranked 0 1] $mean [dict size $top] $flat_mean [dict size $all]]
+  close $record
+  exit
 }
 
 # SUMMARY
@@ -44,6 +100,12 @@ if {![regexp {(\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts $summary "$mode $corner unannotated $unannotated"
 puts $summary "$mode $corner clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+puts $summary "$mode $corner reference $reference"
+write_sdc [file rootname $::env(SUMMARY)].sdc
+set record [open [file rootname $::env(SUMMARY)].sdc]
+set applied [lsort -unique [lmap {line pin} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]*)\}\]} [read $record]] { set pin }]]
+close $record
+puts $summary "$mode $corner applied [llength $applied] [join $applied]"
 foreach {check delay} {setup max hold min} {
   set wns [sta::worst_slack_cmd $delay]
   set tns [sta::total_negative_slack_cmd $delay]

@@ -15,6 +15,8 @@ def check(args):
     sources = set()
     unannotated = {}
     clocks = set()
+    references = {}
+    applied = {}
     for mode in MODES:
         for corner in CORNERS:
             path = Path(args.folder) / f"{mode}_{corner}.txt"
@@ -29,6 +31,10 @@ def check(args):
                     sources.add(f"{words[3]} {' '.join(words[4:])}")
                 elif words[2] == "clock":
                     clocks.add(words[3])
+                elif words[2] == "reference" and (words[3:] == ["none"] or len(words) == 10 and words[4:8:3] == ["top", "all"]):
+                    references[(mode, corner)] = words[3:]
+                elif words[2] == "applied" and words[3].isdigit() and len(words) == 4 + int(words[3]):
+                    applied[(mode, corner)] = words[4:]
                 elif words[2] == "missing":
                     failures.append(f"{mode} {corner}: no instance {words[3]}")
                 elif words[2] == "unannotated":
@@ -53,6 +59,27 @@ def check(args):
                 print(f"{mode:6} {corner:6} {kind:6} {wns:9.3f} {tns:11.3f}")
                 if wns < 0:
                     failures.append(f"{mode} {corner} {kind} WNS {wns:.3f} ns")
+
+    # PORT REFERENCE
+    print("port budgets' reference, the register nearest the mean clock arrival of the top's registers:")
+    for mode in MODES:
+        for corner in CORNERS:
+            key = (mode, corner)
+            if key not in references or key not in applied:
+                failures.append(f"{mode} {corner}: the port reference was not reported")
+                continue
+            words = references[key]
+            if words == ["none"]:
+                print(f"  {mode} {corner}: none, the clock is ideal")
+                expected = []
+            else:
+                pin, _, mean, count, _, flat_mean, flat_count = words
+                print(f"  {mode} {corner}: {pin}, mean {float(mean):.3f} ns over {count} registers of the top "
+                      f"({float(flat_mean):.3f} ns over {flat_count} with the partitions')")
+                expected = [pin]
+            if applied[key] != expected:
+                failures.append(f"{mode} {corner}: the constraints took the reference "
+                                f"{' '.join(applied[key]) or 'none'}, not {' '.join(expected) or 'none'}")
 
     # PATHS ACROSS THE BOUNDARY
     for (mode, corner, kind, group), paths in sorted(crossings.items()):
