@@ -24,7 +24,9 @@ module tfm_geometry
   // PIXEL COORDINATES
   logic signed [20:0] x_pixel_q [SLOTS];
   logic [11:0] z_pixel_q [SLOTS];
-  logic z_far_q [SLOTS];
+  // Packed, so that bit s is slot s in every tool. Sign-off's RTL reader puts slot 0 of an
+  // unpacked array of single bits at bit 1, where synthesis names it bit 0.
+  logic [SLOTS-1:0] z_far_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [9:0] slot_pixel;

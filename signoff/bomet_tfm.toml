@@ -100,11 +100,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "With scan_en high the synchronized reset is held inactive, and the two reset_sync flops are off the chains."
 
-# RETIMED REGISTERS
-[[retimed]]
-registers = ["u_compute.u_geometry.z_far_q*", "u_compute.u_geometry.g_lane*.u_cordic.far1_q"]
-reason = "Sign-off's RTL check finds the next states of these out-of-range flags of the pixel depth and path differ from the RTL, with the synthesis keeping every register. The project's sequential equivalence proofs of the synthesized and final netlists against the RTL pass on them, as do the bench's gate-level runs; synthesis may simplify logic on a state that it finds fixed from reset on, which a comparison from arbitrary matching states does not follow."
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
