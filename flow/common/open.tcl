@@ -43,17 +43,6 @@ if {$clock_tree_built} {
 }
 source $platform/setRC.tcl
 
-# WIRE ESTIMATES
-# The platform's fit left Metal1 with no capacitance, but Metal1 carries
-# signals here, so it takes Metal2's figure; without it global route read the
-# read mux's paths about 0.6 ns faster than extraction. Vias take the
-# technology LEF's resistance, ten times the platform's, as extraction does.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
-foreach via {Via1 Via2 Via3 Via4} {
-  set_layer_rc -via $via -resistance 2.0E-2
-}
-set_layer_rc -via TopVia1 -resistance 4.0E-3
-set_layer_rc -via TopVia2 -resistance 2.2E-3
 set_dont_use $dont_use_cells
 if {[info exists ::env(IN_DB)]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
