@@ -223,19 +223,112 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rule,$(level))))
 
 # HAND-OFF
-# The views that chip integration takes, named by full corner.
+# The views that chip integration takes, named by full corner, from the final
+# databases of both levels. Every corner's Liberty and SPEF come from the
+# abstract sessions, so they match the netlist and each other.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(call stamp,bomet_tfm,abstract) $(call stamp,tfm_part,abstract)
+HANDOFF_CHECKS := $(BUILD)/checks/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func := constraints/bomet_tfm.sdc
+HANDOFF_SDC_shift := constraints/bomet_tfm_shift.sdc
+TOP_ABSTRACT := $(BUILD)/bomet_tfm/abstract
+HANDOFF_ABSTRACTS := $(call stamp,bomet_tfm,abstract) $(call stamp,tfm_part,abstract)
+.PHONY: handoff handoff-sdc check-port-timing test-port-timing test-mode-sdc
+
+# MODE CONSTRAINTS
+# The timer writes each mode's constraints after the tree, with the port
+# budgets' reference register resolved, so that the file needs no helper. A
+# fresh session then reads it with the written netlist and must time the
+# block as the writing session did.
+handoff-sdc: $(HANDOFF_ABSTRACTS)
+	rm -rf $(HANDOFF_CHECKS)/sdc
+	mkdir -p $(HANDOFF_CHECKS)/sdc
+	$(foreach mode,$(HANDOFF_MODES),\
+	  LIBS_slow="$(bomet_tfm_LIBS_slow)" LIBS_fast="$(bomet_tfm_LIBS_fast)" \
+	  SPEF_slow=$(TOP_ABSTRACT)/extracted_slow.spef SPEF_fast=$(TOP_ABSTRACT)/extracted_fast.spef \
+	  ACTION=write IN_DB=$(BUILD)/bomet_tfm/6_final.odb SDC=$(HANDOFF_SDC_$(mode)) \
+	  SDC_OUT=$(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc SUMMARY=$(HANDOFF_CHECKS)/sdc/write_$(mode).txt \
+	  $(PNR) -log $(HANDOFF_CHECKS)/sdc/write_$(mode).log scripts/mode_sdc.tcl > /dev/null || true; \
+	  LIBS_slow="$(bomet_tfm_LIBS_slow)" LIBS_fast="$(bomet_tfm_LIBS_fast)" \
+	  SPEF_slow=$(TOP_ABSTRACT)/extracted_slow.spef SPEF_fast=$(TOP_ABSTRACT)/extracted_fast.spef \
+	  ACTION=read NETLIST=$(TOP_ABSTRACT)/bomet_tfm.v SDC=$(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc \
+	  SUMMARY=$(HANDOFF_CHECKS)/sdc/read_$(mode).txt \
+	  $(PNR) -log $(HANDOFF_CHECKS)/sdc/read_$(mode).log scripts/mode_sdc.tcl > /dev/null || true;)
+	$(PYTHON) scripts/check_mode_sdc.py --folder $(HANDOFF_CHECKS)/sdc $(addprefix --mode ,$(HANDOFF_MODES)) \
+	  | tee $(HANDOFF_CHECKS)/sdc.txt
+
+test-mode-sdc:
+	$(PYTHON) scripts/check_mode_sdc.py --folder tests/cases/mode_sdc_bad --mode func \
+	  --expect-failure "leans on a file" --expect-failure "FAIL  func: reading the constraints" \
+	  --expect-failure "FAIL  func: setup_wns_slow"
+
+# PORT TIMING
+# The top's view against flat timing of the same layout, func mode, on the
+# register port, strobe and image stream, one session for each model and
+# corner.
+PORT_LIBS_slow := $(STD_LIBS_slow) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_slow).lib \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_slow).lib views/rxadc16_$(CORNER_NAME_slow).lib
+PORT_LIBS_typ := $(STD_LIBS_typ) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_typ).lib \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_typ).lib views/rxadc16_$(CORNER_NAME_typ).lib
+PORT_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_fast).lib \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_fast).lib views/rxadc16_$(CORNER_NAME_fast).lib
+
+check-port-timing: $(HANDOFF_ABSTRACTS)
+	rm -rf $(HANDOFF_CHECKS)/ports
+	mkdir -p $(HANDOFF_CHECKS)/ports
+	$(foreach corner,$(CORNERS),\
+	  MODEL=view CORNER=$(corner) LIBS=$(TOP_ABSTRACT)/bomet_tfm_$(corner).lib TOP_NETLIST=$(TOP_ABSTRACT)/bomet_tfm.v \
+	  SHELL_NETLIST=$(HANDOFF_CHECKS)/ports/shell.v SDC=$(TOP_ABSTRACT)/bomet_tfm_views.sdc \
+	  OUT=$(HANDOFF_CHECKS)/ports/view_$(corner).txt \
+	  $(PNR) -log $(HANDOFF_CHECKS)/ports/view_$(corner).log scripts/port_timing.tcl > /dev/null || true; \
+	  MODEL=flat CORNER=$(corner) LIBS="$(PORT_LIBS_$(corner))" TOP_NETLIST=$(TOP_ABSTRACT)/bomet_tfm.v \
+	  PART_NETLIST=$(BUILD)/tfm_part/abstract/tfm_part.v TOP_SPEF=$(TOP_ABSTRACT)/extracted_$(corner).spef \
+	  PART_SPEF=$(BUILD)/tfm_part/abstract/extracted_$(corner).spef SDC=$(TOP_ABSTRACT)/bomet_tfm_views.sdc \
+	  OUT=$(HANDOFF_CHECKS)/ports/flat_$(corner).txt \
+	  $(PNR) -log $(HANDOFF_CHECKS)/ports/flat_$(corner).log scripts/port_timing.tcl > /dev/null || true;)
+	$(PYTHON) scripts/check_port_timing.py --folder $(HANDOFF_CHECKS)/ports $(addprefix --corner ,$(CORNERS)) \
+	  | tee $(HANDOFF_CHECKS)/port_timing.txt
+
+# The bad case's view has the rise setup of reg_req moved by 50 ps.
+test-port-timing:
+	rm -rf $(BUILD)/checks/port_timing_bad
+	mkdir -p $(BUILD)/checks/port_timing_bad
+	cp tests/cases/port_timing_bad/flat_slow.txt $(BUILD)/checks/port_timing_bad/
+	MODEL=view CORNER=slow LIBS=tests/cases/port_timing_bad/view_slow.lib TOP_NETLIST=tests/cases/port_timing_bad/top.v \
+	  SHELL_NETLIST=$(BUILD)/checks/port_timing_bad/shell.v SDC=tests/cases/port_timing_bad/case.sdc \
+	  OUT=$(BUILD)/checks/port_timing_bad/view_slow.txt \
+	  $(PNR) -log $(BUILD)/checks/port_timing_bad/view_slow.log scripts/port_timing.tcl > /dev/null || true
+	$(PYTHON) scripts/check_port_timing.py --folder $(BUILD)/checks/port_timing_bad --corner slow \
+	  --expect-failure "FAIL  slow reg_req setup rise"
+
+# The port timing check joins the project's checks, and both bad cases their self-tests.
+project-checks: check-port-timing
+project-check-tests: test-port-timing test-mode-sdc
+
+# VIEWS
+# The manifest names the commit and date of the build; doc/handoff.rst
+# describes each file.
+handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/bomet_tfm/6_final.gds $(HANDOFF)/bomet_tfm.gds
-	cp $(BUILD)/bomet_tfm/abstract/bomet_tfm.lef $(BUILD)/bomet_tfm/abstract/bomet_tfm.v $(BUILD)/tfm_part/abstract/tfm_part.v $(HANDOFF)/
-	$(foreach corner,$(CORNERS),cp $(BUILD)/bomet_tfm/abstract/bomet_tfm_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
-	  $(foreach level,$(LEVELS),cp $(BUILD)/$(level)/abstract/extracted_$(corner).spef $(HANDOFF)/$(level)_$(CORNER_NAME_$(corner)).spef &&) true && ) true
-	cp constraints/bomet_tfm.sdc constraints/bomet_tfm_shift.sdc $(HANDOFF)/
-	cp views/rxadc16.lef views/rxadc16_*.lib doc/budgets.rst $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp $(TOP_ABSTRACT)/bomet_tfm.lef $(TOP_ABSTRACT)/bomet_tfm.v $(BUILD)/tfm_part/abstract/tfm_part.v $(HANDOFF)/
+	$(foreach corner,$(CORNERS),cp $(TOP_ABSTRACT)/bomet_tfm_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
+	  $(foreach level,$(LEVELS),cp $(BUILD)/$(level)/abstract/extracted_$(corner).spef \
+	    $(HANDOFF)/$(level)_$(CORNER_NAME_$(corner)).spef &&) true && ) true
+	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
+	mkdir -p $(HANDOFF)/rxadc16_estimates
+	cp views/rxadc16.lef views/rxadc16_*.lib tb/rxadc16.sv $(HANDOFF)/rxadc16_estimates/
+	cp doc/budgets.rst doc/handoff.rst $(HANDOFF)/
+	{ echo "bomet_tfm hand-off, written by make handoff"; \
+	  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
+	  echo "built $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  echo "port timing: $$(tail -n 1 $(HANDOFF_CHECKS)/port_timing.txt)"; \
+	  echo "mode constraints: $$(tail -n 1 $(HANDOFF_CHECKS)/sdc.txt)"; \
+	  echo; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum; \
+	} > $(HANDOFF)/MANIFEST.txt
+	cat $(HANDOFF)/MANIFEST.txt
 
 # WHOLE FLOW
 # CI runs every level through detailed routing and holds it to the gate.
