@@ -2,8 +2,219 @@ BOMET-TFM integration notes
 ===========================
 
 These notes are for the chip team that places ``bomet_tfm`` in the flaw
-detector ASIC. The block is a hard macro with its own power grid and its own
-clock tree, and it holds the analog team's ADC macro ``rxadc16``.
+detector ASIC. The block is one hard macro with its own power grid and clock
+tree. It holds the analog team's ADC macro ``rxadc16`` at its south edge and
+four copies of the partition ``tfm_part``.
+
+Unless a line names another run, the figures come from the last complete
+layout of the top (commit 0e2feb9, with the partition of ceec392) and from
+the whole sign-off of each level (top at 113c627, partition at ceec392).
+Figures read off the layout were taken by ``scripts/interface_figures.tcl``
+on the top's final DEF, with the flow's extracted parasitics of each corner.
+
+Outline and pins
+----------------
+
+In this release the die grows in height to about 3,020 x 2,300 um (1.31:1),
+with a band along the north edge above the upper partitions. The table below
+is filled from the final layout. Until that layout is signed off it holds the
+last complete layout, and every figure in it that follows the height (the
+die, the supply straps and the north pins' places) will change.
+
+==========================  ==============================================
+item                        last complete layout, commit 0e2feb9
+==========================  ==============================================
+die                         3,020.16 x 2,187.04 um, 6.605 mm2, 1.381:1
+signal pins, north edge     x = 877.44 to 2,143.20 um, over the spine
+analog inputs, south edge   x = 1,361.29 to 1,661.29 um, under the ADC
+ADC macro ``u_adc``         (1,235.04, 0) to (1,785.04, 800.00) um, R0
+VDD straps, west and east   54 on each edge, y = 31.78 to 2,155.78 um
+VSS straps, west and east   55 on each edge, y = 11.78 to 2,175.78 um
+==========================  ==============================================
+
+The abstract step obstructs every layer that the block uses over its whole
+outline, so the chip routes nothing across it.
+
+=========================  =====  ===========  ================  ==============================
+port                       count  edge         layers            place along the edge, um
+=========================  =====  ===========  ================  ==============================
+``clk``                    1      north        Metal2            1,515.36
+``rst_n``                  1      north        Metal2            1,758.72
+``reg_req``, ``reg_we``    1, 1   north        Metal2            1,044.48 and 1,043.04
+``reg_addr``               12     north        Metal2, Metal4    1,012.80 to 1,188.48
+``reg_wdata``              32     north        Metal2, Metal4    883.20 to 1,162.56
+``reg_ack``                1      north        Metal2            1,064.64
+``reg_rdata``              32     north        Metal2, Metal4    939.36 to 1,162.56
+``fire``                   1      north        Metal2            1,473.60
+``img_ready``              1      north        Metal2            1,601.76
+``img_valid``              1      north        Metal2            1,632.00
+``img_last``               1      north        Metal4            1,804.80
+``img_data``               64     north        Metal2, Metal4    1,803.36 to 2,136.00
+``scan_en``                1      north        Metal2            1,610.40
+``scan_in``                12     north        Metal2, Metal4    877.44 to 2,143.20
+``scan_out``               12     north        Metal2, Metal4    877.44 to 2,140.32
+``ain``                    16     south        Metal4            1,361.29 to 1,661.29, 20 um apart
+``AVDD``                   1      south        TopMetal1, 2      1,255.04 to 1,275.04
+``AVSS``                   1      south        TopMetal1, 2      1,745.04 to 1,765.04
+``VDD``                    54     west, east   TopMetal2         4.0 um wide, 40 um apart
+``VSS``                    55     west, east   TopMetal2         4.0 um wide, 40 um apart
+=========================  =====  ===========  ================  ==============================
+
+The south edge must face the analog pads. Each ``ain`` pin lies 1 um east of
+the ADC pin that it feeds and is joined to it by a Metal4 wire, so the chip
+takes each analog input straight from its pad to the pin.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are TopMetal2 straps, 4.0 um wide at a 40 um pitch, with
+the two nets 20 um apart. Each strap crosses the die from the west edge to
+the east edge, and its pins are its last few microns at both ends. The chip's
+core ring or grid must join every strap end on both edges.
+
+* Inside the block, TopMetal1 straps (3.2 um at 50.4 um) cover the spine and
+  join the Metal1 rails. The partitions' TopMetal1 straps are their supply
+  pins and join the TopMetal2 straps where these cross them. The SRAMs get
+  Metal5 straps over their Metal4 pins.
+* Sign-off solved the static drop with every strap end held at the ideal
+  supply (216 VDD and 220 VSS pin shapes). A chip grid that feeds only one
+  edge has not been analysed.
+
+The static drop limit on ``VDD`` and ``VSS`` is 2.5%, and the two levels'
+drops add:
+
+=========================  =======  =============  =============  ======================
+share                      budget   VDD measured   VSS measured   run
+=========================  =======  =============  =============  ======================
+partition                  1.5%     0.039%         0.065%         sign-off, ceec392
+top                        1.0%     0.271%         0.254%         sign-off, 113c627
+both levels                2.5%     0.310%         0.319%
+left to the chip's grid    0%       2.190%         2.181%
+=========================  =======  =============  =============  ======================
+
+The budget gives the whole 2.5% to the block, so it leaves the chip's grid
+no share between its supply and the block's pins. The measured drops leave
+2.19% on ``VDD`` and 2.18% on ``VSS``, but a chip grid may count on that only
+once the shares are restated in the specification.
+
+``AVDD`` and ``AVSS`` enter at the south edge under the ADC, on TopMetal1 and
+TopMetal2 at once, with pins 20 um wide. Each runs as a 20 um strap straight
+up to the macro's pin at its south edge. They are nets of their own that join
+only ``u_adc`` and their ports, and they touch no shape of the digital grid
+(ADC keep-out check on the final DEF at 113c627). The chip must bring them
+from the analog supply and keep them apart from ``VDD`` and ``VSS``.
+
+===================================  ===============================  ===============
+figure                               value                            source
+===================================  ===============================  ===============
+ADC current, each net                9 mA                             ADC view
+limit at the macro's 20 um pin       300 mA (15 mA per um)            ADC view
+drop from the block's pin            0.009 mV, against 24 mV (2%)     analog supply
+                                                                      check, 113c627
+===================================  ===============================  ===============
+
+ADC macro and keep-out
+----------------------
+
+``u_adc`` abuts the centre of the south edge, R0, inside a 30 um ring of
+placement blockage. No grid or signal wire crosses the macro except the nets
+that end on its own pins. On the final layout the nearest cell lies 30.24 um
+from the macro's outline, and the ADC keep-out check finds no digital wire,
+via, port or grid shape over it (113c627). The chip's own wiring stays off
+the macro, since the block's abstract obstructs its whole outline.
+
+Clock
+-----
+
+``clk`` enters at the north edge, x = 1,515.36 um on Metal2, and one tree
+runs from that pin. The ADC's ``CLK`` pin, the image SRAMs, the partitions'
+``clk`` pins and every top flop are its sinks. The tree allows for the ADC's
+0.4 ns internal insertion delay and for the partition's own tree, both taken
+from their timing views.
+
+The insertion delay is the mean clock arrival at the top's registers, as
+sign-off measures it (113c627). The spread comes from the layout session on
+the flow's extraction, which puts the slow mean 0.14 ns lower (2.125 ns).
+
+========  =============  ===========================  ===================
+corner    mean arrival   spread over 7,435 registers  port registers' skew
+========  =============  ===========================  ===================
+slow      2.261 ns       1.696 to 2.342 ns            0.115 ns
+typical   1.502 ns       not measured                 0.096 ns
+fast      1.059 ns       0.731 to 1.031 ns            0.086 ns
+========  =============  ===========================  ===================
+
+No port register lies more than 0.5 ns from the mean (206 registers), and
+the chip's tree builder takes the mean as the pin's insertion delay. The
+partition's timing views carry its own tree as the clock pin's clock tree
+path, and the top's views come from the same abstract step, but the top's
+were not read for these notes.
+
+Reset
+-----
+
+``rst_n`` enters at the north edge, x = 1,758.72 um on Metal2. It asserts
+asynchronously and releases through the two-flop synchronizer ``u_reset``, so
+the logic leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises. The constraints bound the path from the pin to the two flops to
+4.0 ns and check no hold on it, so its release needs no timing against
+``clk``. The synchronized reset is the asynchronous reset of every top flop
+and of the partitions. With ``scan_en`` high it is held inactive, and the two
+synchronizer flops are on no chain.
+
+Scan
+----
+
+There are twelve chains, all shifted at 20.0 ns (50 MHz) with ``scan_en``
+high. The chains need no lockup latches, as there is one clock.
+
+=========  ========================================  ============
+chains     ports                                     flops each
+=========  ========================================  ============
+0, 1       ``scan_in[1:0]``, ``scan_out[1:0]``       948, 949
+2 to 7     bits 2p and 2p+1 for partition p          948, 949
+8 to 11    ``scan_in[11:8]``, ``scan_out[11:8]``     1,857
+=========  ========================================  ============
+
+The lengths are those of the scan shift check on the final layouts
+(113c627), which saw every chain repeat its stream after exactly its length.
+One load of the longest chain takes 1,857 shift cycles, 37.1 us at 50 MHz.
+``scan_en`` is held by case analysis in each mode, so no mode times its
+change. It must have settled before the first clock edge of the new mode.
+
+Port budgets
+------------
+
+Each budget is the chip's share of the period, counted from the mean clock
+arrival at the block's port registers (see Clock). An input may reach its pin
+as late as its budget after that arrival. An output reaches its pin early
+enough to leave its budget before the next such arrival. Every minimum delay
+is 0 ns, so the chip must hold its inputs until the block's mean clock
+arrival, and the block's outputs may change from that arrival on.
+
+============================  ==========  =========  =========
+ports                         mode        input      output
+============================  ==========  =========  =========
+``reg_*``                     func        3.6 ns     3.6 ns
+``fire``                      func        3.2 ns
+``img_ready`` / ``img_*``     func        4.0 ns     4.0 ns
+``scan_in`` / ``scan_out``    func        2.0 ns     2.0 ns
+``scan_in`` / ``scan_out``    shift       8.0 ns     8.0 ns
+``rst_n``                     both        4.0 ns
+``ain``                       both        untimed
+============================  ==========  =========  =========
+
+The functional ports keep their func budgets in the shift mode. The figure of
+``rst_n`` is the largest delay from its pin to the two synchronizer flops,
+not a budget against the clock, and ``ain`` is analog. The budgets assume the
+chip's side as the constraints state it:
+
+* every input driven by an ``sg13g2_buf_4``
+* every output loaded with 20 fF
+* 0.24 ns of setup and 0.05 ns of hold uncertainty, and 5% derate on cells
+  and wires
+
+A weaker driver or a larger load comes out of the chip's share.
 
 Hand-off views
 --------------
@@ -31,70 +242,36 @@ file                                 contents
 The corners are ``slow_1p08V_125C`` (max RC), ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (min RC).
 
-Placement and supplies
-----------------------
+Figures that rest on the ADC's views
+------------------------------------
 
-* The block's signal pins are on its north edge (clock, reset, register port,
-  strobe, image stream, scan). The ADC's analog inputs ``ain[15:0]`` and its
-  ``AVDD`` and ``AVSS`` pins are on the south edge, under the macro, which
-  abuts that edge. Each ``ain`` pin lies 1 um east of the ADC pin that it
-  feeds, joined to it by a Metal4 wire. The south edge must face the analog
-  pads.
-* Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2, and the
-  ``VDD`` and ``VSS`` pins are the ends of the TopMetal2 straps on the west and
-  east edges, where the chip's core ring meets the block.
-* ``AVDD`` and ``AVSS`` are separate nets that run on TopMetal2 and TopMetal1
-  from their pins to the macro. They must not join the digital supplies. The
-  macro draws 9 mA from ``AVDD``.
-* The static drop budget of 2.5% on ``VDD`` and ``VSS`` is shared: 1.5% in
-  each partition and 1.0% in the top, measured from the block's pins. The
-  chip's grid must hold its own drop to the block's pins outside that.
+The ADC's views were written by the project from the analog team's figures:
+data valid 3.4 ns after ``CLK`` at the slow corner, 1.8 ns setup on ``EN``
+and ``SYNC``, 0.4 ns internal clock insertion. With no earliest output change
+given, the views take 0 ns. Every figure below rests on them and is an
+estimate until the analog team's own views replace them:
 
-Clock, reset and modes
-----------------------
+* the ADC interface's slack, setup +3.222 ns at the slow corner and hold
+  +0.092 ns at the fast corner (implementation plan, section Known risks,
+  closed), and the hold cells on the capture bits
+* the tree's balance at the ADC, which uses the 0.4 ns insertion
+* the macro's outline, pin places and obstructions, and with them the
+  ``ain``, ``AVDD`` and ``AVSS`` pins, the ring and the keep-out check
+* the 9 mA on ``AVDD`` and ``AVSS``, and the current density and drop figures
+  above
+* the ADC's share of the 173.2 mW power figure (sign-off, 113c627), which
+  counts only what its timing view gives
+* DRC and LVS, which treat the ADC as a black box
 
-* One clock, ``clk``, at 8.0 ns in the func mode and 20.0 ns in the shift
-  mode. The tree inside the block starts at the ``clk`` pin. Its insertion
-  delay is in the block's timing views.
-* ``rst_n`` is asynchronous and is synchronized inside the block. The block
-  leaves reset at the second rising clock edge after ``rst_n`` rises.
-* ``scan_en`` selects the shift mode. There are twelve chains: ``scan_in`` and
-  ``scan_out`` bits 2p and 2p+1 run through partition p, and bits 8 to 11
-  through the top's own logic. The chains need no lockup latches, as there is
-  one clock.
+Other caveats
+-------------
 
-Port budgets
-------------
-
-Budgets count from the mean clock arrival at the block's port registers:
-
-============================  =========  ==========
-ports                         input      output
-============================  =========  ==========
-``reg_*``                     3.6 ns     3.6 ns
-``fire``                      3.2 ns
-``img_ready`` / ``img_*``     4.0 ns     4.0 ns
-``scan_*`` (shift mode)       8.0 ns     8.0 ns
-============================  =========  ==========
-
-Every port is driven or loaded as ``sg13g2_buf_4`` with 20 fF in the
-constraints.
-
-Caveats
--------
-
-* The ADC's views were written by the project from the analog team's figures:
-  data valid 3.4 ns after ``CLK`` at the slow corner, 1.8 ns setup on ``EN``
-  and ``SYNC``, 0.4 ns internal clock insertion. With no earliest output
-  change given, the views take 0 ns, and hold at the capture registers is
-  closed against that. Every figure that rests on these views is an estimate
-  until the analog team's own views replace them.
 * The kit's SRAM views give the read data pins a maximum capacitance that no
   load meets. Sign-off lists those pins (``[[timing.macro_pin]]``), and the
   constraints hold them to the SDC's limits.
 * The SDC files take the port budgets from the mean clock arrival through the
-  sign-off command's helper (``/opt/signoff/sdc.tcl``), so they need that
-  helper, or its ``at_mean_arrival`` procedure replaced, in another flow.
+  sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), so another
+  flow needs that file, or its ``at_mean_arrival`` procedure replaced.
 * ``CTRL.adc_sync`` and ``CTRL.adc_en`` must not change while a firing
   acquires, and the angle tables, grid and gains must be written between
   frames (interface specification, section Where requests meet).

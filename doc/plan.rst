@@ -88,7 +88,8 @@ and a gate of up to 86 samples.
 The return path from the top's term register to its capture register is six
 register stages (term register, partition input register, SRAM address, SRAM
 read register, lane product, band sum output register, top capture register),
-within the limit of 10, and none is added between the levels.
+within the limit of 10, and none is added between the levels. The count on
+the final netlists is in Known risks, closed.
 
 LANES
 -----
@@ -141,7 +142,8 @@ remain for wire and for the skew between the macro's pin and the capture
 flops. The analog team gives no earliest output change, so the macro's views
 take 0 ns as its minimum clock-to-output at every corner, and hold at the fast
 corner is closed against that. These figures rest on views that the project
-wrote, so they are estimates.
+wrote, so they are estimates. The routed layout's figures are in Known risks,
+closed.
 
 Floorplan
 ---------
@@ -213,3 +215,105 @@ top        Metal1 to Metal5 TopMetal1 straps in the spine, TopMetal2 straps over
 The drops of the two levels add, so the shares add up to the 2.5% limit.
 AVDD and AVSS run on TopMetal2 and TopMetal1 from their south-edge pins to
 the macro and never join the digital grid.
+
+Known risks, closed
+-------------------
+
+Three risks of this plan could only be judged on the routed levels. Each is
+now measured on the last complete layout (top at commit 0e2feb9, partition at
+ceec392), and each table names the run that measured it.
+
+ADC interface timing
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/interface_figures.tcl`` splits the worst paths to and from the
+macro on the top's final DEF, with the flow's extracted parasitics of each
+corner. All figures are in ns, with 5% derate:
+
+=========================  ===============  ===============  ===============  ===============
+part                       ``DOUT[21]``     ``EN``           ``DOUT[1]``      ``SYNC``
+                           setup, slow      setup, slow      hold, fast       hold, fast
+=========================  ===============  ===============  ===============  ===============
+launch clock               1.875 (``CLK``)  2.276 (flop)     0.731 (``CLK``)  0.884 (flop)
+clock to output            3.587            0.544            0.000            0.180
+wire and hold cells        0.852            0.483            0.236            0.116
+capture clock              1.999 (flop)     1.696 (``CLK``)  0.977 (flop)     0.808 (``CLK``)
+setup or hold time         0.348            1.800            -0.094           0.300
+uncertainty less CRPR      0.116            0.077            -0.020           -0.020
+slack                      +3.222           +4.516           +0.104           +0.092
+=========================  ===============  ===============  ===============  ===============
+
+* Of the 4.0 ns that this plan left for wire and skew, the data path spends
+  0.85 ns on its wire and on the hold cells that the flow put on it, and the
+  capture flop's setup at its own slew takes 0.35 ns. The flop is clocked
+  0.12 ns after the macro's pin, and 3.22 ns remain.
+* The tree clocks the macro's ``CLK`` pin at 1.70 to 1.88 ns at the slow
+  corner, so its internal point, 0.4 ns further in, lies at 2.10 to 2.28 ns,
+  level with the 30 capture flops at 1.99 to 2.28 ns. At the fast corner the
+  pin is at 0.73 to 0.81 ns and the flops at 0.86 to 0.98 ns.
+* With the views' 0 ns minimum clock-to-output, hold at the fast corner is
+  met by 0.104 ns on the data and 0.092 ns on ``SYNC`` against its 0.3 ns
+  hold time.
+* The project's flat timing check at 113c627, with the partitions flattened,
+  reads the data path at +3.227 ns (slow setup) and +0.099 ns (fast hold).
+
+These figures rest on the ADC views that the project wrote, so they stay
+estimates until the analog team's views replace them.
+
+Return path
+~~~~~~~~~~~
+
+``scripts/return_stages.py`` counts the fewest sequential elements along the
+return path in the final netlists (the top's written from its final DEF, the
+partition's from its abstract). Inside the partition every pixel term bus
+reaches every band sum bus through exactly five, and ``pix_valid`` reaches
+``psum_valid`` through five. At the top, logic alone lies between the term
+registers and the partition's inputs and between its outputs and the capture
+registers:
+
+============================================  ==============================================  ======
+from                                          to                                              stages
+============================================  ==============================================  ======
+term registers (``u_compute.u_term_issue``)   partition inputs ``pix_*``                      0
+``pix_*``                                     ``psum_*``                                      5
+``psum_*``                                    capture registers (``u_accumulate.sum_*_q``)    0
+term register                                 capture register                                6
+============================================  ==============================================  ======
+
+By the specification's timing, the five inside the partition are the input
+register, the element SRAM, its read register, the lane product and the band
+sum register. The return path
+is therefore six register stages, within the limit of 10, with none added
+between the levels.
+
+Partition port traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition takes 132 bits from the top (samples 35, pixel terms 97) and
+returns 148 (band sums 144, valid 4), so 1,120 bits cross between the spine
+and the four partitions. With the clock, reset and scan ports the partition
+has 287 signal pins, all on its pin edge between y = 716.42 and 997.18 um:
+189 on Metal3 and 98 on Metal5.
+
+The four SRAM strips take 784.48 um of the 859.20 um core width. Over them
+Metal2 is closed and Metal4 has 37 free tracks of 1,635 in gaps of the
+macro's obstruction, which no wire uses. Beside them, the pin column
+(x = 788.74 to 866.88 um) holds 162 Metal2 and 162 Metal4 tracks.
+``scripts/partition_tracks.py`` cuts the partition's final DEF across the
+middle of each SRAM and counts the column's tracks that a signal wire takes:
+
+========  ===========  ===============  ===========  ===========  ==========
+SRAM      cut, y um    nets in column   Metal2 used  Metal4 used  free of 324
+========  ===========  ===============  ===========  ===========  ==========
+u_mem0    63.17        0                0            0            324
+u_mem1    465.45       250              117          114          93
+u_mem2    604.23       258              107          125          92
+u_mem3    1,006.51     23               24           2            298
+========  ===========  ===============  ===========  ===========  ==========
+
+Beside the middle SRAMs, where the samples go down to the filters and the
+lower pair's words and addresses come up, the column is 71 to 72% taken and
+92 to 93 tracks are left. The routed partition has 0 router markers, and its
+global route ended with every gcell edge holding free tracks (run record
+Partition layout at five lanes, section Results). East-west tracks over the
+SRAMs (Metal5 between the grid's straps) were not counted.
