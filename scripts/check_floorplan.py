@@ -367,9 +367,11 @@ def check_top(design, macros, blocks, core, settings, report):
         pins = [b for shapes in macros["tfm_part"]["pins"].values() for _, b in shapes]
         report.check(orient == PARTITION_ORIENT[corner] and edge == facing,
                      f"{name} in the {corner} corner is {orient} with its pins to the {edge}")
+        # The upper partitions lie under the north band, which runs the die's whole width.
+        north_band = float(settings("north_band"))
         at_corner = (abs(box.x0 - die.x0) < 0.01 or abs(box.x1 - die.x1) < 0.01) and \
-                    (abs(box.y0 - die.y0) < 0.01 or abs(box.y1 - die.y1) < 0.01)
-        report.check(at_corner, f"{name} at the die's corner")
+                    (abs(box.y0 - die.y0) < 0.01 or abs(box.y1 - (die.y1 - north_band)) < 0.01)
+        report.check(at_corner, f"{name} at the die's corner, below the north band of {north_band:.2f} um")
     for side in ("W", "E"):
         pair = sorted((box for _, box in partitions.values() if (box.centre[0] > cx) == (side == "E")), key=lambda b: b.y0)
         if len(pair) == 2:
