@@ -114,10 +114,11 @@ $(eval $(call level_keys,tfm_part))
 ABSTRACT_FROM ?= finish
 ABSTRACT_FROM_tfm_part := $(ABSTRACT_FROM)
 ABSTRACT_FROM_bomet_tfm := finish
-KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_$(ABSTRACT_FROM)),$(FLOW_COMMON) flow/common/abstract.tcl $(tfm_part_SDC))
+ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/antenna_lef.py scripts/layout_shapes.py
+KEY_tfm_part_abstract := $(call content_hash,$(KEY_tfm_part_$(ABSTRACT_FROM)),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(tfm_part_SDC))
 KEY_tfm_part_abstract_for_bomet_tfm := $(KEY_tfm_part_abstract)
 $(eval $(call level_keys,bomet_tfm))
-KEY_bomet_tfm_abstract := $(call content_hash,$(KEY_bomet_tfm_finish),$(FLOW_COMMON) flow/common/abstract.tcl $(bomet_tfm_SDC))
+KEY_bomet_tfm_abstract := $(call content_hash,$(KEY_bomet_tfm_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(bomet_tfm_SDC))
 
 # Each stage runs from the root, with its own log and a line of run time.
 # $(1) level, $(2) stage

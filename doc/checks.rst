@@ -3,16 +3,18 @@ Project checks
 
 Sign-off judges most of the design, but it does not trace scan chains, watch
 for unknown control outputs, time the two levels flat, or judge the analog
-supplies' current density and the ADC's keep-outs. We cover these with five
-short scripts. Each has a make target that runs it on the latest build and a
-test target that runs it on a bad case under ``tests/cases``, which must fail.
+supplies' current density and the ADC's keep-outs, and it judges the
+antennas of nets that cross the partition's edge only in part. We cover these
+with six short scripts. Each has a make target that runs it on the latest
+build and a test target that runs it on a bad case under ``tests/cases``,
+which must fail.
 A check that cannot run (a missing file, an unread report line, a crash or a
 time-out) fails.
 
 The targets come from two make includes, ``tools/checks.mk`` for the checks
 that run the simulator or the place and route tool, and ``scripts/checks.mk``
-for those in Python alone. ``make project-checks`` runs all five, and
-``make project-check-tests`` runs all five bad cases. Reports are written to
+for the others. ``make project-checks`` runs all six, and ``make
+project-check-tests`` runs all six bad cases. Reports are written to
 ``build/checks``.
 
 Netlists and parasitics
@@ -231,3 +233,96 @@ its port over the macro's pin: the solver saw one segment a net, and the
 current is checked at the pin from the LEF's 9 mA. Before that run the file
 format was checked on the solver's own output for the placed top (9 mA on each net, a drop
 of 0.009 mV, and one segment under the macro's pin), where it passed.
+
+Antennas across the partition's edge
+------------------------------------
+
+The top sees each partition through its abstract, so the antenna figures of
+the abstract's pins are all that the top's own antenna check knows of the
+gates, drivers, diodes and wires behind them. The abstract rule writes these
+figures with ``flow/common/antenna_lef.py``, after the place and route tool
+has written the LEF, for both levels. The script reads the level's DEF and the
+cells' and macros' LEFs, drops whatever antenna lines the tool wrote, and
+gives every signal pin:
+
+=============================  ==============================================
+statement                      figure
+=============================  ==============================================
+``ANTENNAGATEAREA``            gate area of every load on the pin's net, inputs only
+``ANTENNADIFFAREA``            diffusion area of the driver and of every diode on the net
+``ANTENNAPARTIALMETALAREA``    area of the net's wires and port shapes on each routing layer
+``ANTENNAPARTIALCUTAREA``      area of the net's via cuts on each cut layer
+=============================  ==============================================
+
+The metal and cut areas count all of the net's wiring inside the level, not
+only the part that reaches the pin on the same layer, so they are upper
+bounds. A macro pin on the net adds its own partial areas. Gates behind an
+output are left out, because the driver protects them. The script stops on a
+net whose non-default rule widens a layer, on a cell that no LEF holds, and on
+a pin that the DEF and the abstract do not share. It writes a table of every
+pin to ``build/LEVEL/abstract/antenna.tsv``.
+
+On the layouts of the last whole sign-off (partition at commit ceec392, top
+at 113c627), the gate and diffusion areas of all 287 signal pins of the
+partition equal those that the place and route tool had written into its
+abstract, and so do those of all 194 pins of the top's abstract. On the
+partition, the metal areas are equal or larger on every pin layer, by up to
+2.65 um2. The script takes 3 s on the partition and 9 s on the top.
+
+Sign-off's antenna check runs OpenROAD's ``check_antennas`` on the top. We ran
+it on the top's final DEF of that sign-off, once for each of four copies of
+the partition's LEF:
+
+=====================================================  ==============
+partition LEF                                          nets flagged
+=====================================================  ==============
+figures of ``antenna_lef.py``                          0
+no antenna figures                                     12
+gate areas of every input set to 0.00001 um2           348
+partial metal areas of every input set to 100,000 um2  0
+=====================================================  ==============
+
+Sign-off's own antenna check, run alone on copies of the same layouts with
+the first LEF, also passed (0 nets). The gate and diffusion areas are
+therefore read. The 12 nets that fail without them run from a partition's
+``psum`` output to a top buffer that repair added after the diodes were
+placed, so only the partition's driver protects them. The partial areas are
+not read, so the partition's own wiring never enters the top's ratios. The
+check also counts a diffusion behind a pin as joined on every layer, while
+inside the partition it may join the net only through a higher metal. A
+KLayout deck on the merged GDS covers both.
+
+Strict antenna deck
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_antenna_deck.py`` runs a stricter copy of the kit's KLayout
+antenna deck on the top's GDS (``build/bomet_tfm/6_final.gds``, which holds
+the partitions' layouts). The copy is made at run time from the kit's
+``antenna.drc`` into ``build/checks/antenna``, and is never committed. The
+kit's deck lets any diffusion on a gate's net switch it to the relaxed limits
+(Ant.e, Ant.f), even a drain that a higher metal joins. In the copy the
+diffusion is looked up at each layer, a layer's area counts as zero only where
+diffusion already joins the net at that layer, and the relaxed limits never
+apply. Every other rule is the kit's. The script fails if any of its edits
+does not apply exactly once, so that a changed kit deck cannot pass as the
+strict one.
+
+The check runs KLayout in deep mode with ``THREADS`` threads and reads the
+report database. It prints the markers by rule, and fails on any marker, on
+an exit code other than 0, on a missing or unreadable report, on a report
+without one of the deck's 31 rules, on a run longer than 180 minutes, and on a
+GDS in which the deck finds no Activ, GatPoly or Metal1 polygons.
+
+``make check-antenna`` runs it, and ``make test-antenna`` runs it on a GDS that
+``tests/cases/antenna_bad/make_case.py`` writes at run time on the kit's
+layers. It holds two NMOS gates of 0.5 x 0.13 um, one on a 200 um Metal1 wire
+with no diffusion on its net, and one on a 100 um Metal1 wire that reaches a
+drain through Metal2 only. The strict copy flags both gates in each of the
+seven Ant.b rules (14 markers), and the kit's own deck flags only the first
+(7 markers).
+
+Last result, ``make check-antenna`` with ``THREADS=2`` on the top's GDS that
+the last whole sign-off of the top read (layout at commit 113c627, 72.7
+million polygons): pass, 0 markers in all 31 rules. KLayout took 33.5 minutes
+on about one core, and up to 4.7 GB.
+

@@ -29,3 +29,21 @@ test-analog-em:
 	$(PYTHON) scripts/check_analog_em.py --ir-dir tests/cases/analog_em_bad/ir --def tests/cases/analog_em_bad/case.def \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef views/rxadc16.lef \
 	  --expect-failure "FAIL  AVDD: every segment and via within" --expect-failure "FAIL  AVDD: drop"
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck, changed at run time so that only diffusion already
+# joined at a layer protects a gate there. Sign-off judges the partition's pins
+# by their LEF figures alone, and this deck sees the merged GDS.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_CHECK = $(PYTHON) scripts/check_antenna_deck.py --kit-deck $(ANTENNA_DECK) --threads $(THREADS)
+.PHONY: check-antenna test-antenna
+
+check-antenna:
+	mkdir -p $(CHECKS)
+	$(ANTENNA_CHECK) --gds $(BUILD)/bomet_tfm/6_final.gds --top bomet_tfm --work $(CHECKS)/antenna | tee $(CHECKS)/antenna.txt
+
+test-antenna:
+	mkdir -p $(CHECKS)/antenna_bad
+	klayout -b -r tests/cases/antenna_bad/make_case.py -rd out=$(CHECKS)/antenna_bad/case.gds
+	$(ANTENNA_CHECK) --gds $(CHECKS)/antenna_bad/case.gds --top antenna_bad --work $(CHECKS)/antenna_bad \
+	  --expect-failure "FAIL  Ant.b_Metal1     2 markers"

@@ -10,9 +10,10 @@ set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $diode_master]
 
 # PARTITION DIODES
-# The partition's abstract states no antenna areas for the gates and drivers
-# behind its pins, so every net that crosses its edge gets a diode beside each
-# partition input and beside each top gate that a partition output drives.
+# The top's antenna check reads the gate and diffusion areas of the
+# partition's pins but not the partition's own wiring behind them, so every
+# net that crosses its edge gets a diode beside each partition input and
+# beside each top gate that a partition output drives.
 set diodes 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "tfm_part"} {
