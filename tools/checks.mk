@@ -98,5 +98,5 @@ test-flat-timing:
 # ALL
 # The layout checks of the top come from scripts/checks.mk.
 .PHONY: project-checks project-check-tests
-project-checks: check-scan check-xcheck check-flat-timing check-adc-keepout check-analog-em
-project-check-tests: test-scan test-xcheck test-flat-timing test-adc-keepout test-analog-em
+project-checks: check-scan check-xcheck check-flat-timing check-adc-keepout check-analog-em check-antenna
+project-check-tests: test-scan test-xcheck test-flat-timing test-adc-keepout test-analog-em test-antenna
