@@ -387,7 +387,10 @@ ci: model-test function-tfm_part function-bomet_tfm ci-flow finish-tfm_part fini
 # SIGN-OFF
 # Every level from its committed files to GDS, the whole sign-off of the
 # partition and then of the top, and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
 signoff: finish-tfm_part finish-bomet_tfm
-	signoff run signoff/tfm_part.toml -j $(THREADS)
-	signoff run signoff/bomet_tfm.toml -j $(THREADS)
+	signoff run signoff/tfm_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/bomet_tfm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks

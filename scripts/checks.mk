@@ -47,3 +47,20 @@ test-antenna:
 	klayout -b -r tests/cases/antenna_bad/make_case.py -rd out=$(CHECKS)/antenna_bad/case.gds
 	$(ANTENNA_CHECK) --gds $(CHECKS)/antenna_bad/case.gds --top antenna_bad --work $(CHECKS)/antenna_bad \
 	  --expect-failure "FAIL  Ant.b_Metal1     2 markers"
+
+# INTERFACE FIGURES
+# The figures that the integration notes and the plan's known risks quote,
+# measured on the final layouts; no pass or fail.
+.PHONY: interface-figures
+interface-figures:
+	mkdir -p $(CHECKS)/figures
+	$(foreach corner,slow fast,PLATFORM=$(PLATFORM) CORNER=$(corner) REPORT=$(CHECKS)/figures/top_$(corner).txt \
+	  DEF=$(BUILD)/bomet_tfm/6_final.def MACRO_LEFS="$(bomet_tfm_MACRO_LEFS)" LIBS="$(bomet_tfm_LIBS_$(corner))" \
+	  SPEF=$(BUILD)/bomet_tfm/extracted_$(corner).spef SDC=$(bomet_tfm_SDC) \
+	  $(if $(filter slow,$(corner)),NETLIST_OUT=$(CHECKS)/figures/bomet_tfm.v) \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/interface_figures.tcl > $(CHECKS)/figures/top_$(corner).log &&) true
+	$(PYTHON) scripts/return_stages.py --top-netlist $(CHECKS)/figures/bomet_tfm.v \
+	  --part-netlist $(ABSTRACT)/tfm_part.v | tee $(CHECKS)/figures/return_stages.txt
+	$(PYTHON) scripts/partition_tracks.py --def $(BUILD)/tfm_part/6_final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(tfm_part_MACRO_LEFS) --abstract $(ABSTRACT)/tfm_part.lef \
+	  | tee $(CHECKS)/figures/partition_tracks.txt
