@@ -152,9 +152,10 @@ Floorplan
 
               north edge: clk rst_n reg_* fire img_* scan_*
    +--------------+------------------------+--------------+
-   | u_part1 (MX) | register file, readout | u_part2 (R180)|
-   |  pins ->     | image SRAMs u_img0..3  |   <- pins    |
-   |              | accumulate             |              |
+   | north band, 113.4 um, joined to the spine's strip    |
+   +--------------+------------------------+--------------+
+   | u_part1 (MX) | image SRAMs u_img0..3  | u_part2 (R180)|
+   |  pins ->     | accumulate             |   <- pins    |
    |--- 40 um ----| geometry engine        |--- 40 um ----|
    | u_part0 (R0) | sample distribution    | u_part3 (MY) |
    |  pins ->     | capture  +---------+   |   <- pins    |
@@ -175,6 +176,11 @@ Floorplan
   lanes and boundary registers in the column next to the pin edge.
 * The image SRAMs are stacked in the spine above the geometry engine, in
   facing pairs, with their read registers at their pins.
+* A band along the whole north edge, above the upper partitions, brings the
+  outline to 1.31:1. Its rows join the spine's north strip under the pins.
+  TopMetal1 straps cross it at the spine's pitch. The placer leaves most of
+  its rows over the partitions empty, since nothing there pulls cells away
+  from the spine.
 
 The sizes follow from the routed areas at five lanes (the derivation is in
 the layout run records):
@@ -186,12 +192,16 @@ partition                   866.88 x 1,073.52 um       62% utilization; the narr
                                                        width whose centre column routes
 spine                       1,286.40 um wide           70% spine utilization
 channels                    40 um                      requirement
-die                         3,020.16 x 2,187.04 um     6.605 mm2, 1.381:1
+north band                  113.40 um high             outline 1.25 to 1.35:1
+die                         3,020.16 x 2,300.44 um     6.948 mm2, 1.313:1
 ==========================  =========================  ===============================
 
-The partitions set the die's height. With the partition's area fixed by its
-62% and its width held at the narrowest that routes, the 70% spine gives
-1.38:1 at best; 1.3:1 would need the spine at about 91%.
+The partitions and the spine set the die's width. Without the band the
+partitions set its height too, and the die was 1.381:1, since the 70% spine
+allowed no narrower spine and a 1.3:1 die would have needed the spine at
+about 91%. The die grows in height instead, by the north band. The
+outline's goal allows 7 mm2, so the band could reach about 130 um; 30 rows
+give 1.313:1 with 0.05 mm2 to spare.
 
 Utilization is the standard-cell area (buffers, clock tree and hold cells
 included, fill and decap excluded) over the core area less the SRAMs and

@@ -62,7 +62,7 @@ figure                          third       first try   estimates   kept
 ==============================  ==========  ==========  ==========  ==========
 commit (flow files)             0e2feb9     b764bd9     6a2c565     2e9c54e
 via resistance in extraction    platform's  platform's  LEF's       LEF's
-gcells over capacity, groute    9,087       3,705       n/a         3,527
+gcells over capacity, groute    9,087       3,705       4,527       3,527
 setup WNS, groute, ns           -0.363      +0.547      -0.507      +0.131
 setup WNS, detailed route, ns   -1.417      -0.508      -0.530      -0.465
 setup TNS, detailed route, ns   -5.799      -1.046      -0.957      -8.571
@@ -70,8 +70,8 @@ detailed route, s               1,244       70          286         71
 ECO, s                          531         107         164         115
 setup WNS after ECO, ns         +0.166      +0.237      -2.305      +0.045
 hold WNS after ECO, ns          +0.040      +0.037      +0.085      +0.038
-cells                           72,897      72,187      n/a         72,163
-row utilization                 66.26%      55.44%      n/a         55.06%
+cells                           72,897      72,187      72,398      72,163
+row utilization                 66.26%      55.44%      55.40%      55.06%
 ==============================  ==========  ==========  ==========  ==========
 
 The first try used the flow's old extraction, which read the platform's via

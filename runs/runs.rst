@@ -172,6 +172,36 @@ those whose files the run read.
      -
      - 0
      - 6.605
+   * - north band, first try (``bomet_tfm_north_band.rst``)
+     - top
+     - b764bd9
+     - GDS
+     - +0.237 (platform's via resistance)
+     - 0
+     - +0.037
+     - 3,705 gcells over capacity
+     - 0
+     - 6.948
+   * - north band, corrected estimates (not kept)
+     - top
+     - 6a2c565
+     - GDS
+     - -2.305
+     - -22.598
+     - +0.085
+     - 4,527 gcells over capacity
+     - 0
+     - 6.948
+   * - north band, kept (``bomet_tfm_north_band.rst``)
+     - top
+     - 2e9c54e
+     - GDS
+     - +0.045 (sign-off's slack check +0.151)
+     - 0
+     - +0.038 (sign-off +0.031)
+     - 3,527 gcells over capacity
+     - 0
+     - 6.948
 
 
 Function runs:
@@ -193,3 +223,6 @@ Function runs:
    * - coverage (top configuration)
      - 3d546b7
      - lines 100% (855 of 855), branches 99.46% (369 of 371)
+   * - sign-off's RTL check without ``[[retimed]]`` (``bomet_tfm_flags.rst``)
+     - 00e7416
+     - pass, 7 of 7 items, with the far flags packed
