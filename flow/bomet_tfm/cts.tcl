@@ -12,6 +12,46 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
+# IMAGE SRAM CLOCKS
+# An image SRAM's read leaves under 1 ns, so its clock must not come after its
+# read registers'. The tree balances them to the same leaf level, which can
+# leave an SRAM a few ps late, so each SRAM's clock pin moves from its leaf
+# buffer's net to the net that feeds that buffer, one buffer delay earlier. A
+# leaf buffer left with no load goes.
+set block [ord::get_db_block]
+set images {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend images $inst
+  }
+}
+foreach inst $images {
+  set pin [$inst findITerm A_CLK]
+  set leaf_net [$pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set parent_net ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent_net [$iterm getNet]
+    }
+  }
+  if {$parent_net eq ""} {
+    error "cts: no net feeds [$leaf getName], the leaf buffer of [$inst getName]"
+  }
+  $pin disconnect
+  $pin connect $parent_net
+  puts "cts: [$inst getName] A_CLK from [$leaf_net getName] to [$parent_net getName]"
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 set clock_tree_built 1
 read_sdc $::env(SDC)
