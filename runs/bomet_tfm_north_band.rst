@@ -105,6 +105,44 @@ We took the estimates back. The gap between global and detailed route
 therefore stays at about 0.6 ns on the readout's envelope paths, which the
 ECO mends.
 
+Image SRAM clocks
+-----------------
+
+The first build of the kept files from an empty folder (commit 0439ae2,
+with the final abstract script) ended at setup +0.035 ns and hold
++0.066 ns, but CI's gate refused it:
+
+.. code-block:: text
+
+   FAIL  image SRAMs clocked no later than their read registers (4 read, u_img1.u_macro by 26 ps late)
+
+The tree had put each pair of image SRAMs on one leaf buffer with some of
+their read registers, and ``u_img1``'s clock came 26 ps after its earliest
+read register's. The clock tree stage now moves each SRAM's clock pin to the
+net that feeds its leaf buffer, one buffer delay earlier. On the same build
+from the clock tree on (commit f396d8d), the SRAMs are clocked 0.15 to
+0.25 ns ahead of their read registers:
+
+.. code-block:: text
+
+   u_img0.u_macro           clock 2.010 ns, read registers 2.185 to 2.366 ns (64)
+   u_img1.u_macro           clock 2.010 ns, read registers 2.158 to 2.315 ns (64)
+   u_img2.u_macro           clock 1.900 ns, read registers 2.149 to 2.305 ns (64)
+   u_img3.u_macro           clock 1.900 ns, read registers 2.149 to 2.305 ns (64)
+
+and the stages read:
+
+==========  ==========  ==========
+stage       setup, ns   hold, ns
+==========  ==========  ==========
+5_1_groute  +0.534      +0.033
+5_2_route   -0.435      +0.042
+5_3_eco     +0.086      +0.065
+==========  ==========  ==========
+
+The gate passes at both levels. This is the layout of the sign-off run in
+``bomet_tfm_signoff.rst``.
+
 Worst paths of the kept run
 ---------------------------
 
