@@ -45,7 +45,7 @@ test-scan:
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XCHECK_SIM = $(SIM) sim -f {files} --top {top} --seed 1 --threads $(THREADS) --timescale 1ns/1ps -nospecify {plusargs}
 XCHECK = $(PYTHON) scripts/xcheck.py --cell-model $(CELL_MODELS)/sg13g2_udp.v --cell-model $(CELL_MODELS)/sg13g2_stdcell.v \
-  --simulate '$(XCHECK_SIM)' --cycles 6000
+  --simulate '$(XCHECK_SIM)' --cycles 8000
 
 check-xcheck:
 	mkdir -p $(CHECKS)
