@@ -6,30 +6,28 @@ detector ASIC. The block is one hard macro with its own power grid and clock
 tree. It holds the analog team's ADC macro ``rxadc16`` at its south edge and
 four copies of the partition ``tfm_part``.
 
-Unless a line names another run, the figures come from the last complete
-layout of the top (commit 0e2feb9, with the partition of ceec392) and from
-the whole sign-off of each level (top at 113c627, partition at ceec392).
-Figures read off the layout were taken by ``scripts/interface_figures.tcl``
-on the top's final DEF, with the flow's extracted parasitics of each corner.
+Unless a line names another run, the figures come from the final run at
+commit f396d8d: the flow at f396d8d for the layout of both levels, and the
+whole sign-off at f396d8d of each level. Figures read off the layout were
+taken by ``scripts/interface_figures.tcl`` on the top's final DEF, with the
+flow's extracted parasitics of each corner.
 
 Outline and pins
 ----------------
 
-In this release the die grows in height to about 3,020 x 2,300 um (1.31:1),
-with a band along the north edge above the upper partitions. The table below
-is filled from the final layout. Until that layout is signed off it holds the
-last complete layout, and every figure in it that follows the height (the
-die, the supply straps and the north pins' places) will change.
+A band of 113.40 um along the north edge, above the upper partitions,
+brings the die to 1.313:1 (implementation plan, section Floorplan). The
+table below is read off the final layout.
 
 ==========================  ==============================================
-item                        last complete layout, commit 0e2feb9
+item                        final run, flow at f396d8d
 ==========================  ==============================================
-die                         3,020.16 x 2,187.04 um, 6.605 mm2, 1.381:1
+die                         3,020.16 x 2,300.44 um, 6.948 mm2, 1.313:1
 signal pins, north edge     x = 877.44 to 2,143.20 um, over the spine
 analog inputs, south edge   x = 1,361.29 to 1,661.29 um, under the ADC
 ADC macro ``u_adc``         (1,235.04, 0) to (1,785.04, 800.00) um, R0
-VDD straps, west and east   54 on each edge, y = 31.78 to 2,155.78 um
-VSS straps, west and east   55 on each edge, y = 11.78 to 2,175.78 um
+VDD straps, west and east   57 on each edge, y = 31.78 to 2,275.78 um
+VSS straps, west and east   58 on each edge, y = 11.78 to 2,295.78 um
 ==========================  ==============================================
 
 The abstract step obstructs every layer that the block uses over its whole
@@ -38,26 +36,26 @@ outline, so the chip routes nothing across it.
 =========================  =====  ===========  ================  ==============================
 port                       count  edge         layers            place along the edge, um
 =========================  =====  ===========  ================  ==============================
-``clk``                    1      north        Metal2            1,515.36
-``rst_n``                  1      north        Metal2            1,758.72
-``reg_req``, ``reg_we``    1, 1   north        Metal2            1,044.48 and 1,043.04
-``reg_addr``               12     north        Metal2, Metal4    1,012.80 to 1,188.48
-``reg_wdata``              32     north        Metal2, Metal4    883.20 to 1,162.56
-``reg_ack``                1      north        Metal2            1,064.64
-``reg_rdata``              32     north        Metal2, Metal4    939.36 to 1,162.56
-``fire``                   1      north        Metal2            1,473.60
-``img_ready``              1      north        Metal2            1,601.76
-``img_valid``              1      north        Metal2            1,632.00
-``img_last``               1      north        Metal4            1,804.80
-``img_data``               64     north        Metal2, Metal4    1,803.36 to 2,136.00
-``scan_en``                1      north        Metal2            1,610.40
-``scan_in``                12     north        Metal2, Metal4    877.44 to 2,143.20
-``scan_out``               12     north        Metal2, Metal4    877.44 to 2,140.32
+``clk``                    1      north        Metal2            1,480.80
+``rst_n``                  1      north        Metal2            1,027.20
+``reg_req``, ``reg_we``    1, 1   north        Metal2            1,860.96 and 1,945.92
+``reg_addr``               12     north        Metal2, Metal4    1,702.56 to 1,947.36
+``reg_wdata``              32     north        Metal2, Metal4    1,813.44 to 2,143.20
+``reg_ack``                1      north        Metal2            1,901.28
+``reg_rdata``              32     north        Metal2, Metal4    1,970.40 to 2,130.24
+``fire``                   1      north        Metal2            1,765.92
+``img_ready``              1      north        Metal4            953.76
+``img_valid``              1      north        Metal2            953.76
+``img_last``               1      north        Metal2            930.72
+``img_data``               64     north        Metal2, Metal4    877.44 to 989.76
+``scan_en``                1      north        Metal2            1,359.84
+``scan_in``                12     north        Metal2, Metal4    901.92 to 2,141.76
+``scan_out``               12     north        Metal2, Metal4    903.36 to 2,138.88
 ``ain``                    16     south        Metal4            1,361.29 to 1,661.29, 20 um apart
 ``AVDD``                   1      south        TopMetal1, 2      1,255.04 to 1,275.04
 ``AVSS``                   1      south        TopMetal1, 2      1,745.04 to 1,765.04
-``VDD``                    54     west, east   TopMetal2         4.0 um wide, 40 um apart
-``VSS``                    55     west, east   TopMetal2         4.0 um wide, 40 um apart
+``VDD``                    57     west, east   TopMetal2         4.0 um wide, 40 um apart
+``VSS``                    58     west, east   TopMetal2         4.0 um wide, 40 um apart
 =========================  =====  ===========  ================  ==============================
 
 The south edge must face the analog pads. Each ``ain`` pin lies 1 um east of
@@ -72,12 +70,13 @@ the two nets 20 um apart. Each strap crosses the die from the west edge to
 the east edge, and its pins are its last few microns at both ends. The chip's
 core ring or grid must join every strap end on both edges.
 
-* Inside the block, TopMetal1 straps (3.2 um at 50.4 um) cover the spine and
-  join the Metal1 rails. The partitions' TopMetal1 straps are their supply
-  pins and join the TopMetal2 straps where these cross them. The SRAMs get
-  Metal5 straps over their Metal4 pins.
+* Inside the block, TopMetal1 straps (3.2 um at 50.4 um) cover the spine,
+  the channels between the partitions and the north band, and join the
+  Metal1 rails. The partitions' TopMetal1 straps are their supply pins and
+  join the TopMetal2 straps where these cross them. The SRAMs get Metal5
+  straps over their Metal4 pins.
 * Sign-off solved the static drop with every strap end held at the ideal
-  supply (216 VDD and 220 VSS pin shapes). A chip grid that feeds only one
+  supply (228 VDD and 232 VSS pin shapes). A chip grid that feeds only one
   edge has not been analysed.
 
 The static drop limit on ``VDD`` and ``VSS`` is 2.5%, and the two levels'
@@ -86,23 +85,24 @@ drops add:
 =========================  =======  =============  =============  ======================
 share                      budget   VDD measured   VSS measured   run
 =========================  =======  =============  =============  ======================
-partition                  1.5%     0.039%         0.065%         sign-off, ceec392
-top                        1.0%     0.271%         0.254%         sign-off, 113c627
-both levels                2.5%     0.310%         0.319%
-left to the chip's grid    0%       2.190%         2.181%
+partition                  1.5%     0.039%         0.065%         sign-off, f396d8d
+top                        1.0%     0.282%         0.255%         sign-off, f396d8d
+both levels                2.5%     0.321%         0.320%
+left to the chip's grid    0%       2.179%         2.180%
 =========================  =======  =============  =============  ======================
 
 The budget gives the whole 2.5% to the block, so it leaves the chip's grid
 no share between its supply and the block's pins. The measured drops leave
-2.19% on ``VDD`` and 2.18% on ``VSS``, but a chip grid may count on that only
-once the shares are restated in the specification.
+2.18% on ``VDD`` and on ``VSS``, but a chip grid may count on that only once
+the shares are restated in the specification.
 
 ``AVDD`` and ``AVSS`` enter at the south edge under the ADC, on TopMetal1 and
 TopMetal2 at once, with pins 20 um wide. Each runs as a 20 um strap straight
 up to the macro's pin at its south edge. They are nets of their own that join
 only ``u_adc`` and their ports, and they touch no shape of the digital grid
-(ADC keep-out check on the final DEF at 113c627). The chip must bring them
-from the analog supply and keep them apart from ``VDD`` and ``VSS``.
+(ADC keep-out check on the final DEF of the final run at f396d8d). The chip
+must bring them from the analog supply and keep them apart from ``VDD`` and
+``VSS``.
 
 ===================================  ===============================  ===============
 figure                               value                            source
@@ -110,7 +110,7 @@ figure                               value                            source
 ADC current, each net                9 mA                             ADC view
 limit at the macro's 20 um pin       300 mA (15 mA per um)            ADC view
 drop from the block's pin            0.009 mV, against 24 mV (2%)     analog supply
-                                                                      check, 113c627
+                                                                      check, f396d8d
 ===================================  ===============================  ===============
 
 ADC macro and keep-out
@@ -120,28 +120,31 @@ ADC macro and keep-out
 placement blockage. No grid or signal wire crosses the macro except the nets
 that end on its own pins. On the final layout the nearest cell lies 30.24 um
 from the macro's outline, and the ADC keep-out check finds no digital wire,
-via, port or grid shape over it (113c627). The chip's own wiring stays off
-the macro, since the block's abstract obstructs its whole outline.
+via, port or grid shape over it (final run at f396d8d). The chip's own
+wiring stays off the macro, since the block's abstract obstructs its whole
+outline.
 
 Clock
 -----
 
-``clk`` enters at the north edge, x = 1,515.36 um on Metal2, and one tree
+``clk`` enters at the north edge, x = 1,480.80 um on Metal2, and one tree
 runs from that pin. The ADC's ``CLK`` pin, the image SRAMs, the partitions'
 ``clk`` pins and every top flop are its sinks. The tree allows for the ADC's
 0.4 ns internal insertion delay and for the partition's own tree, both taken
-from their timing views.
+from their timing views. Each image SRAM is clocked one level up the tree,
+ahead of its read registers (implementation plan, section Memories).
 
 The insertion delay is the mean clock arrival at the top's registers, as
-sign-off measures it (113c627). The spread comes from the layout session on
-the flow's extraction, which puts the slow mean 0.14 ns lower (2.125 ns).
+the whole sign-off at f396d8d measures it. The spread comes from the layout
+session on the flow's extraction, which puts the slow mean 0.01 ns higher
+(2.115 ns).
 
 ========  =============  ===========================  ===================
-corner    mean arrival   spread over 7,435 registers  port registers' skew
+corner    mean arrival   spread over 7,468 registers  port registers' skew
 ========  =============  ===========================  ===================
-slow      2.261 ns       1.696 to 2.342 ns            0.115 ns
-typical   1.502 ns       not measured                 0.096 ns
-fast      1.059 ns       0.731 to 1.031 ns            0.086 ns
+slow      2.107 ns       1.652 to 2.399 ns            0.083 ns
+typical   1.368 ns       not measured                 0.044 ns
+fast      0.942 ns       0.771 to 1.114 ns            0.033 ns
 ========  =============  ===========================  ===================
 
 No port register lies more than 0.5 ns from the mean (206 registers), and
@@ -153,7 +156,7 @@ were not read for these notes.
 Reset
 -----
 
-``rst_n`` enters at the north edge, x = 1,758.72 um on Metal2. It asserts
+``rst_n`` enters at the north edge, x = 1,027.20 um on Metal2. It asserts
 asynchronously and releases through the two-flop synchronizer ``u_reset``, so
 the logic leaves reset at the second rising edge of ``clk`` after ``rst_n``
 rises. The constraints bound the path from the pin to the two flops to
@@ -173,14 +176,16 @@ chains     ports                                     flops each
 =========  ========================================  ============
 0, 1       ``scan_in[1:0]``, ``scan_out[1:0]``       948, 949
 2 to 7     bits 2p and 2p+1 for partition p          948, 949
-8 to 11    ``scan_in[11:8]``, ``scan_out[11:8]``     1,857
+8 to 10    ``scan_in[10:8]``, ``scan_out[10:8]``     1,865
+11         ``scan_in[11]``, ``scan_out[11]``         1,866
 =========  ========================================  ============
 
-The lengths are those of the scan shift check on the final layouts
-(113c627), which saw every chain repeat its stream after exactly its length.
-One load of the longest chain takes 1,857 shift cycles, 37.1 us at 50 MHz.
-``scan_en`` is held by case analysis in each mode, so no mode times its
-change. It must have settled before the first clock edge of the new mode.
+The lengths are those of the scan shift check on the final layouts of the
+final run at f396d8d, which saw every chain repeat its stream after exactly
+its length. One load of the longest chain takes 1,866 shift cycles, 37.3 us
+at 50 MHz. ``scan_en`` is held by case analysis in each mode, so no mode
+times its change. It must have settled before the first clock edge of the
+new mode.
 
 Port budgets
 ------------
@@ -219,24 +224,32 @@ A weaker driver or a larger load comes out of the chip's share.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed files into
-``build/handoff/``:
+``make handoff`` builds every view from the final databases of both levels
+into ``build/handoff/``, once the port timing and mode constraints checks
+have passed (Hand-off views, section Checks):
 
 ===================================  =====================================================
 file                                 contents
 ===================================  =====================================================
 ``bomet_tfm.gds``                    layout, with the partition's GDS merged and the ADC a
                                      black box (cell ``rxadc16`` without contents)
-``bomet_tfm.lef``                    abstract of the block, pins and obstructions
+``bomet_tfm.lef``                    abstract of the block: pins, obstructions and antenna
+                                     figures
 ``bomet_tfm_<corner>.lib``           timing view per corner, each written in a session of
-                                     its own
-``bomet_tfm.v``                      routed netlist, with the partitions as instances
-``tfm_part.v``                       the partition's routed netlist
+                                     its own from the func constraints without
+                                     ``set_driving_cell``
+``bomet_tfm.v``, ``tfm_part.v``      routed netlists of both levels, with the partitions
+                                     as instances and without fill and decap
 ``bomet_tfm_<corner>.spef``          extracted parasitics of the top, per corner
 ``tfm_part_<corner>.spef``           extracted parasitics of the partition, per corner
-``bomet_tfm.sdc``, ``_shift.sdc``    constraints of the func and shift modes
-``rxadc16.lef``, ``rxadc16_*.lib``   the ADC views that the project wrote (estimates)
+``bomet_tfm_func.sdc``,              constraints of the func and shift modes, as the timer
+``bomet_tfm_shift.sdc``              holds them after the clock tree
+``rxadc16_estimates/``               the ADC's LEF, its Liberty at the three corners and
+                                     its behavioural model (``rxadc16.sv``), all written
+                                     by the project and all estimates
 ``budgets.rst``                      the partition's port budget sheet
+``handoff.rst``                      the note Hand-off views
+``MANIFEST.txt``                     commit, date, check verdicts and checksums
 ===================================  =====================================================
 
 The corners are ``slow_1p08V_125C`` (max RC), ``typ_1p20V_25C`` and
@@ -251,16 +264,16 @@ and ``SYNC``, 0.4 ns internal clock insertion. With no earliest output change
 given, the views take 0 ns. Every figure below rests on them and is an
 estimate until the analog team's own views replace them:
 
-* the ADC interface's slack, setup +3.222 ns at the slow corner and hold
-  +0.092 ns at the fast corner (implementation plan, section Known risks,
+* the ADC interface's slack, setup +3.283 ns at the slow corner and hold
+  +0.115 ns at the fast corner (implementation plan, section Known risks,
   closed), and the hold cells on the capture bits
 * the tree's balance at the ADC, which uses the 0.4 ns insertion
 * the macro's outline, pin places and obstructions, and with them the
   ``ain``, ``AVDD`` and ``AVSS`` pins, the ring and the keep-out check
 * the 9 mA on ``AVDD`` and ``AVSS``, and the current density and drop figures
   above
-* the ADC's share of the 173.2 mW power figure (sign-off, 113c627), which
-  counts only what its timing view gives
+* the ADC's share of the 175.7 mW power figure (whole sign-off at
+  f396d8d), which counts only what its timing view gives
 * DRC and LVS, which treat the ADC as a black box
 
 Other caveats
@@ -269,9 +282,11 @@ Other caveats
 * The kit's SRAM views give the read data pins a maximum capacitance that no
   load meets. Sign-off lists those pins (``[[timing.macro_pin]]``), and the
   constraints hold them to the SDC's limits.
-* The SDC files take the port budgets from the mean clock arrival through the
-  sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), so another
-  flow needs that file, or its ``at_mean_arrival`` procedure replaced.
+* The project's SDC files take the port budgets from the mean clock arrival
+  through the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``).
+  The hand-off's mode SDCs name the register nearest that mean as each
+  delay's ``-reference_pin`` instead, so they need neither that file nor any
+  file of the build machine (Hand-off views, section Timing views).
 * ``CTRL.adc_sync`` and ``CTRL.adc_en`` must not change while a firing
   acquires, and the angle tables, grid and gains must be written between
   frames (interface specification, section Where requests meet).

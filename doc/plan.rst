@@ -230,42 +230,43 @@ Known risks, closed
 -------------------
 
 Three risks of this plan could only be judged on the routed levels. Each is
-now measured on the last complete layout (top at commit 0e2feb9, partition at
-ceec392), and each table names the run that measured it.
+now measured on the final run at commit f396d8d, and each table names the
+run that measured it.
 
 ADC interface timing
 ~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/interface_figures.tcl`` splits the worst paths to and from the
-macro on the top's final DEF, with the flow's extracted parasitics of each
-corner. All figures are in ns, with 5% derate:
+macro on the top's final DEF of the flow at f396d8d, with the flow's
+extracted parasitics of each corner. All figures are in ns, with 5% derate:
 
 =========================  ===============  ===============  ===============  ===============
-part                       ``DOUT[21]``     ``EN``           ``DOUT[1]``      ``SYNC``
+part                       ``DOUT[18]``     ``EN``           ``DOUT[23]``     ``SYNC``
                            setup, slow      setup, slow      hold, fast       hold, fast
 =========================  ===============  ===============  ===============  ===============
-launch clock               1.875 (``CLK``)  2.276 (flop)     0.731 (``CLK``)  0.884 (flop)
-clock to output            3.587            0.544            0.000            0.180
-wire and hold cells        0.852            0.483            0.236            0.116
-capture clock              1.999 (flop)     1.696 (``CLK``)  0.977 (flop)     0.808 (``CLK``)
-setup or hold time         0.348            1.800            -0.094           0.300
-uncertainty less CRPR      0.116            0.077            -0.020           -0.020
-slack                      +3.222           +4.516           +0.104           +0.092
+launch clock               1.826 (``CLK``)  2.238 (flop)     0.771 (``CLK``)  0.875 (flop)
+clock to output            3.583            0.587            0.000            0.149
+wire and hold cells        0.830            1.003            0.243            0.269
+capture clock              2.025 (flop)     1.652 (``CLK``)  1.015 (flop)     0.852 (``CLK``)
+setup or hold time         0.347            1.800            -0.097           0.300
+uncertainty less CRPR      0.155            0.155            -0.020           0.012
+slack                      +3.283           +3.870           +0.115           +0.130
 =========================  ===============  ===============  ===============  ===============
 
 * Of the 4.0 ns that this plan left for wire and skew, the data path spends
-  0.85 ns on its wire and on the hold cells that the flow put on it, and the
+  0.83 ns on its wire and on the hold cells that the flow put on it, and the
   capture flop's setup at its own slew takes 0.35 ns. The flop is clocked
-  0.12 ns after the macro's pin, and 3.22 ns remain.
-* The tree clocks the macro's ``CLK`` pin at 1.70 to 1.88 ns at the slow
-  corner, so its internal point, 0.4 ns further in, lies at 2.10 to 2.28 ns,
-  level with the 30 capture flops at 1.99 to 2.28 ns. At the fast corner the
-  pin is at 0.73 to 0.81 ns and the flops at 0.86 to 0.98 ns.
+  0.20 ns after the macro's pin, and 3.28 ns remain.
+* The tree clocks the macro's ``CLK`` pin at 1.65 to 1.83 ns at the slow
+  corner, so its internal point, 0.4 ns further in, lies at 2.05 to 2.23 ns,
+  level with the 30 capture flops at 2.02 to 2.30 ns. At the fast corner the
+  pin is at 0.77 to 0.85 ns and the flops at 0.88 to 1.07 ns.
 * With the views' 0 ns minimum clock-to-output, hold at the fast corner is
-  met by 0.104 ns on the data and 0.092 ns on ``SYNC`` against its 0.3 ns
+  met by 0.115 ns on the data and 0.130 ns on ``SYNC`` against its 0.3 ns
   hold time.
-* The project's flat timing check at 113c627, with the partitions flattened,
-  reads the data path at +3.227 ns (slow setup) and +0.099 ns (fast hold).
+* The project's flat timing check on the final run at f396d8d, with the
+  partitions flattened, reads the data path at +3.282 ns (slow setup) and
+  +0.117 ns (fast hold).
 
 These figures rest on the ADC views that the project wrote, so they stay
 estimates until the analog team's views replace them.
@@ -274,12 +275,12 @@ Return path
 ~~~~~~~~~~~
 
 ``scripts/return_stages.py`` counts the fewest sequential elements along the
-return path in the final netlists (the top's written from its final DEF, the
-partition's from its abstract). Inside the partition every pixel term bus
-reaches every band sum bus through exactly five, and ``pix_valid`` reaches
-``psum_valid`` through five. At the top, logic alone lies between the term
-registers and the partition's inputs and between its outputs and the capture
-registers:
+return path in the final netlists of the flow at f396d8d (the top's written
+from its final DEF, the partition's from its abstract). Inside the partition
+every pixel term bus reaches every band sum bus through exactly five, and
+``pix_valid`` reaches ``psum_valid`` through five. At the top, logic alone
+lies between the term registers and the partition's inputs and between its
+outputs and the capture registers:
 
 ============================================  ==============================================  ======
 from                                          to                                              stages
@@ -309,8 +310,9 @@ The four SRAM strips take 784.48 um of the 859.20 um core width. Over them
 Metal2 is closed and Metal4 has 37 free tracks of 1,635 in gaps of the
 macro's obstruction, which no wire uses. Beside them, the pin column
 (x = 788.74 to 866.88 um) holds 162 Metal2 and 162 Metal4 tracks.
-``scripts/partition_tracks.py`` cuts the partition's final DEF across the
-middle of each SRAM and counts the column's tracks that a signal wire takes:
+``scripts/partition_tracks.py`` cuts the partition's final DEF of the flow
+at f396d8d across the middle of each SRAM and counts the column's tracks that
+a signal wire takes:
 
 ========  ===========  ===============  ===========  ===========  ==========
 SRAM      cut, y um    nets in column   Metal2 used  Metal4 used  free of 324
@@ -323,7 +325,8 @@ u_mem3    1,006.51     23               24           2            298
 
 Beside the middle SRAMs, where the samples go down to the filters and the
 lower pair's words and addresses come up, the column is 71 to 72% taken and
-92 to 93 tracks are left. The routed partition has 0 router markers, and its
-global route ended with every gcell edge holding free tracks (run record
-Partition layout at five lanes, section Results). East-west tracks over the
-SRAMs (Metal5 between the grid's straps) were not counted.
+92 to 93 tracks are left. In the flow at f396d8d the routed partition has 0
+router markers, and its global route ended with every gcell edge holding free
+tracks, as in the run record Partition layout at five lanes (section
+Results). East-west tracks over the SRAMs (Metal5 between the grid's straps)
+were not counted.

@@ -178,3 +178,90 @@ Not judged here:
   partitions merged) in KLayout: 0 markers in all 31 antenna rules, in 37
   minutes. It is not run by ``make``.
 
+
+Later findings on the third run: the seven flags were paired crosswise by
+bit order, not changed by synthesis (``bomet_tfm_flags.rst``), and the
+partition's abstract did carry antenna figures, written by the place and
+route tool, which sign-off's antenna check read; it does not read their
+partial metal areas.
+
+Fourth run: one make signoff, SIGNOFF PASS
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone at commit
+f396d8d with an empty build folder, from 16:52 to about 18:25 (flows about
+12 minutes, the partition's whole sign-off 42 minutes beside a CI run, the
+top's 45). The layout is the north band's (``bomet_tfm_north_band.rst``),
+with the register port's read pipeline, the packed far flags, the abstracts'
+own antenna figures and no ``[[retimed]]`` entry. The outline goals were in
+force at both levels.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1666 s
+   PASS  slack        45 of 45 items passed, 628 s
+   PASS  ir           4 of 4 items passed, 2710 s
+   PASS  drc          3 of 3 items passed, 2758 s
+   PASS  lvs          11 of 11 items passed, 1826 s
+   PASS  mutants      2 of 2 items passed, 3342 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bomet_tfm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============  ==============================================================
+figure         value
+=============  ==============================================================
+setup slack    +0.117 ns (func, slow), u_regs.address[1] to u_regs.read_data[7]
+hold slack     +0.061 ns (fast), u_compute.u_accumulate.img_mem_wdata[140] to u_img2.u_macro/A_DIN[12]
+shift mode     recovery +2.656 ns (slow, rst_n to reset_sync), hold +0.061 ns (fast)
+port skew      0.083 ns (slow), 0 of 206 port registers over 0.5 ns
+IR drop        0.282% (VDD) and 0.255% (VSS) of the top's 1.0% share
+power          175.7 mW over the workload, partitions included
+coverage       lines 100% (862 of 862), branches 99.47% (372 of 374)
+mutants        90% of all (27 of 30), 80% of control (16 of 20)
+cells          60,990 synthesized at the top, 126,643 logic cells over all levels
+outline        3,020.16 x 2,300.44 um, 6.948 mm2, 1.313:1
+frame margin   690.8 cycles
+=============  ==============================================================
+
+The three timers on the same layout:
+
+========================================  ==============  ======================
+timer                                     func setup, ns  worst path
+========================================  ==============  ======================
+flow, after the ECO                       +0.086          u_regs.address to read_data
+sign-off's slack check                    +0.117          u_regs.address[1] to read_data[7]
+flat check across both levels             +0.086          func slow setup WNS
+========================================  ==============  ======================
+
+Before, on the third layout, they read +0.166, +0.007 and +0.467 ns. The
+flow's extraction had overwritten the via layers' resistance with the
+platform's estimate, a tenth of the technology LEF's, which sign-off sets
+back before it extracts. The flat check had copied one nominal SPEF to both
+corners, where sign-off scales capacitance by 1.12 and 0.88, and took its
+port reference from the mean clock arrival over every register of the flat
+netlist, the partitions' included, where sign-off sees the partitions as
+blocks. The flow and the flat check still read about 0.03 ns below sign-off:
+on the same database, rules and via resistance the flow's extractor gives
+about 3% more wire capacitance than sign-off's.
+
+The register port's path has moved: its first stage (address to
+``read_data``) is now the worst path at +0.117 ns, where the whole read path
+was +0.007 ns, and its second stage (``read_data`` to ``reg_rdata``) is not
+among the worst.
+
+The run's project checks stopped on the four-state check, whose 6,000-cycle
+window no longer reached the ``registers`` run's first strobe (cycle 6,394
+at the new register latency):
+
+.. code-block:: text
+
+   FAIL  test=registers: 6000 cycles after reset, 0 unknown, 0 strobes, 1500 acknowledges; traffic missing (0 strobes, 1500 register acknowledges)
+
+The window became 8,000 cycles (52e2385). The other project checks then ran
+on this run's layouts: scan shift through all 12 chains, flat timing (above;
+ADC capture +3.282 / +0.117 ns, shift +2.662 / +0.065 ns), the ADC keep-out,
+AVDD/AVSS (9 mA against 300 mA a pin, 0.009 mV), the top's Liberty against
+flat timing (largest difference 2.8 ps against 10 ps) and the strict antenna
+deck, all passing. The release run at 52e2385 repeats them all in one make
+call (``release.rst``).

@@ -159,3 +159,28 @@ Not judged
   share and the way the top actually feeds the straps.
 * Timing of the partition inside the top, and the views against flat timing,
   are judged at the top.
+
+Run in one make signoff with the top
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit f396d8d, from an empty
+build folder in a clean clone, rebuilt the partition and ran its whole
+sign-off ahead of the top's (``bomet_tfm_signoff.rst``, fourth run). The
+partition's RTL and flow files were unchanged apart from the extraction's
+via resistance; its abstract now carries the project's own antenna figures.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 129 s
+   PASS  rtl          7 of 7 items passed, 555 s
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  drc          3 of 3 items passed, 1043 s
+   PASS  mutants      2 of 2 items passed, 1447 s
+   SIGNOFF PASS tfm_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.454 ns (slow), hold +0.090 ns (fast), shift +8.261 / +0.090 ns,
+IR drop 0.065% (worst of VDD and VSS), 17,739 synthesized cells, 62.16%
+utilization by the plan's definition (floorplan check on the final DEF),
+0.931 mm2 against the goal's 0.935 mm2, coverage 100% / 100%, mutants 93% /
+90%, power 22.8 mW. The flow's own figures after the ECO were +0.367 ns
+setup and +0.101 ns hold.
