@@ -81,16 +81,19 @@ Unknown control outputs
 ``scripts/xcheck.py`` runs the top-level testbench (the files that
 ``design.json`` lists for it) in four states, with a monitor bound into
 ``bomet_tfm``. From the first cycle after reset (the synchronized reset
-released) it samples these nets at every falling clock edge for 6,000 cycles:
+released) it samples these nets at every falling clock edge for 8,000 cycles:
 
 * ``reg_ack``, ``img_valid`` and ``img_last``
 * ``adc_en`` and ``adc_sync``, which drive the ADC's ``EN`` and ``SYNC``
 * ``pix_valid`` into each partition and ``psum_valid`` out of each partition
 
-A run fails if any bit is unknown, if the bench ends before 6,000 cycles, if
+A run fails if any bit is unknown, if the bench ends before 8,000 cycles, if
 it reports an error, or if no strobe or no register acknowledge was seen. We
 run the bench's ``early`` and ``registers`` cases, which strobe ``fire`` and
-keep the register port busy within those cycles. The clock gate cell runs on
+keep the register port busy within those cycles. At the register port's
+latency of three cycles the ``registers`` case strobes first in cycle
+6,394, so the window is 8,000 cycles (it was 6,000 at a latency of two).
+The clock gate cell runs on
 the kit's Verilog model with its timing checks off.
 
 ``make check-xcheck`` runs it, and ``make test-xcheck`` runs the ``early``
@@ -115,7 +118,11 @@ Flat timing
 ``scripts/flat_timing.tcl`` links the top's netlist with the partition's
 netlist under all four instances, reads the top's SPEF and the partition's
 SPEF once for each instance (``read_spef -path u_partN``), and times the whole
-design in one session for each mode and corner:
+design for each mode and corner. A first session finds the port budgets'
+reference register as sign-off finds it for the top, the register clock
+pin nearest the mean arrival over the top's own registers, with the
+partitions' left out. The second reads the constraints with that register
+named (``::port_reference_pin``) and times the design:
 
 ====== ======================================== ======= ================
 mode   constraints                              period  corners
@@ -157,8 +164,8 @@ shift   fast    3.376         0.000         0.019        0.000
   0.714 ns, slow).
 * The worst hold of all, 0.019 ns at the fast corner, is on neither kind of
   path above.
-* The extraction is nominal, so both corners see the same wires; sign-off
-  scales capacitance by 1.12 and 0.88 instead.
+* The extraction was nominal, so both corners saw the same wires. The check
+  now scales each corner's capacitance by 1.12 and 0.88, as sign-off does.
 
 Earlier, on the placed top before its hold repair, the fast corner missed
 hold by 0.196 ns inside the top; the clock tree stage's hold repair closed it.

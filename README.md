@@ -143,7 +143,10 @@ both levels with its gate, sign-off's early checks on each placed level, the
 equivalence proofs of the last netlist of the flow, and the project's own
 checks. `make signoff` rebuilds both levels to GDS and runs the whole sign-off
 (partition first, then top) and the project's own checks; it takes about two
-hours and runs outside CI.
+hours and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+and `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` then
+writes the views that chip integration takes into `build/handoff`
+([hand-off notes](doc/handoff.rst)).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
@@ -173,4 +176,4 @@ missing.
 - [Partition budget sheet](doc/budgets.rst).
 - [Design review](doc/design_review.rst).
 - [Verification](doc/verification.rst) and [own checks](doc/checks.rst).
-- [Integration notes](doc/integration.rst).
+- [Integration notes](doc/integration.rst) and [hand-off views](doc/handoff.rst).
