@@ -120,44 +120,40 @@ helper and names a missing port.
 Last result
 -----------
 
-``make handoff`` on the signed-off layouts of both levels (113c627). The
-top's views were rewritten by the abstract step at commit 6a2c565 with
-uncommitted changes in the working tree, and the partition's are those built
-with its layout. Port timing passed, with the largest
+``make handoff`` in the release run at commit 842fed6, from an empty build
+folder (``runs/release.rst``). Port timing passed, with the largest
 differences below (view less flat, ns):
 
 ======  =============  =============  ===========  ===========
 corner  input setup    input hold     output late  output early
 ======  =============  =============  ===========  ===========
-slow    0.0000         0.0000         +0.0013      -0.0026
-typ     0.0000         0.0000         +0.0011      -0.0016
-fast    0.0000         0.0000         +0.0008      -0.0012
+slow    0.0000         0.0000         +0.0016      -0.0028
+typ     0.0000         0.0000         +0.0011      -0.0017
+fast    0.0000         0.0000         +0.0009      -0.0011
 ======  =============  =============  ===========  ===========
 
 Without the derate in the flat session, the inputs' setup and hold figures
 differed by 0.118 to 0.231 ns at the slow corner while the outputs agreed,
-which is how we found that only the inputs carry it.
+which is how we found that only the inputs carry it (on the third top
+layout).
 
 The mode constraints passed. Both sessions read the same figures:
 
 ======  ==================  =================
 mode    setup WNS, slow     hold WNS, fast
 ======  ==================  =================
-func    -0.046 ns           +0.048 ns
-shift   +2.286 ns           +0.048 ns
+func    +0.086 ns           +0.065 ns
+shift   +2.660 ns           +0.065 ns
 ======  ==================  =================
-
-OpenSTA on its own also read the func SDC without a message, with the same
-netlist and the slow corner's view and SPEF, and gave -0.045 ns.
 
 Caveats
 -------
 
-* The func mode's slow setup reads -0.046 ns with these files, against
-  +0.007 ns in the top's sign-off, on the register port's read path. The
-  flow's extraction reads pessimistic against sign-off's, and sign-off picks
-  the reference register at each corner on its own over the flat design,
-  while the written SDC names one register of the top for both corners.
+* The func mode's slow setup reads +0.086 ns with these files, against
+  +0.117 ns in the top's sign-off, on the register port's first read stage.
+  The flow's extraction gives about 3% more wire capacitance than
+  sign-off's, and the written SDC names one register of the top as the
+  port reference for both corners, where sign-off picks it at each corner.
   Sign-off's figures remain the block's.
 * The port timing check covers the func mode only, and the mode constraints
   check compares slow setup and fast hold alone.

@@ -202,6 +202,26 @@ those whose files the run read.
      - 3,527 gcells over capacity
      - 0
      - 6.948
+   * - one make signoff (``bomet_tfm_signoff.rst``, fourth run)
+     - both
+     - f396d8d
+     - whole sign-off
+     - +0.454 / +0.117
+     - 0
+     - +0.090 / +0.061
+     - 
+     - 0
+     - 0.931 / 6.948
+   * - release 1.0 (``release.rst``)
+     - both
+     - 842fed6
+     - release sign-off, project checks, hand-off
+     - +0.454 / +0.117
+     - 0
+     - +0.090 / +0.061
+     - 
+     - 0
+     - 0.931 / 6.948
 
 
 Function runs:

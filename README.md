@@ -13,15 +13,17 @@ terms in five lanes.
 
 ![Top level after routing](runs/bomet_tfm_final.png)
 
-Both levels are **signed off**. One `make signoff` from a clean checkout
-with an empty build folder at commit f396d8d rebuilt both levels to GDS and
-ended in SIGNOFF PASS for the partition and then for the top, with the
-outline goals in force (`runs/bomet_tfm_signoff.rst`,
-`runs/tfm_part_signoff.rst`). Its project checks stopped on the four-state
-check's window, which was then widened (52e2385); every other project check
-passes on that run's layouts. The release run at 52e2385 is recorded in
-`runs/release.rst`. The table below and `signoff/pending` (empty) give what
-is met and what is open.
+Both levels are **signed off**, and **release 1.0 is commit 842fed6**.
+One `make signoff` from a clean checkout with an empty build folder at
+commit f396d8d rebuilt both levels to GDS and ended in SIGNOFF PASS for the
+partition and then for the top, with the outline goals in force
+(`runs/bomet_tfm_signoff.rst`, `runs/tfm_part_signoff.rst`). Its project
+checks stopped on the four-state check's window, which was then widened.
+The release run at 842fed6, again from an empty build folder, gave SIGNOFF
+PASS at both levels under the release bars, with every project check passing
+and the hand-off views built, on byte-identical layouts
+(`runs/release.rst`). The table below and `signoff/pending` (empty) give
+what is met and what is open.
 
 ## Targets and results
 
@@ -56,6 +58,7 @@ Limits are the specification's.
 | line / branch coverage | >= 90% | 100% / 100% | 100% / 99.47% | sign-off |
 | mutants caught, all / control | >= 85% / 70% | 93% / 90% | 90% / 80% | sign-off |
 | sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | sign-off |
+| release bars (`--release`), figures against the record | SIGNOFF PASS | **PASS** | **PASS** | release run, 842fed6 |
 | CI from an empty build folder | about 30 min | | 10.9 min | `.ci/run` at f396d8d |
 
 Cell counts: sign-off's `synth_cells` counts every cell of a level's
