@@ -62,15 +62,16 @@ chain is also seen through the top's ``scan_in[2p+1:2p]`` and
 ``tests/cases/scan_shift_bad/bad.v``, in which one flop of chain 1 has its scan
 enable tied low. The netlist trace passes there, and the simulation fails.
 
-Last result, ``make project-checks`` on the final databases of both levels
-(``6_final.def``) at commit 113c627, after the top's third layout:
+Last result, the project checks of the release run at commit 842fed6
+(``runs/release.rst``), on the final databases of both levels
+(``6_final.def``):
 
 =====================  ======  =============  =================================
 chains                 level   flops          bits compared after the chain
 =====================  ======  =============  =================================
 0, 1                   part    948, 949       258, 257
-0 to 7 (via the top)   top     948, 949       1,166, 1,165
-8 to 11                top     1,857 each     257
+0 to 7 (via the top)   top     948, 949       1,175, 1,174
+8 to 11                top     1,865 to 1,866 258, 257
 =====================  ======  =============  =================================
 
 Every chain passed.
@@ -108,8 +109,8 @@ ADC's ``EN`` and ``SYNC``, ``pix_valid`` to every partition and
 ==============  ======  =======  ========  ============  ======
 case            cycles  unknown  strobes   acknowledges  result
 ==============  ======  =======  ========  ============  ======
-``early``       6,000   0        2         168           pass
-``registers``   6,000   0        7         1,600         pass
+``early``       8,000   0        2         168           pass
+``registers``   8,000   0        7         1,601         pass
 ==============  ======  =======  ========  ============  ======
 
 Flat timing
@@ -149,21 +150,22 @@ Last result, same run, both levels routed and extracted:
 ======  ======  ============  ============  ===========  ===========
 mode    corner  setup WNS ns  setup TNS ns  hold WNS ns  hold TNS ns
 ======  ======  ============  ============  ===========  ===========
-func    slow    0.467         0.000         0.176        0.000
-func    fast    2.526         0.000         0.019        0.000
-shift   slow    2.523         0.000         0.176        0.000
-shift   fast    3.376         0.000         0.019        0.000
+func    slow    0.086         0.000         0.269        0.000
+func    fast    2.543         0.000         0.065        0.000
+shift   slow    2.662         0.000         0.269        0.000
+shift   fast    3.551         0.000         0.065        0.000
 ======  ======  ============  ============  ===========  ===========
 
-* The ADC interface meets setup by 3.227 ns at the slow corner and hold by
-  0.099 ns at the fast corner (``DOUT[1]``), against the views' 0 ns
+* The worst setup, +0.086 ns, is the register port's first read stage
+  (``u_regs.address`` to ``u_regs.read_data``), as in the flow (+0.086 ns)
+  and sign-off (+0.117 ns).
+* The ADC interface meets setup by 3.282 ns at the slow corner and hold by
+  0.117 ns at the fast corner (``DOUT[23]``), against the views' 0 ns
   minimum clock-to-output.
 * The worst setup across the partition boundary is the synchronized reset
-  into the partitions' flops (recovery, 0.730 ns, func slow). The worst hold
-  across it is from the band sums into the accumulator (0.233 ns, fast, and
-  0.714 ns, slow).
-* The worst hold of all, 0.019 ns at the fast corner, is on neither kind of
-  path above.
+  into the partitions' flops (recovery, 0.707 ns, func slow). The worst hold
+  across it is from the band sums into the accumulator (0.211 ns, fast, and
+  0.584 ns, slow).
 * The extraction was nominal, so both corners saw the same wires. The check
   now scales each corner's capacitance by 1.12 and 0.88, as sign-off does.
 
@@ -232,8 +234,8 @@ check.
 with a 2 um TopMetal1 strap carrying 40 mA, a two-cut TopVia2 carrying 25 mA
 and a drop of 30 mV.
 
-Last result, ``make check-analog-em`` on the final top sign-off's files
-(``build/signoff/bomet_tfm``, layout at commit 113c627): pass. Each net's
+Last result, same run, on the release sign-off's files of the top
+(``build/signoff/bomet_tfm``): pass. Each net's
 9 mA stays far under the 300 mA of its 20 um pin, and the drop is 0.009 mV
 against 24 mV. The macro abuts the south edge, so each supply runs only from
 its port over the macro's pin: the solver saw one segment a net, and the
@@ -328,8 +330,8 @@ drain through Metal2 only. The strict copy flags both gates in each of the
 seven Ant.b rules (14 markers), and the kit's own deck flags only the first
 (7 markers).
 
-Last result, ``make check-antenna`` with ``THREADS=2`` on the top's GDS that
-the last whole sign-off of the top read (layout at commit 113c627, 72.7
-million polygons): pass, 0 markers in all 31 rules. KLayout took 33.5 minutes
-on about one core, and up to 4.7 GB.
+Last result, same run, on the top's merged GDS: pass, 0 markers in all 31
+rules, in 33.4 minutes. On the third top layout (commit 113c627, 72.7
+million polygons) it also found 0 markers, in 33.5 minutes on about one core
+and up to 4.7 GB.
 

@@ -129,6 +129,9 @@ Open:
   an estimate.
 - The north band's rows over the partitions stay mostly empty: the band is
   there for the outline's ratio.
+- The IR shares of the two levels (1.5% and 1.0%) take the whole 2.5%, so
+  by budget none is left to the chip's grid; the measured drops leave about
+  2.18% (integration notes, section Supplies).
 
 **RTL freeze** is declared at commit 252fa24. Since then the RTL changed
 twice, each for a report: the register port's read pipeline (sign-off's
