@@ -238,7 +238,7 @@ HANDOFF_ABSTRACTS := $(call stamp,bomet_tfm,abstract) $(call stamp,tfm_part,abst
 
 # MODE CONSTRAINTS
 # The timer writes each mode's constraints after the tree, with the port
-# budgets' reference register resolved, so that the file needs no helper. A
+# budgets' reference register resolved, so that the file sources nothing. A
 # fresh session then reads it with the written netlist and must time the
 # block as the writing session did.
 handoff-sdc: $(HANDOFF_ABSTRACTS)

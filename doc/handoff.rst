@@ -74,8 +74,8 @@ Each mode's SDC is written by the timer on the final database, with the
 extracted parasitics and both the slow and fast corners loaded. The port
 budgets count from the mean clock arrival at the block's registers, and the
 written file names the register nearest that mean as each delay's
-``-reference_pin``, so it needs neither the sign-off helper nor any file of
-the build machine.
+``-reference_pin``, so it needs neither sign-off's constraint procedures nor
+any file of the build machine.
 
 Checks
 ------
@@ -110,12 +110,12 @@ Mode constraints
 
 ``scripts/mode_sdc.tcl`` writes each mode's SDC and reads it back in a fresh
 session with the hand-off netlist. ``scripts/check_mode_sdc.py`` fails if
-the file sources a file or names the writing session's helper or variables,
+the file sources a file or names the writing session's procedures or variables,
 if the reading logs a warning or an error, or if the worst setup slack
 (slow), worst hold slack (fast), clock count or unconstrained endpoints
 differ between the sessions. ``make handoff-sdc`` runs it, and ``make
-test-mode-sdc`` runs ``tests/cases/mode_sdc_bad``, whose SDC sources the
-helper and names a missing port.
+test-mode-sdc`` runs ``tests/cases/mode_sdc_bad``, whose SDC sources
+sign-off's constraint procedures and names a missing port.
 
 Last result
 -----------
