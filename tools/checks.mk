@@ -87,7 +87,7 @@ check-flat-timing: export-tfm_part export-bomet_tfm
 	$(PYTHON) scripts/flat_timing_summary.py --folder $(CHECKS)/flat | tee $(CHECKS)/flat_timing.txt
 
 # The case's clock is marked built, so that a reference register is picked
-# which its constraints, having no port budgets from the helper, do not take.
+# which its constraints, having no port budgets from the mean arrival, do not take.
 test-flat-timing:
 	$(call flat_runs,$(CHECKS)/flat_bad,tests/cases/flat_timing_bad/top.v,tests/cases/flat_timing_bad/part.v,\
 	  tests/cases/flat_timing_bad/top tests/cases/flat_timing_bad/part,tests/cases/flat_timing_bad/case.sdc,\
