@@ -102,8 +102,9 @@ readout's gain table read detoured, and the ECO ended at -2.305 ns on
                                   -2.31   slack (VIOLATED)
 
 We took the estimates back. The gap between global and detailed route
-therefore stays at about 0.6 ns on the readout's envelope paths, which the
-ECO mends.
+therefore stays at 0.6 ns in this run and 1.0 ns in the signed-off one
+(+0.534 against -0.435 ns, below), on the readout's envelope and the
+register port's first read stage, which the ECO mends.
 
 Image SRAM clocks
 -----------------

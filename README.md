@@ -111,8 +111,9 @@ Closed:
 
 Open:
 
-- Global route reads the top about 0.5 to 0.6 ns better than detailed route
-  on the readout's and the register port's paths, because the platform's
+- Global route reads the top about 1 ns better than detailed route before
+  the ECO (+0.534 against -0.435 ns at f396d8d) on the readout's and the
+  register port's paths, because the platform's
   wire figures give Metal1 almost no capacitance while our flow routes
   signals on it. Estimates corrected for this agreed within 0.03 ns, but the
   repairs they drew crowded the ECO, which ended at -2.305 ns, so they were
