@@ -7,6 +7,9 @@ import time
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 RULES = (["Ant.a", "Ant.c"] + [f"Ant.b_{m}" for m in METALS] + [f"Ant.e_{m}" for m in METALS]
@@ -128,23 +131,11 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=180, help="minutes")
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
-                        help="pass only if the check fails with each TEXT in its output")
+                        help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
-    if not args.expect_failure:
-        return check(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = check(args)
-    print(buffer.getvalue(), end="")
-    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return check(args)
 
 
 if __name__ == "__main__":

@@ -6,11 +6,28 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 ROUTED_STAGE = "5_3_eco"
 SLOW_CORNER = "slow_1p08V_125C"
 FAST_CORNER = "fast_1p32V_m40C"
 MACRO_CLOCK = re.compile(r"^(\S+)\s+clock (\S+) ns, read registers (\S+) to (\S+) ns")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|names nothing|lists is empty)")
+
+# ANALOG PORT MARKERS
+# Levels whose stage draws the analog input wires after routing. The router
+# then flags each analog port once, a Short on Metal4 against the ADC's
+# obstruction, and these must be the report's only markers.
+LATE_ANALOG_WIRES = ("bomet_tfm_eco", "bomet_tfm_spare")
+ANALOG_PORTS = [f"ain[{k}]" for k in range(16)]
+ANALOG_MARKERS = {("Short", "Metal4", tuple(sorted((f"net:{port}", "inst:u_adc")))): port for port in ANALOG_PORTS}
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+MARKER_LINES = [
+    re.compile(r"violation type: (\S.*?)\s*"),
+    re.compile(r"\s+srcs:(.*)"),
+    re.compile(rf"\s+bbox = \({NUMBER}, {NUMBER}\) - \({NUMBER}, {NUMBER}\) on Layer (\S+)\s*"),
+]
 
 
 def read_pending(path):
@@ -31,6 +48,53 @@ def pending(rows, level, check, item):
                 and fnmatch.fnmatch(item, row_item):
             return True
     return False
+
+
+# The router writes each marker as three lines: type, sources and box.
+def read_markers(path):
+    markers = []
+    unparsed = []
+    fields = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        match = MARKER_LINES[len(fields)].fullmatch(line)
+        if match is None:
+            unparsed.append(f"line {number} '{line.strip()}'")
+            fields = []
+            continue
+        fields.append(match)
+        if len(fields) == len(MARKER_LINES):
+            kind, sources, box = fields
+            corners = [float(box[k]) for k in range(1, 5)]
+            markers.append((kind[1], box[5], tuple(sources[1].split()), corners))
+            fields = []
+    if fields:
+        unparsed.append("the last marker, cut short")
+    return markers, unparsed
+
+
+def check_analog_markers(report, reported, check):
+    if not report.exists():
+        check(False, f"{report} exists")
+        return
+    found, unparsed = read_markers(report)
+    check(not unparsed, f"{len(unparsed)} unparsed lines in {report.name}" + (f" ({unparsed[0]})" if unparsed else ""))
+    check(len(found) == reported, f"{len(found)} markers in {report.name}, {reported} in router_violations")
+
+    on_port = {port: 0 for port in ANALOG_PORTS}
+    others = []
+    for kind, layer, sources, box in found:
+        port = ANALOG_MARKERS.get((kind, layer, tuple(sorted(sources))))
+        if port:
+            on_port[port] += 1
+        else:
+            corners = "({:g}, {:g}) - ({:g}, {:g})".format(*box)
+            others.append(f"{kind} on {layer}, {' '.join(sources) or 'no sources'}, at {corners}")
+    for port, count in on_port.items():
+        if count != 1:
+            check(False, f"{port}: {count} markers of type Short on Metal4 with u_adc, not 1")
+    check(all(count == 1 for count in on_port.values()),
+          f"{sum(on_port.values())} analog-port markers, one on each of {ANALOG_PORTS[0]} to {ANALOG_PORTS[-1]}")
+    check(not others, f"{len(others)} other router markers" + (f" ({others[0]})" if others else ""))
 
 
 # CHECKS
@@ -73,10 +137,15 @@ def check_level(level, results, rows, stage=ROUTED_STAGE):
     unrouted = count("unrouted_nets")
     check(unrouted == 0, f"{unrouted} unrouted nets")
 
-    # Misses that signoff/pending lists pass here, and are named.
+    # Misses that signoff/pending lists pass here, and are named. On a level
+    # that draws its analog input wires after routing, every router marker is
+    # held one by one and none is pending.
     markers = count("router_violations")
-    listed = markers > 0 and pending(rows, level, "routing", "rules/*")
-    check(markers == 0 or listed, f"{markers} router markers" + (" (pending)" if listed else ""))
+    if level in LATE_ANALOG_WIRES:
+        check_analog_markers(results / f"{stage}_drc.rpt", markers, check)
+    else:
+        listed = markers > 0 and pending(rows, level, "routing", "rules/*")
+        check(markers == 0 or listed, f"{markers} router markers" + (" (pending)" if listed else ""))
     setup = float(figures.get("setup_wns_ns", "nan"))
     listed = setup < 0 and pending(rows, level, "slack", f"setup/func/{SLOW_CORNER}")
     check(setup >= 0 or listed, f"setup slack {setup:.3f} ns at the slow corner" + (" (pending)" if listed else ""))
@@ -86,7 +155,7 @@ def check_level(level, results, rows, stage=ROUTED_STAGE):
 
     # The image SRAMs' read paths leave under 1 ns, so no image SRAM may be clocked after its first read register.
     clocks = results / f"{stage}_macro_clocks.rpt"
-    if level in ("bomet_tfm", "bomet_tfm_eco"):
+    if level in ("bomet_tfm", "bomet_tfm_eco", "bomet_tfm_spare"):
         lines = clocks.read_text().splitlines() if clocks.exists() else []
         images = [MACRO_CLOCK.match(line) for line in lines if line.startswith("u_img")]
         late = [f"{m.group(1)} by {1000 * (float(m.group(2)) - float(m.group(3))):.0f} ps" for m in images
@@ -115,20 +184,16 @@ def main():
 
 
 # SELF TEST
-# The bad case must fail, and on every line of its expected.txt.
+# The bad case must fail, and on every line of its expected.txt. Its one JSON
+# names the stage.
 def self_test(case):
-    level = (case / "level").read_text().strip()
-    failures = check_level(level, case, read_pending(case / "pending"))
-    expected = [line.strip() for line in (case / "expected.txt").read_text().splitlines() if line.strip()]
-    missing = [line for line in expected if not any(line in failure for failure in failures)]
-    if not failures:
-        print(f"self-test: {case} passed the gate, but it must fail")
-        return 1
-    if missing:
-        print(f"self-test: {case} did not fail on: {missing[0]}")
-        return 1
-    print(f"self-test: {case} failed as expected, on {len(failures)} checks")
-    return 0
+    def check():
+        level = (case / "level").read_text().strip()
+        (stage,) = [path.stem for path in case.glob("*.json")]
+        failures = check_level(level, case, read_pending(case / "pending"), stage)
+        return 1 if failures else 0
+
+    return expect_failure.run(check, expect_failure.case_texts(case), str(case))
 
 
 if __name__ == "__main__":

@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 # Both files are written from one database, so their pin shapes agree to the
 # database unit. We allow one step of the kit's manufacturing grid.
 TOLERANCE = 0.005                      # um
@@ -526,22 +529,10 @@ def main():
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
                         help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
-    if not args.expect_failure:
-        return guarded(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = guarded(args)
-    print(buffer.getvalue(), end="")
-    failed = [line for line in buffer.getvalue().splitlines() if line.startswith("FAIL  ")]
-    missing = [text for text in args.expect_failure if not any(text in line for line in failed)]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    # The bad case runs unguarded, so that a reader's exception fails its self-test.
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return guarded(args)
 
 
 if __name__ == "__main__":

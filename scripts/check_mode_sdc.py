@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 # Slack in the fresh session may differ from the writing session by the
 # written figures' rounding alone.
 SLACK_TOLERANCE_NS = 0.001
@@ -85,23 +88,11 @@ def main():
                         help="the folder with bomet_tfm_MODE.sdc, write_MODE.txt, read_MODE.txt and read_MODE.log")
     parser.add_argument("--mode", action="append", required=True, help="a mode; repeat for each")
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
-                        help="pass only if the check fails with each TEXT in its output")
+                        help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
-    if not args.expect_failure:
-        return check(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = check(args)
-    print(buffer.getvalue(), end="")
-    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return check(args)
 
 
 if __name__ == "__main__":

@@ -3,6 +3,9 @@ import argparse
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CROSSINGS_SHOWN = 3
@@ -117,23 +120,11 @@ def main():
     parser = argparse.ArgumentParser(description="Gathers the flat timing runs of every mode and corner.")
     parser.add_argument("--folder", required=True, help="the folder with MODE_CORNER.txt of each run")
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
-                        help="pass only if the check fails with each TEXT in its output")
+                        help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
-    if not args.expect_failure:
-        return check(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = check(args)
-    print(buffer.getvalue(), end="")
-    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return check(args)
 
 
 if __name__ == "__main__":

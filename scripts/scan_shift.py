@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
 from netlist import Nets, read_netlists  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
@@ -259,6 +260,14 @@ def check(args):
         return 1
     for index, flops, parity in chains:
         print(f"      chain {index}: {len(flops)} flops by the netlist{', inverting' if parity else ''}")
+    # A release that must not change the chains names their lengths, in port order.
+    if args.lengths:
+        expected = [int(v) for v in args.lengths.split(",")]
+        found = [len(flops) for _, flops, _ in chains]
+        if expected != found:
+            print(f"FAIL  chain lengths {','.join(map(str, found))}, not {args.lengths}")
+            return 1
+        print(f"ok    chain lengths {args.lengths}, as given")
 
     models, shells = write_models(work, args.liberty, modules)
     if shells:
@@ -311,24 +320,13 @@ def main():
     parser.add_argument("--simulate", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--lengths", help="the chains' lengths that the netlist must hold, comma-separated, in port order")
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
-                        help="pass only if the check fails with each TEXT in its output")
+                        help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
-    if not args.expect_failure:
-        return check(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = check(args)
-    print(buffer.getvalue(), end="")
-    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return check(args)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
+
 # Control outputs of the top and the partitions, by their net in bomet_tfm.
 WATCHED = {
     "reg_ack": "reg_ack",
@@ -181,26 +184,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--edit", help="JSON with file, old and new: a line of the RTL to change")
     parser.add_argument("--expect-failure", metavar="TEXT", action="append",
-                        help="pass only if the check fails with each TEXT in its output")
+                        help="pass only if the check fails with each TEXT in a FAIL line")
     args = parser.parse_args()
     if shutil.which(shlex.split(args.simulate)[0]) is None:
         print(f"FAIL  no simulator {shlex.split(args.simulate)[0]}")
         return 1
-    if not args.expect_failure:
-        return check(args)
-
-    import contextlib
-    import io
-    buffer = io.StringIO()
-    with contextlib.redirect_stdout(buffer):
-        status = check(args)
-    print(buffer.getvalue(), end="")
-    missing = [text for text in args.expect_failure if text not in buffer.getvalue()]
-    if status == 0 or missing:
-        print(f"self-test: the bad case must fail{' with ' + repr(missing[0]) if missing else ''}, and it did not")
-        return 1
-    print("self-test: the bad case failed as expected")
-    return 0
+    if args.expect_failure:
+        return expect_failure.run(lambda: check(args), args.expect_failure)
+    return check(args)
 
 
 if __name__ == "__main__":

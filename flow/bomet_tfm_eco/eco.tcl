@@ -403,13 +403,13 @@ close $file
 
 # REPORTS
 # The router flags each analog input's port against the ADC's obstruction,
-# where release 1.0 moves the ports after its routing. Those markers are
-# counted apart, and the gate holds the rest.
+# where release 1.0 moves the ports after its routing. router_violations keeps
+# the router's whole count, and the gate reads the DRC report to hold each
+# marker on its own.
 route_report 6_final
 set file [open $results/6_final_drc.rpt]
 set analog_markers [regexp -all -line {^\s*srcs: net:ain\[\d+\] inst:u_adc\s*$} [read $file]]
 close $file
 dict set gate_figures analog_port_markers $analog_markers
-dict set gate_figures router_violations [expr {[dict get $gate_figures router_violations] - $analog_markers}]
 save_stage 6_final
 stage_timing_reports 6_final
