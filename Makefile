@@ -66,18 +66,33 @@ bomet_tfm_PICTURE_WIDTH := 1150
 LEVELS := tfm_part bomet_tfm
 
 # RELEASES
-# The project checks and the hand-off read release 1.1's top, which the ECO
-# writes, unless RELEASE=1.0 names release 1.0's.
-RELEASE ?= 1.1
+# The project checks and the hand-off read the newest release's levels unless
+# RELEASE names an earlier one: 1.0 the routed levels, 1.1 the ECO on the
+# release 1.0 top, 1.2 both with spare cells added.
+RELEASE ?= 1.2
 TOP_LEVEL_1.0 := bomet_tfm
 TOP_LEVEL_1.1 := bomet_tfm_eco
+TOP_LEVEL_1.2 := bomet_tfm_spare
+PART_LEVEL_1.0 := tfm_part
+PART_LEVEL_1.1 := tfm_part
+PART_LEVEL_1.2 := tfm_part_spare
 TOP_LEVEL := $(TOP_LEVEL_$(RELEASE))
-$(if $(TOP_LEVEL),,$(error RELEASE is 1.0 or 1.1, not $(RELEASE)))
+$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE)))
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
+PART_LEVEL := $(PART_LEVEL_$(RELEASE))
+PART_DIR := $(BUILD)/$(PART_LEVEL)
+PART_ABSTRACT := $(PART_DIR)/abstract
 CHECKS_1.0 := $(BUILD)/checks
 CHECKS_1.1 := $(BUILD)/checks_1.1
+CHECKS_1.2 := $(BUILD)/checks_1.2
 DESIGN_JSON_1.0 := design.json
 DESIGN_JSON_1.1 := designs/bomet_tfm_eco.json
+DESIGN_JSON_1.2 := designs/bomet_tfm_eco.json
+# The release's top-level views and libraries, set once each level is defined.
+TOP_MACRO_LEFS = $($(TOP_LEVEL)_MACRO_LEFS)
+TOP_LIBS_slow = $($(TOP_LEVEL)_LIBS_slow)
+TOP_LIBS_typ = $($(TOP_LEVEL)_LIBS_typ)
+TOP_LIBS_fast = $($(TOP_LEVEL)_LIBS_fast)
 
 # STAGES
 # Each layout stage reads the database of the one before and writes its own,
@@ -337,19 +352,122 @@ ABSTRACT_FROM_bomet_tfm_eco := finish
 KEY_bomet_tfm_eco_abstract := $(call content_hash,$(KEY_bomet_tfm_eco_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(bomet_tfm_SDC))
 $(eval $(call abstract_rule,bomet_tfm_eco))
 
+# RELEASE 1.2 SPARES
+# Spare groups go into free sites of the release 1.0 partition and of the
+# release 1.1 top, on their final databases, and nothing else changes. The
+# partition's views are written again from its release 1.2 layout, and the
+# release 1.2 top reads them.
+SPARE_FLOW := flow/spare/plan.py flow/spare/spare.tcl flow/spare/settings.tcl scripts/check_floorplan.py
+SPARE_LEVELS := tfm_part_spare bomet_tfm_spare
+SPARE_BASE_tfm_part_spare := tfm_part
+SPARE_BASE_bomet_tfm_spare := bomet_tfm_eco
+SPARE_PLAN_tfm_part_spare := tfm_part
+SPARE_PLAN_bomet_tfm_spare := bomet_tfm
+SPARE_ABSTRACT := $(BUILD)/tfm_part_spare/abstract
+SPARE_PIXEL_tfm_part_spare := 1.0
+SPARE_PIXEL_bomet_tfm_spare := 2.5
+
+tfm_part_spare_SDC := $(tfm_part_SDC)
+tfm_part_spare_MACRO_LEFS := $(tfm_part_MACRO_LEFS)
+$(foreach corner,$(CORNERS),$(eval tfm_part_spare_LIBS_$(corner) := $(tfm_part_LIBS_$(corner))))
+tfm_part_spare_GDS := $(tfm_part_GDS)
+tfm_part_spare_PICTURE_WIDTH := $(tfm_part_PICTURE_WIDTH)
+
+bomet_tfm_spare_SDC := $(bomet_tfm_SDC)
+bomet_tfm_spare_MACRO_LEFS := $(PLATFORM)/lef/$(bomet_tfm_SRAM).lef views/rxadc16.lef $(SPARE_ABSTRACT)/tfm_part_spare.lef
+$(foreach corner,$(CORNERS),$(eval bomet_tfm_spare_LIBS_$(corner) := $(STD_LIBS_$(corner)) \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_$(corner)).lib views/rxadc16_$(CORNER_NAME_$(corner)).lib \
+  $(SPARE_ABSTRACT)/tfm_part_spare_$(corner).lib))
+bomet_tfm_spare_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part_spare/6_final.gds
+bomet_tfm_spare_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
+bomet_tfm_spare_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
+
+KEY_tfm_part_spare_finish := $(call content_hash,spare $(KEY_tfm_part_finish),$(FLOW_COMMON) $(SPARE_FLOW) $(tfm_part_SDC) flow/tfm_part/settings.tcl flow/tfm_part_spare/settings.tcl)
+ABSTRACT_FROM_tfm_part_spare := finish
+KEY_tfm_part_spare_abstract := $(call content_hash,$(KEY_tfm_part_spare_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(tfm_part_SDC))
+KEY_bomet_tfm_spare_finish := $(call content_hash,spare $(KEY_bomet_tfm_eco_finish) $(KEY_tfm_part_spare_abstract),$(FLOW_COMMON) $(SPARE_FLOW) $(bomet_tfm_SDC) flow/bomet_tfm/settings.tcl flow/bomet_tfm_spare/settings.tcl)
+ABSTRACT_FROM_bomet_tfm_spare := finish
+KEY_bomet_tfm_spare_abstract := $(call content_hash,$(KEY_bomet_tfm_spare_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(bomet_tfm_SDC))
+# The top's stage reads the partition's release 1.2 views, and its GDS takes in the partition's.
+SPARE_AFTER_bomet_tfm_spare = $(call stamp,tfm_part_spare,abstract)
+
+# The plan places the groups from the base's final DEF, and the stage adds
+# them to its final database, routes the tie nets, places fill again and
+# writes the spare map.
+# $(1) level
+define spare_rule
+.PHONY: finish-$(1) check-flow-$(1) check-spare-$(1) picture-$(1)
+finish-$(1): $(call stamp,$(1),finish)
+
+$(call stamp,$(1),finish): $(call stamp,$(SPARE_BASE_$(1)),finish) $(SPARE_AFTER_$(1))
+	rm -f $(BUILD)/$(1)/stamps/finish-*
+	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs $(BUILD)/$(1)/plan
+	$(PYTHON) flow/spare/plan.py --level $(SPARE_PLAN_$(1)) --def $(BUILD)/$(SPARE_BASE_$(1))/6_final.def \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
+	  --out $(BUILD)/$(1)/plan/plan.tcl --summary $(BUILD)/$(1)/plan/plan.txt > $(BUILD)/$(1)/logs/plan.log
+	start=$$$$(date +%s); \
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) SDC=$($(1)_SDC) MACRO_LEFS="$($(1)_MACRO_LEFS)" CORNERS="slow fast" \
+	  LIBS_slow="$($(1)_LIBS_slow)" LIBS_fast="$($(1)_LIBS_fast)" CLOCK_TREE_BUILT=1 PNR_HOOKS=$(PNR_HOOKS) \
+	  IN_DB=$(BUILD)/$(SPARE_BASE_$(1))/6_final.odb PLAN=$(BUILD)/$(1)/plan/plan.tcl \
+	  $(PNR) -log $(BUILD)/$(1)/logs/spare.log flow/spare/spare.tcl > /dev/null; \
+	echo "$(1) spare $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/runtimes.txt
+	$(call merge_gds,$(1))
+	touch $$@
+
+check-flow-$(1): finish-$(1)
+	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --stage 6_final --pending signoff/pending
+
+# The floorplan's rules and the spare plan on the final layout.
+check-spare-$(1): finish-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(SPARE_PLAN_$(1)) --def $(BUILD)/$(1)/6_final.def \
+	  --spare flow/spare/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
+	  | tee $(BUILD)/$(1)/spare_check.txt
+
+# The final layout with its spare groups marked.
+picture-$(1): finish-$(1)
+	mkdir -p runs
+	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/$(1)/6_final.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$($(1)_MACRO_LEFS)) --spare-map $(BUILD)/$(1)/spare_map.tsv --pixel $(SPARE_PIXEL_$(1)) \
+	  --out runs/$(1)_groups.png
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_rule,$(level))))
+$(foreach level,$(SPARE_LEVELS),$(eval $(call abstract_rule,$(level))))
+
+.PHONY: spare spare-ci spare-reach
+spare: finish-tfm_part_spare finish-bomet_tfm_spare
+
+# The reach of each spare driver at the slow corner, which sets the plan's distances.
+SPARE_DRIVERS := sg13g2_nand2_1:A:Y sg13g2_nand2_2:A:Y sg13g2_nor2_2:A:Y sg13g2_inv_2:A:Y sg13g2_buf_2:A:X \
+  sg13g2_mux2_2:S:X sg13g2_xor2_1:A:X
+spare-reach:
+	$(PYTHON) flow/spare/reach.py --liberty $(STD_LIBS_slow) --rc $(PLATFORM)/setRC.tcl --budget 0.4 \
+	  $(addprefix --driver ,$(SPARE_DRIVERS))
+
+# Both stages held to the flow's gate and the spare plan, and proved against their RTL.
+spare-ci: check-flow-tfm_part_spare check-flow-bomet_tfm_spare check-spare-tfm_part_spare check-spare-bomet_tfm_spare \
+  test-spare-check .WAIT equiv-spare
+
+# The spare rules must fail on a small layout with every kind of fault.
+.PHONY: test-spare-check
+test-spare-check:
+	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/spare_bad \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
 # HAND-OFF
 # The views that chip integration takes, named by full corner, from the final
 # databases of both levels. Every corner's Liberty and SPEF come from the
 # abstract sessions, so they match the netlist and each other.
 HANDOFF_1.0 := $(BUILD)/handoff_1.0
-HANDOFF_1.1 := $(BUILD)/handoff
+HANDOFF_1.1 := $(BUILD)/handoff_1.1
+HANDOFF_1.2 := $(BUILD)/handoff
 HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_CHECKS := $(CHECKS_$(RELEASE))/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func := constraints/bomet_tfm.sdc
 HANDOFF_SDC_shift := constraints/bomet_tfm_shift.sdc
 TOP_ABSTRACT := $(TOP_DIR)/abstract
-HANDOFF_ABSTRACTS := $(call stamp,$(TOP_LEVEL),abstract) $(call stamp,tfm_part,abstract)
+HANDOFF_ABSTRACTS := $(call stamp,$(TOP_LEVEL),abstract) $(call stamp,$(PART_LEVEL),abstract)
 .PHONY: handoff handoff-sdc check-port-timing test-port-timing test-mode-sdc
 
 # MODE CONSTRAINTS
@@ -361,12 +479,12 @@ handoff-sdc: $(HANDOFF_ABSTRACTS)
 	rm -rf $(HANDOFF_CHECKS)/sdc
 	mkdir -p $(HANDOFF_CHECKS)/sdc
 	$(foreach mode,$(HANDOFF_MODES),\
-	  LIBS_slow="$(bomet_tfm_LIBS_slow)" LIBS_fast="$(bomet_tfm_LIBS_fast)" \
+	  LIBS_slow="$(TOP_LIBS_slow)" LIBS_fast="$(TOP_LIBS_fast)" \
 	  SPEF_slow=$(TOP_ABSTRACT)/extracted_slow.spef SPEF_fast=$(TOP_ABSTRACT)/extracted_fast.spef \
 	  ACTION=write IN_DB=$(TOP_DIR)/6_final.odb SDC=$(HANDOFF_SDC_$(mode)) \
 	  SDC_OUT=$(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc SUMMARY=$(HANDOFF_CHECKS)/sdc/write_$(mode).txt \
 	  $(PNR) -log $(HANDOFF_CHECKS)/sdc/write_$(mode).log scripts/mode_sdc.tcl > /dev/null || true; \
-	  LIBS_slow="$(bomet_tfm_LIBS_slow)" LIBS_fast="$(bomet_tfm_LIBS_fast)" \
+	  LIBS_slow="$(TOP_LIBS_slow)" LIBS_fast="$(TOP_LIBS_fast)" \
 	  SPEF_slow=$(TOP_ABSTRACT)/extracted_slow.spef SPEF_fast=$(TOP_ABSTRACT)/extracted_fast.spef \
 	  ACTION=read NETLIST=$(TOP_ABSTRACT)/$(TOP_LEVEL).v SDC=$(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc \
 	  SUMMARY=$(HANDOFF_CHECKS)/sdc/read_$(mode).txt \
@@ -399,8 +517,8 @@ check-port-timing: $(HANDOFF_ABSTRACTS)
 	  OUT=$(HANDOFF_CHECKS)/ports/view_$(corner).txt \
 	  $(PNR) -log $(HANDOFF_CHECKS)/ports/view_$(corner).log scripts/port_timing.tcl > /dev/null || true; \
 	  MODEL=flat CORNER=$(corner) LIBS="$(PORT_LIBS_$(corner))" TOP_NETLIST=$(TOP_ABSTRACT)/$(TOP_LEVEL).v \
-	  PART_NETLIST=$(BUILD)/tfm_part/abstract/tfm_part.v TOP_SPEF=$(TOP_ABSTRACT)/extracted_$(corner).spef \
-	  PART_SPEF=$(BUILD)/tfm_part/abstract/extracted_$(corner).spef SDC=$(TOP_ABSTRACT)/$(TOP_LEVEL)_views.sdc \
+	  PART_NETLIST=$(PART_ABSTRACT)/$(PART_LEVEL).v TOP_SPEF=$(TOP_ABSTRACT)/extracted_$(corner).spef \
+	  PART_SPEF=$(PART_ABSTRACT)/extracted_$(corner).spef SDC=$(TOP_ABSTRACT)/$(TOP_LEVEL)_views.sdc \
 	  OUT=$(HANDOFF_CHECKS)/ports/flat_$(corner).txt \
 	  $(PNR) -log $(HANDOFF_CHECKS)/ports/flat_$(corner).log scripts/port_timing.tcl > /dev/null || true;)
 	$(PYTHON) scripts/check_port_timing.py --folder $(HANDOFF_CHECKS)/ports $(addprefix --corner ,$(CORNERS)) \
@@ -431,10 +549,12 @@ handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/bomet_tfm.gds
 	cp $(TOP_ABSTRACT)/$(TOP_LEVEL).lef $(HANDOFF)/bomet_tfm.lef
 	cp $(TOP_ABSTRACT)/$(TOP_LEVEL).v $(HANDOFF)/bomet_tfm.v
-	cp $(BUILD)/tfm_part/abstract/tfm_part.v $(HANDOFF)/
+	cp $(PART_ABSTRACT)/$(PART_LEVEL).v $(HANDOFF)/tfm_part.v
 	$(foreach corner,$(CORNERS),cp $(TOP_ABSTRACT)/$(TOP_LEVEL)_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
 	  cp $(TOP_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).spef && \
-	  cp $(BUILD)/tfm_part/abstract/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
+	  cp $(PART_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
+	$(if $(filter 1.2,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
+	  cp $(TOP_DIR)/spare_map.tsv $(HANDOFF)/bomet_tfm_spare_map.tsv)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
 	mkdir -p $(HANDOFF)/rxadc16_estimates
 	cp views/rxadc16.lef views/rxadc16_*.lib tb/rxadc16.sv $(HANDOFF)/rxadc16_estimates/
@@ -464,6 +584,7 @@ checks: check-tfm_part check-bomet_tfm check-flow-tfm_part check-flow-bomet_tfm 
 # The gate must fail on a level whose reports hold every kind of fault.
 flow-gate-test:
 	$(PYTHON) scripts/check_flow.py --self-test tests/cases/flow_bad
+	$(PYTHON) scripts/check_flow.py --self-test tests/cases/flow_bad_analog
 
 pictures: picture-tfm_part picture-bomet_tfm
 
@@ -477,6 +598,7 @@ clean-flow:
 
 # PROOFS AND PROJECT CHECKS
 include tools/equiv.mk
+include tools/spare.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -497,6 +619,13 @@ function-bomet_tfm_eco: eco-tree
 	signoff run signoff/bomet_tfm_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/function_bomet_tfm_eco
 
+# Release 1.2's configurations: the lock and the design description alone,
+# since their RTL and bench are those that the two runs above check.
+.PHONY: function-spare
+function-spare: eco-tree
+	signoff run signoff/tfm_part_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_spare
+	signoff run signoff/bomet_tfm_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_spare
+
 .PHONY: model-test model-test-eco
 
 model-test:
@@ -510,8 +639,8 @@ model-test-eco: eco-tree
 # The test command. The flow runs at full size through detailed routing and
 # the final netlist at every level, which the proofs then compare with the RTL.
 .PHONY: ci signoff
-ci: model-test model-test-eco function-tfm_part function-bomet_tfm function-bomet_tfm_eco ci-flow finish-tfm_part finish-bomet_tfm \
-  early equiv-tfm_part equiv-bomet_tfm eco-ci project-check-tests
+ci: model-test model-test-eco function-tfm_part function-bomet_tfm function-bomet_tfm_eco function-spare ci-flow finish-tfm_part \
+  finish-bomet_tfm early equiv-tfm_part equiv-bomet_tfm eco-ci spare-ci project-check-tests test-release-defs
 
 # Release 1.1's ECO on the release 1.0 top that CI has just routed, held to
 # the flow's gate and proved against the patched RTL.
@@ -519,18 +648,26 @@ ci: model-test model-test-eco function-tfm_part function-bomet_tfm function-bome
 eco-ci: check-flow-bomet_tfm_eco .WAIT equiv-eco
 
 # SIGN-OFF
-# Every level from its committed files to GDS and the ECO of release 1.1 on
-# the release 1.0 top, the whole sign-off of the partition, of the release 1.0
-# top and of the ECO's top, one at a time, and the project's own checks on
-# both tops. With -j 3 the layout checks of both releases run beside the
-# sign-offs; the analog supplies' check follows each top's sign-off.
+# Every level of every release from its committed files to GDS, the whole
+# sign-off of the newest release's levels (release 1.2's partition and top)
+# one at a time, the project's checks on its top, the spare plan on both of
+# its levels, and the final DEFs of releases 1.0 and 1.1 against their release
+# records. With -j 3 the layout checks run beside the sign-offs; the analog
+# supplies' check follows the top's sign-off. signoff-1.0 and signoff-1.1 sign
+# off an earlier release in the same way.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco
-RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 analog-em-1.0 analog-em-1.1
-.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS)
-signoff: $(SIGNOFF_RUNS) $(RELEASE_CHECKS)
+SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco signoff-run-tfm_part_spare \
+  signoff-run-bomet_tfm_spare
+RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 analog-em-1.0 analog-em-1.1 analog-em-1.2
+.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 check-release-defs test-release-defs
+signoff: signoff-run-tfm_part_spare signoff-run-bomet_tfm_spare project-checks-1.2 analog-em-1.2 \
+  check-spare-tfm_part_spare check-spare-bomet_tfm_spare check-release-defs
+
+signoff-1.0: signoff-run-tfm_part signoff-run-bomet_tfm project-checks-1.0 analog-em-1.0
+
+signoff-1.1: signoff-run-tfm_part signoff-run-bomet_tfm_eco project-checks-1.1 analog-em-1.1
 
 signoff-run-tfm_part: finish-tfm_part
 	signoff run signoff/tfm_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -538,8 +675,16 @@ signoff-run-tfm_part: finish-tfm_part
 signoff-run-bomet_tfm: finish-bomet_tfm signoff-run-tfm_part
 	signoff run signoff/bomet_tfm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-run-bomet_tfm_eco: finish-bomet_tfm_eco eco-tree signoff-run-bomet_tfm
+# A top's layout check compares the GDS of its partition's sign-off run, so
+# that run comes first in the same build.
+signoff-run-bomet_tfm_eco: finish-bomet_tfm_eco eco-tree signoff-run-tfm_part
 	signoff run signoff/bomet_tfm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-run-tfm_part_spare: finish-tfm_part_spare
+	signoff run signoff/tfm_part_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-run-bomet_tfm_spare: finish-bomet_tfm_spare eco-tree signoff-run-tfm_part_spare
+	signoff run signoff/bomet_tfm_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Each release's checks start once its layouts and views are built.
 project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-bomet_tfm
@@ -548,8 +693,27 @@ project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-
 project-checks-1.1: finish-tfm_part abstract-tfm_part finish-bomet_tfm_eco abstract-bomet_tfm_eco eco-tree
 	$(MAKE) project-checks-layout RELEASE=1.1
 
+project-checks-1.2: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_tfm_spare abstract-bomet_tfm_spare eco-tree
+	$(MAKE) project-checks-layout RELEASE=1.2
+
 analog-em-1.0: signoff-run-bomet_tfm
 	$(MAKE) check-analog-em RELEASE=1.0
 
 analog-em-1.1: signoff-run-bomet_tfm_eco
 	$(MAKE) check-analog-em RELEASE=1.1
+
+analog-em-1.2: signoff-run-bomet_tfm_spare
+	$(MAKE) check-analog-em RELEASE=1.2
+
+# RELEASED LAYOUTS
+# The final DEFs of releases 1.0 and 1.1, rebuilt from the committed files,
+# must be the released ones: runs/release_defs.sha256 holds the SHA-256 that
+# their release records give.
+check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256
+
+test-release-defs:
+	rm -rf $(BUILD)/checks_release_bad
+	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
+	  echo altered > $(BUILD)/checks_release_bad/$(level)/6_final.def &&) true
+	! (cd $(BUILD)/checks_release_bad && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256)

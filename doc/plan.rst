@@ -226,6 +226,125 @@ The drops of the two levels add, so the shares add up to the 2.5% limit.
 AVDD and AVSS run on TopMetal2 and TopMetal1 from their south-edge pins to
 the macro and never join the digital grid.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that
+a late fix can be made in metal alone. The spares go into free sites of the
+signed-off databases (the partition of release 1.0 and the top of release
+1.1), and no cell of the base moves or changes size.
+
+Group
+~~~~~
+
+Every group holds the same 13 cells. The gates are those that the two levels'
+control logic is built from, at strength 2 where the kit has it, so that a
+spare can drive a local net, and the flip-flop is the scan flop with reset that
+synthesis uses for every register. A group can build a state bit with a
+multiplexer or gates in front of it.
+
+================  =====  ==========  ===============================================
+cell              count  area, um2   in the release 1.0 partition / release 1.1 top
+================  =====  ==========  ===============================================
+sg13g2_sdfrbpq_2  1      65.32       44 / 270 (1,853 / 7,192 at strength 1)
+sg13g2_mux2_2     1      19.96       strength 1: 248 / 16
+sg13g2_xor2_1     1      14.52       722 / 2,366
+sg13g2_nand2_2    2      21.78       27 / 131 (1,459 / 5,057 at strength 1)
+sg13g2_nor2_2     2      21.78       5 / 94 (1,158 / 3,544 at strength 1)
+sg13g2_inv_2      2      14.52       229 / 452
+sg13g2_buf_2      1      9.07        359 / 919
+sg13g2_tiehi      1      7.26        tie cell of the group
+sg13g2_tielo      2      14.52       tie cells of the group
+group             13     188.70
+================  =====  ==========  ===============================================
+
+Amount
+~~~~~~
+
+The spares take about 1% of each level's standard-cell area, and at most 1%
+at the partition:
+
+=========  ======================  ======  ===========  ======
+level      standard-cell area      groups  spare area   share
+=========  ======================  ======  ===========  ======
+partition  302,983 um2             16      3,019.2 um2  0.996%
+top        1,077,001 um2           57      10,755.8 um2 0.999%
+=========  ======================  ======  ===========  ======
+
+Sixteen groups are the most that the partition's 1% allows. By this plan's
+definition of utilization (in Floorplan above) the partition is at 62.16%
+without its spares and at 62.78% with them.
+
+Reach
+~~~~~
+
+A metal-only change joins a spare to cells that stand where they are, so the
+spares must be close enough that the new wire costs little. We allow one spare
+stage and its wire 0.4 ns at the slow corner, 5% of the period. The reach of
+each driver, loaded by four NAND inputs over the kit's signal wire (2.07
+ohm/um, 0.173 fF/um), from ``make spare-reach`` (``flow/spare/reach.py``, the
+slow Liberty's tables at a 0.2 ns input slew and the wire's Elmore delay):
+
+==============  ======  ======  ======  ======  ============
+driver          0 um    100 um  250 um  320 um  within 0.4 ns
+==============  ======  ======  ======  ======  ============
+nand2, 1        0.184   0.332   0.523   0.614   150 um
+nand2, 2        0.135   0.219   0.344   0.397   320 um
+nor2, 2         0.168   0.264   0.397   0.462   250 um
+inv, 2          0.098   0.164   0.260   0.297   500 um
+buf, 2          0.196   0.240   0.315   0.350   410 um
+==============  ======  ======  ======  ======  ============
+
+The distances follow from it, measured as Manhattan distance from a cell's
+centre to the centre of its nearest group:
+
+* Every standard cell lies within 250 um of a group, the reach of the weakest
+  strength-2 gate (NOR2).
+* Every control register of the top lies within 100 um, where even a
+  strength-1 NAND stays within 0.4 ns. The control registers are those of the
+  register file (but its tables), the acquisition, the compute unit's own,
+  its window counters and its accumulate and readout control. There are 512,
+  496 of them outside the facing-SRAM channels.
+  A late change is most likely there, so the groups stand denser.
+* The channels between facing image SRAMs (80.8 um) are packed with the
+  SRAMs' own registers and have room for two groups only.
+  Their 5,214 cells, 16 control registers among them, are held to 320 um, the
+  reach of a strength-2 NAND.
+* No spare stands within a macro's halo, in the ADC's ring, over a macro or
+  in the channels between the partitions.
+
+``flow/spare/plan.py`` places the groups by a greedy cover on the free sites
+of the base's final DEF: first the control registers, then every cell, each
+time at the place that brings most of those still out of reach within it. A
+group's cells spread up to 40 um from its centre, so each place is chosen for
+a reach 20 um shorter. What the area allows beyond the cover goes beside the
+cell farthest from a group. The partition has no control registers by this
+plan, and its cover took all 16 groups. The top's took 55, and the last two
+went beside the farthest cells. The plan's worst distances:
+
+=========  ==========  ================  ===================
+level      every cell  control register  facing-SRAM channel
+=========  ==========  ================  ===================
+partition  242.7 um    none              none
+top        248.4 um    98.6 um           302.9 um
+=========  ==========  ================  ===================
+
+Connections
+~~~~~~~~~~~
+
+* Every spare input is tied through a tie cell of its own group, with seven
+  loads at most on each tie net (the kit's fanout limit is eight). The tie-high
+  cell holds the flip-flop's reset inactive and the NAND and inverter inputs,
+  one tie-low cell the NOR, buffer and XOR inputs, and the other the
+  multiplexer and the flip-flop's data, scan enable, scan input and clock.
+* Outputs stay open. The flip-flop's clock is tied low, so it is on no clock
+  tree, and it is on no scan chain.
+* Every spare and tie cell is named ``spare_gNN_ROLE_K`` (``spare_g07_nand_1``,
+  ``spare_g07_tie_lo1``) and each tie net ``spare_gNN_hi``, ``_lo0`` or
+  ``_lo1``, so a later change and sign-off find them by the prefix ``spare_``.
+* The stage writes a spare map of each level (name, cell, place,
+  orientation, group), which the hand-off carries.
+
 Known risks, closed
 -------------------
 

@@ -3,8 +3,11 @@ import argparse
 import re
 import sys
 import tkinter
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import expect_failure  # noqa: E402
 
 # TARGETS
 PARTITION_UTILIZATION = (56.0, 66.0)   # placed; 62% when routed, after the tree and hold cells
@@ -29,6 +32,13 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d$")
+MACRO_CLOCK = re.compile(r"(^|_)clk$", re.I)
+
+# SPARES
+SPARE_NAME = re.compile(r"^(g\d+)_(\w+)$")         # group and role, after the prefix
+TIE_LEVEL = {"L_HI": "high", "L_LO": "low"}
+SPARE_FLOP_TIES = {"RESET_B": "high", "CLK": "low", "D": "low", "SCE": "low", "SCD": "low"}
 
 
 class Box:
@@ -85,7 +95,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "cls": "", "pins": defaultdict(list), "use": {}}
+                macros[name] = {"size": (0.0, 0.0), "cls": "", "pins": defaultdict(list), "use": {}, "direction": {}}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -96,6 +106,8 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "USE" and pin:
                 macros[name]["use"][pin] = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                macros[name]["direction"][pin] = words[1]
             elif words[0] == "LAYER" and pin:
                 layer = words[1]
             elif words[0] == "RECT" and pin:
@@ -264,7 +276,7 @@ class Report:
 
 
 # CHECKS
-def check_level(level, design, macros, settings, report):
+def check_level(level, design, macros, settings, report, spare=None):
     die = design["die"]
     rows = [Box(x, y, x + count * step, y + 3.78) for x, y, count, step in design["rows"]]
     core = Box(min(r.x0 for r in rows), min(r.y0 for r in rows), max(r.x1 for r in rows), max(r.y1 for r in rows))
@@ -324,7 +336,10 @@ def check_level(level, design, macros, settings, report):
         check_partition(design, macros, blocks, core, settings, report)
     else:
         check_top(design, macros, blocks, core, settings, report)
-    check_scan(level, design, macros, report)
+    spares = {name for name in design["components"] if spare and name.startswith(spare["prefix"])}
+    check_scan(level, design, macros, report, leave_out=spares)
+    if spare:
+        check_spare(level, design, macros, spare, blocks, cells, free, report)
 
 
 def check_partition(design, macros, blocks, core, settings, report):
@@ -422,9 +437,9 @@ def check_top(design, macros, blocks, core, settings, report):
                  + (f" ({len(misplaced)} not, such as {misplaced[0]})" if misplaced else ""))
 
 
-def check_scan(level, design, macros, report):
+def check_scan(level, design, macros, report, leave_out=()):
     components = design["components"]
-    flops = [n for n, c in components.items() if FLOP.match(c["master"])]
+    flops = [n for n, c in components.items() if FLOP.match(c["master"]) and n not in leave_out]
     plain = [n for n in flops if not SCAN_FLOP.match(components[n]["master"])]
     report.check(len(plain) == UNSCANNED_FLOPS[level],
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops, {len(plain)} left out")
@@ -511,49 +526,381 @@ def reaches_enable(net, enable, drivers, pins_of, components):
     return False
 
 
+# SPARE PLAN
+def read_spare_settings(path, level):
+    interpreter = tkinter.Tcl()
+    interpreter.eval(f"source {{{path}}}")
+
+    def value(name):
+        return interpreter.eval(f"set {name}")
+
+    def items(name):
+        return list(interpreter.splitlist(value(name)))
+
+    group, ties = items("spare_group"), items("spare_ties")
+    if not group or len(group) % 3 or not ties or len(ties) % 4:
+        raise ValueError("spare_group must hold role, cell and count, and spare_ties name, cell, pin and loads")
+    tie_loads = []
+    for name, master, pin, loads in zip(ties[0::4], ties[1::4], ties[2::4], ties[3::4]):
+        loads = list(interpreter.splitlist(loads))
+        if not loads or len(loads) % 2:
+            raise ValueError(f"tie {name} must list its loads as role and pin")
+        tie_loads.append((name, master, pin, list(zip(loads[0::2], loads[1::2]))))
+    prefix = value("spare_prefix")
+    if not prefix:
+        raise ValueError("spare_prefix is empty")
+    return {
+        "prefix": prefix,
+        "group": [(role, master, int(count)) for role, master, count in zip(group[0::3], group[1::3], group[2::3])],
+        "ties": tie_loads,
+        "reach": float(value("spare_reach")),
+        "control_reach": float(value("spare_control_reach")),
+        "channel_reach": float(value("spare_channel_reach")),
+        "channel_max": float(value("spare_channel_max")),
+        "span": float(value("spare_group_span")),
+        "area_pct": float(value("spare_area_pct")),
+        "area_max_pct": float(value(f"spare_area_max_pct({level})")),
+        "clearance": float(value("spare_macro_clearance")),
+        "include": [re.compile(p) for p in items("spare_control_include")],
+        "exclude": [re.compile(p) for p in items("spare_control_exclude")],
+    }
+
+
+def facing_channels(blocks, limit):
+    """Gaps under the limit between two macros whose x-ranges overlap, one above the other."""
+    channels = []
+    for _, lower in blocks.values():
+        for _, upper in blocks.values():
+            gap = upper.y0 - lower.y1
+            if 0 < gap < limit and min(lower.x1, upper.x1) > max(lower.x0, upper.x0):
+                channels.append(Box(max(lower.x0, upper.x0), lower.y1, min(lower.x1, upper.x1), upper.y0))
+    return channels
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def listed(found, text="not"):
+    return f" ({len(found)} {text}, such as {found[0]})" if found else ""
+
+
+def check_spare(level, design, macros, spare, blocks, cells, free, report):
+    components = design["components"]
+    prefix = spare["prefix"]
+
+    # SETTINGS AGAINST THE LEFS
+    expected = Counter()
+    for role, master, count in spare["group"]:
+        expected[(role, master)] += count
+    for tie, master, _, _ in spare["ties"]:
+        expected[(f"tie_{tie}", master)] += 1
+    unknown = sorted({master for _, master in expected if master not in macros})
+    report.check(not unknown, "spare cells of the settings in the LEFs" + listed(unknown, "missing"))
+    if unknown:
+        return
+    group_area = sum(count * macros[master]["size"][0] * macros[master]["size"][1]
+                     for (_, master), count in expected.items())
+
+    def pins(master, direction):
+        macro = macros[master]
+        return [pin for pin, way in macro["direction"].items()
+                if way.startswith(direction) and macro["use"].get(pin, "SIGNAL") not in ("POWER", "GROUND")]
+
+    blind = sorted({master for role, master in expected if not role.startswith("tie_")
+                    and not (pins(master, "INPUT") and pins(master, "OUTPUT"))})
+    blind += sorted({master for tie, master, pin, _ in spare["ties"] if pin not in pins(master, "OUTPUT")})
+    report.check(not blind, "pin directions of every spare cell read from the LEFs" + listed(blind, "unread"))
+    if blind:
+        return
+
+    # GROUPS
+    spares = {n: v for n, v in cells.items() if n.startswith(prefix)}
+    stray = sorted(n for n in components if n.startswith(prefix) and n not in spares)
+    groups, role_of = defaultdict(dict), {}
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name[len(prefix):])
+        if not match:
+            stray.append(name)
+            continue
+        group, role = match.groups()
+        if not role.startswith("tie_"):
+            role = re.sub(r"_\d+$", "", role)
+        groups[group][name] = role
+        role_of[name] = (group, role)
+    report.check(not stray, f"{len(spares)} spares, each in a group {prefix}gNN_" + listed(stray))
+    wrong = []
+    for group, members in sorted(groups.items()):
+        found = Counter((role, components[name]["master"]) for name, role in members.items())
+        if found != expected:
+            missing = expected - found
+            extra = found - expected
+            what = (f"lacks {', '.join(f'{role} {master}' for role, master in missing)}" if missing else
+                    f"has an extra {', '.join(f'{role} {master}' for role, master in extra)}")
+            wrong.append(f"{prefix}{group} {what}")
+    report.check(not wrong, f"every group holds exactly the settings' {sum(expected.values())} cells, "
+                 f"{len(spare['ties'])} of them tie cells" + listed(wrong))
+
+    base_area = sum(box.area for name, (component, box) in cells.items()
+                    if name not in spares and not FILL.match(component["master"]))
+    spare_area = sum(box.area for _, box in spares.values())
+    share = 100.0 * spare_area / base_area if base_area else float("inf")
+    fewest = int(base_area * spare["area_pct"] / 100.0 / group_area + 1e-9)
+    most = int(base_area * spare["area_max_pct"] / 100.0 / group_area + 1e-9)
+    report.figure("spare groups", len(groups))
+    report.figure("spare area, um2", f"{spare_area:.1f}, {share:.3f}% of {base_area:.0f} um2 of standard cells without the spares")
+    report.figure("utilization by the plan's definition without the spares", f"{100.0 * base_area / free:.2f}%")
+    report.figure("utilization by the plan's definition with the spares", f"{100.0 * (base_area + spare_area) / free:.2f}%")
+    report.check(fewest <= len(groups) <= most,
+                 f"{len(groups)} groups, {fewest} to {most} by {spare['area_pct']}% to {spare['area_max_pct']}% "
+                 f"of the standard-cell area ({group_area:.2f} um2 a group)")
+    report.check(share <= spare["area_max_pct"], f"spare area {share:.3f}% of the standard-cell area, "
+                 f"at most {spare['area_max_pct']}%")
+
+    # SPAN
+    centres, widest = {}, (0.0, None)
+    loose = []
+    for group, members in sorted(groups.items()):
+        points = [spares[name][1].centre for name in members]
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        centres[group] = centre
+        for name in members:
+            distance = manhattan(spares[name][1].centre, centre)
+            widest = max(widest, (distance, name), key=lambda item: item[0])
+            if distance > spare["span"] + 1e-6:
+                loose.append(f"{name} {distance:.1f} um")
+    report.check(not loose, f"every spare within {spare['span']} um of its group's centre (largest "
+                 f"{widest[0]:.1f} um at {widest[1]}" + (f", {len(loose)} beyond)" if loose else ")"))
+
+    # DISTANCES
+    channels = facing_channels(blocks, spare["channel_max"])
+    report.figure("facing-macro channels under the limit", len(channels))
+
+    def in_channel(point):
+        return any(c.x0 <= point[0] <= c.x1 and c.y0 <= point[1] <= c.y1 for c in channels)
+
+    def is_control(name, master):
+        return (FLOP.match(master) and any(p.search(name) for p in spare["include"])
+                and not any(p.search(name) for p in spare["exclude"]))
+
+    classes = {"cells": [], "control registers": [], "cells in channels": []}
+    channel_controls = 0
+    for name, (component, box) in cells.items():
+        if name in spares or FILL.match(component["master"]):
+            continue
+        point = box.centre
+        if in_channel(point):
+            classes["cells in channels"].append((name, point))
+            channel_controls += bool(is_control(name, component["master"]))
+            continue
+        classes["cells"].append((name, point))
+        if is_control(name, component["master"]):
+            classes["control registers"].append((name, point))
+    report.figure("control registers", f"{len(classes['control registers']) + channel_controls}, "
+                  f"{channel_controls} of them in channels")
+    reaches = {"cells": spare["reach"], "control registers": spare["control_reach"],
+               "cells in channels": spare["channel_reach"]}
+    targets = list(centres.values())
+    for kind, members in classes.items():
+        reach = reaches[kind]
+        if not targets:
+            report.check(not members, f"{len(members)} {kind} within {reach} um of a group, and no group")
+            continue
+        worst, beyond = (0.0, None), []
+        for name, point in members:
+            distance = min(manhattan(point, centre) for centre in targets)
+            if distance > worst[0]:
+                worst = (distance, name)
+            if distance > reach + 1e-6:
+                beyond.append(name)
+        report.check(not beyond, f"{len(members)} {kind} within {reach} um of a group's centre ("
+                     + (f"worst {worst[0]:.1f} um at {worst[1]}" if members else "none")
+                     + (f", {len(beyond)} beyond)" if beyond else ")"))
+    if level != "tfm_part":
+        report.check(bool(classes["control registers"]), "the settings' patterns find control registers")
+
+    # PLACES
+    over, halo, blocked = [], [], []
+    for name, (_, box) in sorted(spares.items()):
+        for component, block in blocks.values():
+            margin = ADC_RING if component["master"] == "rxadc16" else SRAM_HALO
+            if box.overlaps(block):
+                over.append(name)
+            elif box.overlaps(block.grow(margin + spare["clearance"] - 0.01)):
+                halo.append(name)
+        if any(box.overlaps(b) for b in design["blockages"]):
+            blocked.append(name)
+    report.check(not over, "no spare over a macro" + listed(over, "over"))
+    report.check(not halo, f"no spare within a macro's halo or the ADC's ring, with {spare['clearance']} um "
+                 "clearance" + listed(halo, "within"))
+    report.check(not blocked, f"no spare in the {len(design['blockages'])} placement blockages" + listed(blocked, "in one"))
+
+    # TIE NETS
+    net_of = {}
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            net_of[(component, pin)] = net
+
+    def direction(component, pin):
+        if component == "PIN":
+            return "PORT"
+        master = components.get(component, {}).get("master")
+        return macros.get(master, {}).get("direction", {}).get(pin, "UNKNOWN")
+
+    tie_of = {}                  # group, level and driver of each tie net
+    for name, (group, role) in role_of.items():
+        if not role.startswith("tie_"):
+            continue
+        for pin in pins(components[name]["master"], "OUTPUT"):
+            net = net_of.get((name, pin))
+            if net:
+                tie_of[net] = (group, TIE_LEVEL.get(pin), (name, pin))
+
+    opened, untied, foreign, mixed, levels, outputs = [], [], [], [], [], []
+    for name, (group, role) in sorted(role_of.items()):
+        master = components[name]["master"]
+        if role.startswith("tie_"):
+            continue
+        for pin in pins(master, "INPUT"):
+            net = net_of.get((name, pin))
+            if net is None:
+                opened.append(f"{name}/{pin}")
+                continue
+            drivers = [f"{c}/{p}" for c, p in design["nets"][net] if direction(c, p) != "INPUT"]
+            owner = tie_of.get(net)
+            if len(drivers) != 1 or owner is None:
+                untied.append(f"{name}/{pin} from {', '.join(drivers) or 'no driver'}")
+            elif owner[0] != group:
+                foreign.append(f"{name}/{pin} from {drivers[0]}")
+            if FLOP.match(master) and pin in SPARE_FLOP_TIES and (owner is None or owner[1] != SPARE_FLOP_TIES[pin]):
+                levels.append(f"{name}/{pin}")
+        for pin in pins(master, "OUTPUT"):
+            if (name, pin) in net_of:
+                outputs.append(f"{name}/{pin} on {net_of[(name, pin)]}")
+    for net, (group, _, driver) in sorted(tie_of.items()):
+        others = [f"{c}/{p}" for c, p in design["nets"][net] if (c, p) != driver
+                  and (role_of.get(c, (None,))[0] != group or direction(c, p) != "INPUT")]
+        if others:
+            mixed.append(f"{net} holds {others[0]}")
+
+    # Tie loads by role, as the settings list them
+    listing = []
+    for group, members in sorted(groups.items()):
+        by_role = defaultdict(list)
+        for name, role in members.items():
+            by_role[role].append(name)
+        for tie, _, pin, loads in spare["ties"]:
+            for driver in by_role.get(f"tie_{tie}", []):
+                net = net_of.get((driver, pin))
+                want = {(cell, load_pin) for role, load_pin in loads for cell in by_role.get(role, [])}
+                have = {(c, p) for c, p in design["nets"].get(net, []) if (c, p) != (driver, pin)}
+                if not net or have != want:
+                    listing.append(f"{net or driver + '/' + pin}")
+    fanout = {net: len(design["nets"][net]) - 1 for net in tie_of}
+    heavy = sorted(net for net, loads in fanout.items() if loads > FANOUT_MAX)
+
+    inputs = sum(len(pins(components[n]["master"], "INPUT")) for n, (_, r) in role_of.items() if not r.startswith("tie_"))
+    report.figure("tie nets", f"{len(tie_of)}, {inputs} spare inputs")
+    report.check(not opened, "every spare input on a net" + listed(opened, "open"))
+    report.check(not untied, "every spare input driven by a tie cell alone" + listed(untied))
+    report.check(not foreign, "every spare input tied within its own group" + listed(foreign))
+    report.check(not mixed, "tie nets hold only their own group's spare inputs" + listed(mixed))
+    report.check(not listing, "tie nets load as the settings list them" + listed(listing, "do not"))
+    report.check(not levels, "spare flops' RESET_B tied high, and CLK, D, SCE and SCD low" + listed(levels))
+    report.check(not outputs, "no spare output on a net" + listed(outputs, "on one"))
+    report.check(bool(fanout) and not heavy, f"tie nets drive at most {FANOUT_MAX} loads (largest "
+                 f"{max(fanout.values(), default=0)}" + (f", {len(heavy)} over, such as {heavy[0]})" if heavy else ")"))
+
+    # CLOCK TREE AND SCAN
+    flops = [n for n, c in components.items() if FLOP.match(c["master"]) and n not in spares]
+    clocks = clock_nets(design, macros, flops)
+    report.figure("clock nets traced from the registers", len(clocks))
+    clocked = sorted(f"{c}/{p} on {net}" for net in clocks for c, p in design["nets"].get(net, []) if c in spares)
+    report.check(bool(clocks) and not clocked, "no spare pin on a clock net" + listed(clocked, "on one"))
+    unclocked = [name for name, (group, role) in sorted(role_of.items()) if FLOP.match(components[name]["master"])
+                 and tie_of.get(net_of.get((name, "CLK")), (None,))[0] != group]
+    report.check(not unclocked, "every spare flop's CLK on its group's tie net" + listed(unclocked))
+    scan_nets = {net_of.get((n, pin)) for n in flops for pin in ("CLK", "SCD", "SCE")} - {None}
+    shared = sorted(f"{c}/{p}" for net in scan_nets for c, p in design["nets"].get(net, []) if c in spares)
+    report.check(not shared, "no base register's CLK, SCD or SCE net holds a spare pin" + listed(shared, "found"))
+
+
+def clock_nets(design, macros, flops):
+    """Nets from every register's clock pin, and each macro's, back through buffers, inverters and clock gates."""
+    components = design["components"]
+    drivers, pins_of = {}, defaultdict(dict)
+    for net, members in design["nets"].items():
+        for component, pin in members:
+            pins_of[component][pin] = net
+            master = components.get(component, {}).get("master")
+            if macros.get(master, {}).get("direction", {}).get(pin, "").startswith("OUTPUT"):
+                drivers[net] = component
+    sinks = [pins_of[n].get("CLK") for n in flops]
+    for name, component in components.items():
+        if CLOCK_GATE.match(component["master"]):
+            sinks.append(pins_of[name].get("CLK"))
+        elif macros.get(component["master"], {}).get("cls") == "BLOCK":
+            sinks += [net for pin, net in pins_of[name].items() if MACRO_CLOCK.search(pin)]
+    found = set()
+    for net in sinks:
+        while net and net not in found:
+            found.add(net)
+            driver = drivers.get(net)
+            master = components[driver]["master"] if driver else ""
+            if PASS_THROUGH.match(master):
+                net = pins_of[driver].get("A")
+            elif CLOCK_GATE.match(master):
+                net = pins_of[driver].get("CLK")
+            else:
+                net = None
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--level", choices=["tfm_part", "bomet_tfm"])
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", help="folder that holds common/ and LEVEL/ settings, default flow")
+    parser.add_argument("--spare", metavar="SETTINGS", help="also holds the layout to this spare plan")
     parser.add_argument("--self-test", metavar="CASE", help="a case folder whose check must fail as its expected.txt says")
     args = parser.parse_args()
 
     if args.self_test:
-        return self_test(Path(args.self_test), args.lef)
+        return self_test(Path(args.self_test), args.lef, args.spare)
     report = Report()
     macros = read_lef(args.lef)
     design = read_def(args.def_file)
     settings = read_settings(Path(args.settings or "flow"), args.level)
-    check_level(args.level, design, macros, settings, report)
+    spare = spare_settings(args.spare, args.level, report) if args.spare else None
+    check_level(args.level, design, macros, settings, report, spare)
     print(f"{len(report.failures)} failed" if report.failures else "floorplan check passed")
     return 1 if report.failures else 0
 
 
+def spare_settings(path, level, report):
+    try:
+        return read_spare_settings(path, level)
+    except (tkinter.TclError, ValueError, re.error) as error:
+        report.check(False, f"spare settings {path} unread: {error}")
+        return None
+
+
 # SELF TEST
-# The bad case must fail, and on every line of its expected.txt.
-def self_test(case, lefs):
-    import contextlib
-    import io
-    level = (case / "level").read_text().strip()
-    buffer = io.StringIO()
-    report = Report()
-    with contextlib.redirect_stdout(buffer):
+# The bad case must fail, and on every line of its expected.txt. A case with
+# its own flow/spare/settings.tcl is held to that plan too.
+def self_test(case, lefs, spare_path=None):
+    def check():
+        level = (case / "level").read_text().strip()
+        report = Report()
         macros = read_lef(lefs + [str(p) for p in sorted(case.glob("*.lef"))])
         design = read_def(case / "case.def")
-        check_level(level, design, macros, read_settings(case / "flow", level), report)
-    print(buffer.getvalue(), end="")
-    expected = [line.strip() for line in (case / "expected.txt").read_text().splitlines() if line.strip()]
-    missing = [line for line in expected if not any(line in failure for failure in report.failures)]
-    if not report.failures:
-        print(f"self-test: {case} passed the check, but it must fail")
-        return 1
-    if missing:
-        print(f"self-test: {case} did not fail on: {missing[0]}")
-        return 1
-    print(f"self-test: {case} failed as expected, on {len(report.failures)} checks")
-    return 0
+        path = spare_path or (case / "flow" / "spare" / "settings.tcl")
+        spare = spare_settings(path, level, report) if spare_path or path.exists() else None
+        check_level(level, design, macros, read_settings(case / "flow", level), report, spare)
+        return 1 if report.failures else 0
+
+    return expect_failure.run(check, expect_failure.case_texts(case), str(case))
 
 
 if __name__ == "__main__":

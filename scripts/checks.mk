@@ -1,5 +1,5 @@
 # LAYOUT CHECKS OF THE TOP
-TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bomet_tfm_MACRO_LEFS)
+TOP_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS)
 .PHONY: check-adc-keepout test-adc-keepout check-analog-em test-analog-em
 
 # ADC RING AND KEEP-OUTS
@@ -54,12 +54,12 @@ test-antenna:
 interface-figures:
 	mkdir -p $(CHECKS)/figures
 	$(foreach corner,slow fast,PLATFORM=$(PLATFORM) CORNER=$(corner) REPORT=$(CHECKS)/figures/top_$(corner).txt \
-	  DEF=$(TOP_DIR)/6_final.def MACRO_LEFS="$(bomet_tfm_MACRO_LEFS)" LIBS="$(bomet_tfm_LIBS_$(corner))" \
+	  DEF=$(TOP_DIR)/6_final.def MACRO_LEFS="$(TOP_MACRO_LEFS)" LIBS="$(TOP_LIBS_$(corner))" \
 	  SPEF=$(TOP_DIR)/extracted_$(corner).spef SDC=$(bomet_tfm_SDC) \
 	  $(if $(filter slow,$(corner)),NETLIST_OUT=$(CHECKS)/figures/bomet_tfm.v) \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit scripts/interface_figures.tcl > $(CHECKS)/figures/top_$(corner).log &&) true
 	$(PYTHON) scripts/return_stages.py --top-netlist $(CHECKS)/figures/bomet_tfm.v \
-	  --part-netlist $(ABSTRACT)/tfm_part.v | tee $(CHECKS)/figures/return_stages.txt
-	$(PYTHON) scripts/partition_tracks.py --def $(BUILD)/tfm_part/6_final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
-	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(tfm_part_MACRO_LEFS) --abstract $(ABSTRACT)/tfm_part.lef \
+	  --part-netlist $(PART_ABSTRACT)/$(PART_LEVEL).v | tee $(CHECKS)/figures/return_stages.txt
+	$(PYTHON) scripts/partition_tracks.py --def $(PART_DIR)/6_final.def --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(tfm_part_MACRO_LEFS) --abstract $(PART_ABSTRACT)/$(PART_LEVEL).lef \
 	  | tee $(CHECKS)/figures/partition_tracks.txt

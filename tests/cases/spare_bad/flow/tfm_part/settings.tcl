@@ -1,0 +1,1 @@
+set pin_layers {Metal3 Metal5}
