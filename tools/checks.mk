@@ -8,7 +8,7 @@ CHECKS := $(CHECKS_$(RELEASE))
 # not the highest stage, because a rerun of an early stage leaves stale DEFs
 # of later stages behind.
 # The top's folder is the release's.
-CHECK_DIR_tfm_part := $(BUILD)/tfm_part
+CHECK_DIR_tfm_part := $(PART_DIR)
 CHECK_DIR_bomet_tfm := $(TOP_DIR)
 latest_def = $(shell ls -t $(CHECK_DIR_$(1))/[0-9]_*.def 2>/dev/null | head -n 1)
 $(foreach level,$(LEVELS),$(eval CHECK_DEF_$(level) ?= $(call latest_def,$(level))))
@@ -32,15 +32,23 @@ $(foreach level,$(LEVELS),$(eval $(call export_rule,$(level))))
 SCAN_SIM = $(SIM) sim -f {files} --top {top} --seed 1 --threads $(THREADS) --timescale 1ns/1ps
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(STD_LIBS_typ) --simulate '$(SCAN_SIM)'
 
+# Release 1.2 adds spares only, so its chains must be release 1.1's.
+SCAN_LENGTHS_tfm_part_1.2 := 948,949
+SCAN_LENGTHS_bomet_tfm_1.2 := 948,949,948,949,948,949,948,949,1865,1865,1865,1867
+
 check-scan: export-tfm_part export-bomet_tfm
 	mkdir -p $(CHECKS)
-	{ $(SCAN_SHIFT) --netlist $(CHECKS)/export/tfm_part.v --top tfm_part --chains 2 --work $(CHECKS)/scan/tfm_part && \
+	{ $(SCAN_SHIFT) --netlist $(CHECKS)/export/tfm_part.v --top tfm_part --chains 2 --work $(CHECKS)/scan/tfm_part \
+	    $(if $(SCAN_LENGTHS_tfm_part_$(RELEASE)),--lengths $(SCAN_LENGTHS_tfm_part_$(RELEASE))) && \
 	  $(SCAN_SHIFT) --netlist $(CHECKS)/export/bomet_tfm.v --netlist $(CHECKS)/export/tfm_part.v --top bomet_tfm \
-	    --chains 12 --work $(CHECKS)/scan/bomet_tfm; } | tee $(CHECKS)/scan.txt
+	    --chains 12 --work $(CHECKS)/scan/bomet_tfm \
+	    $(if $(SCAN_LENGTHS_bomet_tfm_$(RELEASE)),--lengths $(SCAN_LENGTHS_bomet_tfm_$(RELEASE))); } | tee $(CHECKS)/scan.txt
 
 test-scan:
 	$(SCAN_SHIFT) --netlist tests/cases/scan_shift_bad/bad.v --top scan_pair --chains 2 --work $(CHECKS)/scan/bad \
 	  --expect-failure "FAIL  chain 1:"
+	$(SCAN_SHIFT) --netlist tests/cases/scan_shift_bad/bad.v --top scan_pair --chains 2 --work $(CHECKS)/scan/bad_lengths \
+	  --lengths 3,4 --expect-failure "FAIL  chain lengths 3,3, not 3,4"
 
 # UNKNOWN CONTROL OUTPUTS
 # The RTL runs with the kit's model of the clock gate cell, whose timing
