@@ -312,22 +312,41 @@ centre to the centre of its nearest group:
   reach of a strength-2 NAND.
 * No spare stands within a macro's halo, in the ADC's ring, over a macro or
   in the channels between the partitions.
+* A group's cells lie within 60 um of its centre, so that a tie net stays
+  short.
 
 ``flow/spare/plan.py`` places the groups by a greedy cover on the free sites
 of the base's final DEF: first the control registers, then every cell, each
 time at the place that brings most of those still out of reach within it. A
-group's cells spread up to 40 um from its centre, so each place is chosen for
-a reach 20 um shorter. What the area allows beyond the cover goes beside the
-cell farthest from a group. The partition has no control registers by this
-plan, and its cover took all 16 groups. The top's took 55, and the last two
-went beside the farthest cells. The plan's worst distances:
+group's cells are sought within 40 um of its centre, and each place is chosen
+for a reach 20 um shorter. A control register that the cover leaves out of
+reach gets its group first in a second attempt. What the area allows beyond
+the cover goes beside the cell farthest from a group. The partition has no
+control registers by this plan, and its cover took 15 groups. The top's took
+51. The plan's worst distances:
 
 =========  ==========  ================  ===================
 level      every cell  control register  facing-SRAM channel
 =========  ==========  ================  ===================
-partition  242.7 um    none              none
-top        248.4 um    98.6 um           302.9 um
+partition  243.7 um    none              none
+top        246.5 um    99.0 um           302.9 um
 =========  ==========  ================  ===================
+
+The tie nets must reach the spares' input pins. Where a base wire on Metal1
+or Metal2 runs over such a pin, the router moves that wire, and the first
+trial, which ignored the wiring, moved 75 base nets in the partition and 391
+at the top. The planner therefore reads the base's routed wires and takes,
+in this order, sites that no Metal1 or Metal2 wire crosses within 0.4 um,
+sites where only the tied pins are clear by 0.4 um, then by 0.1 um, and any
+free site last. Where no group fits within 40 um, its cells may spread to
+60 um. The result:
+
+=========  ==========  =================  ===========  =========================================
+level      clear       tied pins clear    over wiring  base nets rerouted (DEF against the base)
+=========  ==========  =================  ===========  =========================================
+partition  6           8                  2            32
+top        15          41                 1            169
+=========  ==========  =================  ===========  =========================================
 
 Connections
 ~~~~~~~~~~~

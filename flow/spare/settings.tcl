@@ -28,7 +28,8 @@ set spare_control_reach 100.0
 set spare_area_pct 1.0               ;# of the level's standard-cell area
 set spare_area_max_pct(tfm_part) 1.0
 set spare_area_max_pct(bomet_tfm) 1.1
-set spare_group_span 40.0            ;# largest distance of a group's cell from its centre
+set spare_group_span 60.0            ;# largest distance of a group's cell from its centre
+set spare_group_close_span 40.0      ;# sought first
 
 # Facing macros closer than this leave a channel packed with their own
 # registers. Its cells are held to the reach of a strength-2 NAND.
@@ -51,3 +52,11 @@ set spare_control_exclude {
 # Besides the macros' halos, the ADC's ring and the blockages of the
 # floorplan, a group keeps this far from a macro.
 set spare_macro_clearance 1.0
+
+# Sites under a base signal wire on these layers (or a via from them), within
+# the margin, are not taken, so that the router reaches the spares' pins
+# without moving the base's wires.
+set spare_wiring_layers {Metal1 Metal2}
+set spare_wiring_margin 0.4
+set spare_wiring_tight_margin 0.1    ;# where no place keeps the full margin
+
