@@ -58,9 +58,11 @@ XCHECK_SIM = $(SIM) sim -f {files} --top {top} --seed 1 --threads $(THREADS) --t
 XCHECK = $(PYTHON) scripts/xcheck.py --cell-model $(CELL_MODELS)/sg13g2_udp.v --cell-model $(CELL_MODELS)/sg13g2_stdcell.v \
   --simulate '$(XCHECK_SIM)' --cycles 8000
 
-# Release 1.1's bench reads the patched copy's cases.
+# Release 1.1's bench, which release 1.2 keeps, reads the patched copy's cases.
 XCHECK_CASES_1.1 = cases=$(ECO_TREE)/tests/cases
 XCHECK_TREE_1.1 = $(ECO_TREE_STAMP)
+XCHECK_CASES_1.2 = $(XCHECK_CASES_1.1)
+XCHECK_TREE_1.2 = $(XCHECK_TREE_1.1)
 
 check-xcheck: $(XCHECK_TREE_$(RELEASE))
 	mkdir -p $(CHECKS)
