@@ -94,11 +94,32 @@ foreach {level spef} [list top $::env(TOP_SPEF) partition $::env(PART_SPEF)] {
   puts $summary "$mode $corner parasitics $level [string trim [read $record]]"
   close $record
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {(\d+) unannotated drivers} $annotation -> unannotated]} {
-  set unannotated unknown
+# An output pin on no net (a spare's) has nothing to annotate and is counted
+# apart; every listed driver must be one or the other.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated unknown
+set open_outputs 0
+if {[regexp {(\d+) unannotated drivers} $annotation -> listed]} {
+  set unannotated 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
+    }
+    if {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+        incr open_outputs
+      } else {
+        incr unannotated
+      }
+    }
+  }
+  if {$unannotated + $open_outputs != $listed} {
+    set unannotated unknown
+  }
 }
-puts $summary "$mode $corner unannotated $unannotated"
+puts $summary "$mode $corner unannotated $unannotated open $open_outputs"
 puts $summary "$mode $corner clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 puts $summary "$mode $corner reference $reference"
 write_sdc [file rootname $::env(SUMMARY)].sdc

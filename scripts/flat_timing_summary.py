@@ -17,6 +17,7 @@ def check(args):
     crossings = {}
     sources = set()
     unannotated = {}
+    open_outputs = {}
     clocks = set()
     references = {}
     applied = {}
@@ -40,8 +41,9 @@ def check(args):
                     applied[(mode, corner)] = words[4:]
                 elif words[2] == "missing":
                     failures.append(f"{mode} {corner}: no instance {words[3]}")
-                elif words[2] == "unannotated":
+                elif words[2] == "unannotated" and len(words) == 6 and words[4] == "open" and words[5].isdigit():
                     unannotated[(mode, corner)] = words[3]
+                    open_outputs[(mode, corner)] = int(words[5])
                 elif words[3] == "wns":
                     rows[(mode, corner, words[2])] = (float(words[4]), float(words[6]))
                 elif words[3] in ("crossing", "adc"):
@@ -105,6 +107,8 @@ def check(args):
             failures.append(f"{key[0]} {key[1]}: the annotation report was not read")
         elif int(count) and extracted:
             failures.append(f"{key[0]} {key[1]}: {count} drivers without extracted parasitics")
+    if open_outputs:
+        print(f"output pins on no net, with nothing to annotate: {max(open_outputs.values())}")
     print(f"clock: {', '.join(sorted(clocks)) or 'unknown'}")
     if not extracted or clocks != {"propagated"}:
         print("note: some parasitics are the placer's estimate, or the clock is ideal, so these figures are estimates")
