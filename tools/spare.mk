@@ -30,4 +30,5 @@ equiv-$(1): $(BUILD)/$(1)/equiv/6_final.v $(BUILD)/$(1)/equiv/reference.v
 endef
 
 $(eval $(call spare_equiv_rules,tfm_part_spare,tfm_part,tfm_part,$(call equiv_sources,tfm_part),$(call stamp,tfm_part,synth)))
-$(eval $(call spare_equiv_rules,bomet_tfm_spare,bomet_tfm_eco,bomet_tfm,$(ECO_EQUIV_SOURCES),$(ECO_SYNTH_STAMP) $(call stamp,tfm_part_spare,abstract) | $(ECO_TREE_STAMP)))
+# The patched sources exist only once make has written the tree, so their list is expanded when the recipe runs.
+$(eval $(call spare_equiv_rules,bomet_tfm_spare,bomet_tfm_eco,bomet_tfm,$$(ECO_EQUIV_SOURCES),$(ECO_SYNTH_STAMP) $(call stamp,tfm_part_spare,abstract) | $(ECO_TREE_STAMP)))
