@@ -7,18 +7,28 @@ supplies' current density and the ADC's keep-outs, and it judges the
 antennas of nets that cross the partition's edge only in part. We cover these
 with six short scripts. Each has a make target that runs it on the latest
 build and a test target that runs it on a bad case under ``tests/cases``,
-which must fail.
+which must fail. Every test goes through one rule (``scripts/expect_failure.py``):
+the check must fail, every expected text must stand in a line that begins
+with ``FAIL``, and a crash of the check fails the test.
 A check that cannot run (a missing file, an unread report line, a crash or a
 time-out) fails.
 
 The targets come from two make includes, ``tools/checks.mk`` for the checks
 that run the simulator or the place and route tool, and ``scripts/checks.mk``
 for the others. ``make project-checks`` runs all six, and ``make
-project-check-tests`` runs all six bad cases. They read release 1.1's top
-(the ECO's, ``build/bomet_tfm_eco``) and write to ``build/checks_1.1``, and
-with ``RELEASE=1.0`` release 1.0's top (``build/bomet_tfm``), writing to
-``build/checks``. ``make signoff`` runs them on both. The partition is the
-same in both releases.
+project-check-tests`` runs all six bad cases. They read the levels of the
+release that ``RELEASE`` names and write to its folder:
+
+=======  ========================  =========================  =====================
+release  top                       partition                  folder
+=======  ========================  =========================  =====================
+1.2      ``build/bomet_tfm_spare``  ``build/tfm_part_spare``   ``build/checks_1.2``
+1.1      ``build/bomet_tfm_eco``    ``build/tfm_part``         ``build/checks_1.1``
+1.0      ``build/bomet_tfm``        ``build/tfm_part``         ``build/checks``
+=======  ========================  =========================  =====================
+
+Release 1.2 is the default. ``make signoff`` runs them on release 1.2, and
+``make signoff-1.0`` and ``make signoff-1.1`` on the earlier releases.
 
 Netlists and parasitics
 -----------------------
@@ -341,3 +351,50 @@ rules, in 33.4 minutes. On the third top layout (commit 113c627, 72.7
 million polygons) it also found 0 markers, in 33.5 minutes on about one core
 and up to 4.7 GB.
 
+
+Spare cells
+-----------
+
+From release 1.2 the floorplan check (``scripts/check_floorplan.py``) also
+holds the spare plan of the implementation plan (section Spare cells) on a
+level's final DEF, when it is given the plan's settings
+(``--spare flow/spare/settings.tcl``). It reads the plan's numbers from that
+file, never from the planner, and checks:
+
+* the groups: names, cells and their count, the count against the area share,
+  and the spare area and the utilization with and without the spares;
+* that every cell of a group lies within 60 um of the group's centre;
+* the distances, Manhattan from a cell's centre to the nearest group's centre:
+  every standard cell within 250 um, every control register within 100 um,
+  and the cells between facing SRAMs within 320 um;
+* the places: no spare over a macro, within a halo or the ADC's ring, or in a
+  placement blockage (the channels between partitions are blockages);
+* the connections: every spare input on a tie net of its own group's tie
+  cell, the tie nets loaded as the plan lists them and with at most eight
+  loads, the flip-flop's reset tied high and its clock, data, scan enable and
+  scan input low, and no spare output on a net;
+* the clock tree and scan: no spare pin on a net traced back from a base
+  register's, clock gate's or macro's clock pin, and none on a base register's
+  clock, scan input or scan enable net. The scan rules leave the spare
+  flip-flops out of their counts, so the chains read as in the base.
+
+``make check-spare-tfm_part_spare`` and ``make check-spare-bomet_tfm_spare``
+run it. ``make test-spare-check`` runs it on ``tests/cases/spare_bad``, a
+400 x 300 um layout that ``make_case.py`` writes, with its own settings
+scaled to its size: one group taken out, an input left open, an output on a
+base net, two groups' tie cells crossed, a spare in a halo, a spare
+flip-flop's clock on the clock and a scan enable on ``scan_en``. It fails on
+17 lines.
+
+The scan shift check of release 1.2 also holds every chain to release 1.1's
+length (948 and 949 in the partition, 1,865 and 1,867 at the top), and its
+bad case fails on lengths that it is not given.
+
+Released layouts
+----------------
+
+``make check-release-defs`` rebuilds release 1.0's partition and top and
+release 1.1's top and compares their final DEFs with the SHA-256 that the
+release records give, listed in ``runs/release_defs.sha256``.
+``make test-release-defs`` runs the same comparison on three altered files,
+which must fail.

@@ -203,10 +203,11 @@ Open items
 
 * The router of the ECO stage reports each of the 16 analog input ports
   against the ADC's obstruction. Release 1.0 moves those ports after its
-  routing, so its router never saw them. The ECO stage counts the 16
-  markers apart (``analog_port_markers`` in ``6_final.json``) and the flow's
-  gate holds the rest, which is 0. Sign-off's routing and DRC checks, on the
-  layout and the GDS, pass.
+  routing, so its router never saw them. Since release 1.2 the flow's gate
+  reads the router's report and requires exactly one Short on Metal4 for
+  each of ``ain[0]`` to ``ain[15]`` and no other marker, where it first
+  subtracted every marker on those nets; the ECO's final DEF did not change.
+  Sign-off's routing and DRC checks, on the layout and the GDS, pass.
 * The router moved 55 nets beyond the 130 whose pins changed.
 * A refusal and a clear of STATUS bit 1 in the same cycle cannot be made at
   the port or inside the register file, so the refusal's priority in the RTL

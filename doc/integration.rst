@@ -32,6 +32,25 @@ release 1.1's GDS, netlist, timing views, SPEF and SDC replace release
 1.1, against +0.117 ns, on a path to the same register through the
 register file's read mux.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of both levels and changes
+no function, pin, outline or clock tree, so a later fix can be made in metal
+alone. Each spare group holds a scan flop with reset, a multiplexer, an XOR,
+two NAND2, two NOR2, two inverters and a buffer, with every input tied
+through one of the group's three tie cells and every output open. The top
+holds 57 groups and each partition 16, so the block carries 121 groups (1,573
+cells). Every cell and net of a spare is named ``spare_g*``. The hand-off's
+spare maps list each spare with its place in its own level, and the
+partition's map holds for each of the four instances in that instance's
+orientation. A metal-only change cuts a spare's input from its tie net and
+joins the new nets; the tie cells stay. The implementation plan (section
+Spare cells) gives the distances that a change can rely on.
+
+Release 1.2's GDS, netlists, timing views, SPEF and SDC replace release
+1.1's, and ``make handoff`` writes them with both spare maps.
+
 Outline and pins
 ----------------
 

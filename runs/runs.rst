@@ -252,6 +252,26 @@ those whose files the run read.
      - 
      - 0
      - 0.931 / 6.948 / 6.948
+   * - release 1.2 spares, first plan (``spare.rst``)
+     - partition / top
+     - ed8af0d
+     - spare stage, partition sign-off
+     - +0.367 / +0.040
+     - 0
+     - +0.102 / +0.065
+     - 
+     - 0 / 16, all on the analog ports
+     - 0.931 / 6.948
+   * - release 1.2 spares, kept plan (``spare.rst``)
+     - partition / top
+     - 0ff6d31
+     - spare stage
+     - +0.367 / +0.047
+     - 0
+     - +0.102 / +0.067
+     - 
+     - 0 / 16, all on the analog ports
+     - 0.931 / 6.948
 
 
 Function runs:

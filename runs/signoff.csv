@@ -33,6 +33,23 @@ bomet_tfm_eco,setup_slack_ns,0.080972
 bomet_tfm_eco,synth_cells,61184
 bomet_tfm_eco,timed_endpoints,38950
 bomet_tfm_eco,wire_length_um,4.77973e+06
+bomet_tfm_spare,bench_frame_cycles,86138
+bomet_tfm_spare,bench_lanes,5
+bomet_tfm_spare,cell_area_um2,1.08776e+06
+bomet_tfm_spare,core_area_um2,6.90063e+06
+bomet_tfm_spare,die_area_um2,6.9477e+06
+bomet_tfm_spare,die_aspect_ratio,1.31286
+bomet_tfm_spare,excepted_endpoints,12
+bomet_tfm_spare,exceptions,6
+bomet_tfm_spare,frame_cycles_margin,690.8
+bomet_tfm_spare,hold_slack_ns,0.063236
+bomet_tfm_spare,max_delays_ns,4
+bomet_tfm_spare,period_ns,8
+bomet_tfm_spare,power_mw,175.612
+bomet_tfm_spare,setup_slack_ns,0.078864
+bomet_tfm_spare,synth_cells,61184
+bomet_tfm_spare,timed_endpoints,38950
+bomet_tfm_spare,wire_length_um,4.7901e+06
 tfm_part,bench_frame_cycles,86138
 tfm_part,bench_lanes,5
 tfm_part,cell_area_um2,302983
@@ -47,3 +64,17 @@ tfm_part,setup_slack_ns,0.453875
 tfm_part,synth_cells,17739
 tfm_part,timed_endpoints,11772
 tfm_part,wire_length_um,1.17518e+06
+tfm_part_spare,bench_frame_cycles,86138
+tfm_part_spare,bench_lanes,5
+tfm_part_spare,cell_area_um2,306002
+tfm_part_spare,core_area_um2,915873
+tfm_part_spare,die_area_um2,930613
+tfm_part_spare,excepted_endpoints,0
+tfm_part_spare,exceptions,2
+tfm_part_spare,hold_slack_ns,0.091139
+tfm_part_spare,period_ns,8
+tfm_part_spare,power_mw,22.8436
+tfm_part_spare,setup_slack_ns,0.45381
+tfm_part_spare,synth_cells,17739
+tfm_part_spare,timed_endpoints,11772
+tfm_part_spare,wire_length_um,1.17782e+06
