@@ -272,6 +272,16 @@ those whose files the run read.
      - 
      - 0 / 16, all on the analog ports
      - 0.931 / 6.948
+   * - release 1.2 (``release_1_2.rst``)
+     - partition / top
+     - 6866cd7
+     - release sign-off, project checks, hand-off
+     - +0.454 / +0.079
+     - 0
+     - +0.091 / +0.063
+     - 
+     - 0
+     - 0.931 / 6.948
 
 
 Function runs:
@@ -304,3 +314,6 @@ Function runs:
        against the patched RTL
      - db717ba
      - both EQUIVALENT (CI)
+   * - equivalence of release 1.2's partition and top against their RTL
+     - 6866cd7
+     - both EQUIVALENT (CI and sign-off)

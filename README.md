@@ -13,72 +13,100 @@ terms in five lanes.
 
 ![Top level after routing](runs/bomet_tfm_final.png)
 
-**Release 1.1 is commit db717ba.** It refuses writes to the pixel grid and
-the angle tables during a frame, and to the depth gains during readout,
-where release 1.0 let one image mix old and new values; STATUS bit 1 shows a
-refused write, and ID reads 0x7F4D0002 (interface specification, section
-Writes refused during a frame). The change is a functional ECO on the
-signed-off release 1.0 top ([ECO notes](doc/eco.rst)): the RTL, model, case
-and bench changes are patches in `eco/`, and the ECO stage adds 92 cells
-beside the register file, moves none and takes the wires off only the 130
-nets whose pins changed (the router moved 55 neighbours too). One
-`make -j3 signoff SIGNOFF_FLAGS=--release` from a clean checkout with an
-empty build folder gave SIGNOFF PASS for the partition, the release 1.0 top
-and the ECO's top, with every project check passing on both tops, and `make
-handoff` wrote release 1.1's views (`runs/release_1_1.rst`).
+**Release 1.2 is commit 6866cd7.** It adds spare cells to the base layers
+of both levels, so that a late fix can be made in metal alone, and changes
+no function, pin, outline or clock tree. Each group holds a scan flop with
+reset, a multiplexer, an XOR, two NAND2, two NOR2, two inverters, a buffer
+and three tie cells (188.70 um2); the partition holds 16 groups (0.996% of
+its standard-cell area) and the top 57 (0.999%), so that every cell lies
+within 250 um of a group and every control register of the top within 100
+um (implementation plan, section Spare cells; `runs/spare.rst`). The groups
+went into free sites of the signed-off databases, release 1.0's partition
+and release 1.1's top, with no base cell moved or resized and only the tie
+nets and 32 and 169 base nets routed again. One `make -j3 signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder
+gave SIGNOFF PASS for both release 1.2 levels, with every project check
+passing, and rebuilt the final DEFs of releases 1.0 and 1.1 byte-identical
+to their records; `make handoff` wrote release 1.2's views with both spare
+maps (`runs/release_1_2.rst`).
 
-**Release 1.0 is commit 842fed6**, and `make` still rebuilds it exactly: the
-release 1.1 run's final DEFs of the partition and the release 1.0 top are
-byte-identical to release 1.0's (`runs/release_1_1.rst` gives their
-SHA-256). `make finish-bomet_tfm` builds release 1.0's top, `signoff run
-signoff/bomet_tfm.toml` signs it off, and `make handoff RELEASE=1.0` writes
-its views; its documents are those of commit 842fed6. `signoff/pending` is
+Changes since release 1.1:
+
+- spare groups in both levels (`flow/spare`), their plan, the spare rules of
+  the floorplan check and two sign-off configurations, `tfm_part_spare` and
+  `bomet_tfm_spare`, with frozen tables and goals;
+- the partition's views written again from its release 1.2 layout, which the
+  release 1.2 top reads;
+- the project checks' bad cases share one rule (`scripts/expect_failure.py`),
+  and the ECO stage's router gate requires exactly one marker on each analog
+  port and no other;
+- the flat timing check counts the spares' open outputs apart, and the scan
+  check holds every chain at release 1.1's length.
+
+**Release 1.1 is commit db717ba**, the refused writes to the tables during
+a frame, as a functional ECO on the release 1.0 top ([ECO
+notes](doc/eco.rst), `runs/release_1_1.rst`). **Release 1.0 is commit
+842fed6.** Make still builds both exactly: the release 1.2 run rebuilt their
+final DEFs byte-identical to their release records (`make
+check-release-defs` compares them with `runs/release_defs.sha256`).
+
+| release | builds | signs off | hand-off |
+|---|---|---|---|
+| 1.0 | `make finish-tfm_part finish-bomet_tfm` | `make signoff-1.0` | `make handoff RELEASE=1.0` |
+| 1.1 | `make eco` | `make signoff-1.1` | `make handoff RELEASE=1.1` |
+| 1.2 | `make spare` | `make signoff` | `make handoff` |
+
+Each release's documents are those of its commit. `signoff/pending` is
 empty.
 
 ## Targets and results
 
-Figures of the partition and of release 1.0's top come from the final run at
-commit f396d8d unless the row names another, and those of release 1.1's top
-from the release 1.1 run: "flow" is the layout flow's own report of the
-final database, "sign-off" the whole sign-off, "own check" one of the
-project's scripts on the final layouts, and "bench" the top-level
+Figures of release 1.0's partition and top come from the final run at
+commit f396d8d unless the row names another, those of release 1.1's top
+from the release 1.1 run, and those of release 1.2's levels from the
+release 1.2 run (`runs/release_1_2.rst`): "flow" is the layout flow's own
+report of the final database, "sign-off" the whole sign-off, "own check" one
+of the project's scripts on the final layouts, and "bench" the top-level
 testbench's workload run. Limits are the specification's.
 
-| target | limit | tfm_part | bomet_tfm 1.0 | bomet_tfm 1.1 | run |
-|---|---|---|---|---|---|
-| setup slack, slow corner, 8.0 ns, 5% OCV, 0.24 ns uncertainty | >= 0 | +0.454 ns | +0.117 ns | +0.081 ns | sign-off |
-| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.090 ns | +0.061 ns | +0.061 ns | sign-off |
-| shift mode (20.0 ns), worst setup or recovery / hold | >= 0 | +8.261 / +0.090 ns | +2.656 / +0.061 ns | +2.656 / +0.061 ns | sign-off |
-| setup slack in the flow, after the ECO | >= 0 | +0.367 ns | +0.086 ns | +0.047 ns | flow |
-| flat timing across both levels, func: slow setup / fast hold | >= 0 | | +0.086 / +0.065 ns | +0.047 / +0.065 ns | own check |
-| flat timing, ADC capture: slow setup / fast hold | >= 0 | | +3.282 / +0.117 ns | +3.282 / +0.117 ns | own check |
-| flat timing, shift: slow setup / fast hold | >= 0 | | +2.662 / +0.065 ns | +2.662 / +0.065 ns | own check |
-| top's Liberty against flat timing on the port paths | within 10 ps | | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.8 ps (slow, reg_rdata[4]) | own check |
-| frame cycles at LANES 5 | <= 86,828 | 86,138 (margin 690.8) | | 86,138 (margin 690.8) | bench in sign-off |
-| largest first-firing gate within the frame limit | stated | 78 samples | | | model, c773e8c |
-| partition utilization (plan's definition, routed) | 62% | 62.16% | | | floorplan check |
-| spine standard-cell utilization (plan's definition, routed) | <= 70% | | 57.60% | | floorplan check |
-| channels between partitions | <= 40 um | | 40 um | 40 um | flow |
-| outline, macros included | <= 7 mm2 | 0.931 mm2 (goal <= 0.935) | 6.948 mm2 (3,020.16 x 2,300.44 um) | same outline | sign-off goals |
-| aspect ratio, die width over height | 1.25 to 1.35 | | 1.313 | 1.313 | sign-off goals |
-| ECO: cells added / removed, resized or moved / nets rerouted | goals 110 / 0 / 250 | | | 92 / 0 / 185 | sign-off frozen, goals |
-| static IR drop on VDD / VSS (share of 2.5%) | 1.5% / 1.0% | 0.065% (worst) | 0.282% / 0.255% | 0.282% / 0.254% | sign-off |
-| AVDD/AVSS drop and current density | 2%, LEF limits | | 9 mA against 300 mA a pin; 0.009 mV | 9 mA against 300 mA a pin; 0.009 mV | sign-off, own check |
-| router DRC markers, KLayout DRC, LVS | 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
-| antennas: sign-off's check, and the kit's deck made stricter | 0 | 0 | 0, 0 markers in 31 rules | 0, 0 markers in 31 rules | sign-off, own check |
-| synthesized cells (plan: about 25,000 each) | <= 75,000 (1.5 x 50,000) | 17,739 | 60,990 | 61,184 (patched RTL) | sign-off |
-| line / branch coverage | >= 90% | 100% / 100% | 100% / 99.47% | 100% / 99.48% | sign-off |
-| mutants caught, all / control | >= 85% / 70% | 93% / 90% | 90% / 80% | 90% / 80% | sign-off |
-| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off |
-| release bars (`--release`), figures against the record | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | release 1.1 run, db717ba |
-| CI from an empty build folder | about 30 min | | | 10.5 min | `.ci/run` at db717ba |
+| target | limit | tfm_part 1.0 | tfm_part 1.2 | bomet_tfm 1.0 | bomet_tfm 1.1 | bomet_tfm 1.2 | run |
+|---|---|---|---|---|---|---|---|
+| setup slack, slow corner, 8.0 ns, 5% OCV, 0.24 ns uncertainty | >= 0 | +0.454 ns | +0.454 ns | +0.117 ns | +0.081 ns | +0.079 ns | sign-off |
+| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.090 ns | +0.091 ns | +0.061 ns | +0.061 ns | +0.063 ns | sign-off |
+| shift mode (20.0 ns), worst setup or recovery / hold | >= 0 | +8.261 / +0.090 ns | +8.261 / +0.091 ns | +2.656 / +0.061 ns | +2.656 / +0.061 ns | +2.656 / +0.063 ns | sign-off |
+| setup slack in the flow, last stage | >= 0 | +0.367 ns | +0.367 ns | +0.086 ns | +0.047 ns | +0.047 ns | flow |
+| flat timing across both levels, func: slow setup / fast hold | >= 0 | | | +0.086 / +0.065 ns | +0.047 / +0.065 ns | +0.047 / +0.067 ns | own check |
+| flat timing, ADC capture: slow setup / fast hold | >= 0 | | | +3.282 / +0.117 ns | +3.282 / +0.117 ns | +3.283 / +0.117 ns | own check |
+| flat timing, shift: slow setup / fast hold | >= 0 | | | +2.662 / +0.065 ns | +2.662 / +0.065 ns | +2.662 / +0.067 ns | own check |
+| top's Liberty against flat timing on the port paths | within 10 ps | | | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.8 ps (slow, reg_rdata[4]) | own check |
+| frame cycles at LANES 5 | <= 86,828 | 86,138 (margin 690.8) | 86,138 | | 86,138 (margin 690.8) | 86,138 | bench in sign-off |
+| largest first-firing gate within the frame limit | stated | 78 samples | | | | | model, c773e8c |
+| partition utilization (plan's definition, routed) | 62% | 62.16% | 62.78% with spares | | | | floorplan check |
+| spine standard-cell utilization (plan's definition, routed) | <= 70% | | | 57.60% | | 58.22% with spares | floorplan check |
+| spare cells: groups, share of standard-cell area | about 1%, partition <= 1% | | 16, 0.996% | | | 57, 0.999% | spare check |
+| spare reach: every cell / control register / SRAM channel | 250 / 100 / 320 um | | 243.7 um / none / none | | | 246.5 / 99.0 / 302.9 um | spare check |
+| channels between partitions | <= 40 um | | | 40 um | 40 um | 40 um | flow |
+| outline, macros included | <= 7 mm2 | 0.931 mm2 (goal <= 0.935) | same outline | 6.948 mm2 (3,020.16 x 2,300.44 um) | same outline | same outline | sign-off goals |
+| aspect ratio, die width over height | 1.25 to 1.35 | | | 1.313 | 1.313 | 1.313 | sign-off goals |
+| ECO or spares: cells added / removed, resized or moved / nets rerouted | goals | | 208 / 0 / 80 (goals 208 / 0 / 120) | | 92 / 0 / 185 (goals 110 / 0 / 250) | 741 / 0 / 340 (goals 741 / 0 / 350) | sign-off frozen, goals |
+| static IR drop on VDD / VSS (share of 2.5%) | 1.5% / 1.0% | 0.065% (worst) | 0.065% (worst) | 0.282% / 0.255% | 0.282% / 0.254% | 0.282% / 0.254% | sign-off |
+| AVDD/AVSS drop and current density | 2%, LEF limits | | | 9 mA against 300 mA a pin; 0.009 mV | 9 mA against 300 mA a pin; 0.009 mV | 0.009 mV, every segment within its limit | sign-off, own check |
+| router DRC markers, KLayout DRC, LVS | 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
+| antennas: sign-off's check, and the kit's deck made stricter | 0 | 0 | 0 | 0, 0 markers in 31 rules | 0, 0 markers in 31 rules | 0, 0 markers in 31 rules | sign-off, own check |
+| synthesized cells (plan: about 25,000 each) | <= 75,000 (1.5 x 50,000) | 17,739 | 17,739 | 60,990 | 61,184 (patched RTL) | 61,184 (patched RTL) | sign-off |
+| line / branch coverage | >= 90% | 100% / 100% | 100% / 100% | 100% / 99.47% | 100% / 99.48% | 100% / 99.48% | sign-off |
+| mutants caught, all / control | >= 85% / 70% | 93% / 90% | 93% / 90% | 90% / 80% | 90% / 80% | 90% / 80% | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | **PASS** | **PASS** | sign-off |
+| release bars (`--release`), figures against the record | SIGNOFF PASS | **PASS** (1.1 run) | **PASS** (1.2 run) | **PASS** (1.1 run) | **PASS** (1.1 run) | **PASS** (1.2 run) | release runs |
+| CI from an empty build folder | about 30 min | | | | 10.5 min (db717ba) | 15.8 min (beside the release run) | `.ci/run` at 6866cd7 |
 
 Cell counts: sign-off's `synth_cells` counts every cell of a level's
 synthesized netlist, and its `logic_cells` leaves out buffers and ties
 (17,274 per partition and 57,547 at the top). Its `all_levels_cells`,
 126,643, is the top's logic cells plus four times the partition's. The
 placed and routed top holds 72,430 cells with the tree, buffers, hold cells
-and diodes.
+and diodes; release 1.2's holds 73,263 with its 741 spares, and each
+partition 21,220 with its 208.
 
 The three timers now agree on the top's worst setup path, the register
 port's first read stage: +0.086 ns in the flow, +0.117 ns in sign-off and
@@ -92,6 +120,11 @@ for both corners (`runs/bomet_tfm_signoff.rst`).
 
 Closed:
 
+- Release 1.2: spare groups in both levels by a plan derived from the reach
+  of a spare at the slow corner, inserted on the signed-off databases with
+  no base cell moved or resized (sign-off's frozen check, with the netlist
+  kept), held by the floorplan check's spare rules on both final layouts,
+  and proved equivalent to each level's RTL.
 - Release 1.1: the refused writes are specified to the cycle and reviewed
   (design review, section Release 1.1 review: ten findings, one of them, a
   16-cycle gap before the last compute, closed by holding STATUS bit 8 to the
@@ -131,15 +164,23 @@ Closed:
 
 Open:
 
+- Release 1.2: 32 base nets of the partition and 169 of the top are routed
+  again beside the tie nets, where a tied pin lies under a base wire; three
+  groups of the two levels stand where no clear site was left. The top's
+  groups in the facing image-SRAM channels are two, and those channels'
+  5,214 cells are held to 320 um rather than 250 um. No metal-only change
+  has been made on the spares yet, and the reach rests on the plan's delay
+  table (`runs/spare.rst`).
 - Release 1.1's worst setup path ends where release 1.0's does, at
   `u_regs.read_data[7]` through the register file's read mux (from
   `u_regs.address[3]`, against `u_regs.address[1]`), and lost 0.036 ns in
   sign-off (+0.081 against +0.117 ns), from the new logic's buffer on each
   address register and the nets routed again (ECO notes, section Before and
   after).
-- The ECO's router reports the 16 analog input ports against the ADC's
-  obstruction, which release 1.0's router never sees; the ECO stage counts
-  them apart, and sign-off's routing and DRC checks pass. A refusal and a
+- The ECO's and the spare stage's router reports the 16 analog input ports
+  against the ADC's obstruction, which release 1.0's router never sees; the
+  flow's gate requires exactly one marker on each port and no other, and
+  sign-off's routing and DRC checks pass. A refusal and a
   clear of STATUS bit 1 in one cycle cannot be made at the port, so that
   rule is not exercised (ECO notes, section Open items).
 - Global route reads the top about 1 ns better than detailed route before
@@ -178,22 +219,26 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
-levels and on release 1.1's patched bench, the model's self-tests of both
+levels and on release 1.1's patched bench, sign-off's lock and design checks
+on the two release 1.2 configurations, the model's self-tests of both
 releases, the layout flow at full size through detailed routing at both
-levels with its gate, the release 1.1 ECO on the routed top with the same
-gate, sign-off's early checks on each placed level, the equivalence proofs
-of the last netlist of the flow and of the ECO, and the project's own
-checks' bad cases. `make eco` applies the patches in `eco/` to a copy in
-`build/eco/tree` and runs the ECO on release 1.0's top. `make signoff`
-rebuilds every level and the ECO to GDS, runs the whole sign-off of the
-partition, the release 1.0 top and the ECO's top, and the project's own
-checks on both tops; with `-j3` it takes about an hour (64 minutes in the release 1.1 run) and runs outside CI.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` then
-writes release 1.1's views into `build/handoff`, and `make handoff
-RELEASE=1.0` release 1.0's into `build/handoff_1.0` ([hand-off
-notes](doc/handoff.rst)). Release 1.0 itself needs no patch: its RTL, bench
-and scripts are the committed ones.
+levels with its gate, the release 1.1 ECO on the routed top and release
+1.2's spare stages on both levels with the same gate and the spare rules,
+sign-off's early checks on each placed level, the equivalence proofs of the
+last netlist of the flow, of the ECO and of both spare stages, and the
+project's own checks' bad cases. `make eco` applies the patches in `eco/` to
+a copy in `build/eco/tree` and runs the ECO on release 1.0's top; `make
+spare` adds the spares to release 1.0's partition and release 1.1's top.
+`make signoff` rebuilds every level of every release to GDS, runs the whole
+sign-off of release 1.2's partition and top, the project's own checks on
+release 1.2's top and the spare rules on both levels, and compares the final
+DEFs of releases 1.0 and 1.1 with their records; with `-j3` it takes about
+an hour and runs outside CI. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+`make handoff` then writes release 1.2's views into `build/handoff`
+([hand-off notes](doc/handoff.rst)); the table above gives the targets of
+the earlier releases. Release 1.0 needs no patch: its RTL, bench and scripts
+are the committed ones.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
@@ -209,11 +254,11 @@ missing.
 | `model/` | bit-exact reference model |
 | `constraints/` | SDC per level and mode |
 | `views/` | the ADC macro's LEF and Liberty (generated, estimates) |
-| `flow/` | layout stages per level, and the release 1.1 ECO (`flow/bomet_tfm_eco`) |
+| `flow/` | layout stages per level, the release 1.1 ECO (`flow/bomet_tfm_eco`) and the release 1.2 spare stage (`flow/spare`) |
 | `scripts/` | the project's own checks |
 | `eco/` | release 1.1's patches of the RTL, model, cases and bench |
 | `designs/` | design descriptions of the partition and of release 1.1 |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `signoff/` | sign-off configurations of every release's levels, locked limits, pending list |
 | `doc/` | specification, interface, plan, budgets, review, verification, checks |
 | `runs/` | run table, run records, pictures, sign-off figures |
 
@@ -224,6 +269,6 @@ missing.
 - [Implementation plan](doc/plan.rst): units, clocking, cycle budget, LANES, memories, floorplan, power.
 - [Partition budget sheet](doc/budgets.rst).
 - [Design review](doc/design_review.rst).
-- [Release 1.1 ECO](doc/eco.rst).
+- [Release 1.1 ECO](doc/eco.rst); release 1.2's spare cells are in the implementation plan, section Spare cells.
 - [Verification](doc/verification.rst) and [own checks](doc/checks.rst).
 - [Integration notes](doc/integration.rst) and [hand-off views](doc/handoff.rst).
