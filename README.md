@@ -56,8 +56,8 @@ check-release-defs` compares them with `runs/release_defs.sha256`).
 | 1.1 | `make eco` | `make signoff-1.1` | `make handoff RELEASE=1.1` |
 | 1.2 | `make spare` | `make signoff` | `make handoff` |
 
-Each release's documents are those of its commit. `signoff/pending` is
-empty.
+Each release's documents are those of its commit; the commits after
+6866cd7 change documents and run records only. `signoff/pending` is empty.
 
 ## Targets and results
 
