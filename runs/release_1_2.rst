@@ -150,3 +150,38 @@ build folder, ended with exit 0 in 15.8 minutes. It ran beside the release
 run, at a lower priority. Both spare stages gave the same final DEFs as the
 release run, both spare proofs were EQUIVALENT, and both stages passed the
 flow's gate and the spare rules.
+
+Repeat on a new machine
+-----------------------
+
+The machine was replaced after the release, so the release run was made
+again on the new one, from a clean clone at a62f240 (whose files differ from
+6866cd7's only in documents), beside the locked files, with an empty build
+folder: ``make -j3 signoff SIGNOFF_FLAGS=--release`` ran from 09:46 to
+11:00 (4,432 s, 74 minutes, with ``.ci/run`` from another clean clone beside
+it) and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_part_spare: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS bomet_tfm_spare: 32 passed; not applicable: rebuilt, faults
+   tfm_part/6_final.def: OK
+   bomet_tfm/6_final.def: OK
+   bomet_tfm_eco/6_final.def: OK
+
+Every project check passed, and all five final DEFs carry the SHA-256 of the
+table above, release 1.2's two included. In the same build, ``make
+handoff`` (47 s), ``make handoff RELEASE=1.1`` (133 s) and ``make handoff
+RELEASE=1.0`` (105 s) each ended with exit status 0 and wrote 21, 19 and 19
+files; each manifest reports that port timing, mode constraints and the LEF
+pins passed (194 pins, 654 shapes).
+
+``.ci/run`` from a clean clone at a62f240, with an empty HOME and an empty
+build folder, finished without error in 30.4 minutes beside that run; both
+spare proofs were EQUIVALENT.
+
+The partition's timing views are written in one session a corner (the
+abstract rule of the Makefile). In that CI build, the partition's output
+``psum_i[71]`` has a clock-to-output of 0.669 ns in the fast view and
+1.639 ns in the slow view (first entry of the rising table), so the fast
+view carries fast delays.

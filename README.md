@@ -28,7 +28,10 @@ SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder
 gave SIGNOFF PASS for both release 1.2 levels, with every project check
 passing, and rebuilt the final DEFs of releases 1.0 and 1.1 byte-identical
 to their records; `make handoff` wrote release 1.2's views with both spare
-maps (`runs/release_1_2.rst`).
+maps (`runs/release_1_2.rst`). The same run, repeated at a62f240 on a
+new machine, gave the same results and DEF checksums, and the hand-offs of
+releases 1.0, 1.1 and 1.2 all completed (`runs/release_1_2.rst`, section
+Repeat on a new machine).
 
 Changes since release 1.1:
 
