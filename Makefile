@@ -260,7 +260,7 @@ $(foreach level,$(LEVELS),$(eval $(call abstract_rule,$(level))))
 # 1.0 routed top, in flow/bomet_tfm_eco.
 ECO_DIR := $(BUILD)/bomet_tfm_eco
 ECO_TREE := $(BUILD)/eco/tree
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/1-rtl.patch eco/2-model.patch eco/3-cases.patch eco/4-bench.patch
 ECO_COPIED := $(sort $(shell find rtl tb model tests -type f -not -path '*__pycache__*'))
 KEY_eco_tree := $(call content_hash,eco tree,$(ECO_PATCHES) $(ECO_COPIED))
 ECO_TREE_STAMP := $(BUILD)/eco/stamps/tree-$(KEY_eco_tree)
@@ -274,6 +274,24 @@ $(ECO_TREE_STAMP):
 	cp -r rtl tb model tests $(ECO_TREE)/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < $(patch) &&) true
 	$(PYTHON) $(ECO_TREE)/tests/cases/generate.py > $(BUILD)/eco/cases.log
+	touch $@
+
+# Release 1.3's patches follow release 1.1's in eco/. Its copy, in
+# build/metal/tree, takes them all, and release 1.1's keeps its own four.
+METAL_TREE := $(BUILD)/metal/tree
+METAL_PATCHES := $(sort $(wildcard eco/*.patch))
+KEY_metal_tree := $(call content_hash,metal tree,$(METAL_PATCHES) $(ECO_COPIED))
+METAL_TREE_STAMP := $(BUILD)/metal/stamps/tree-$(KEY_metal_tree)
+.PHONY: metal-tree
+
+metal-tree: $(METAL_TREE_STAMP)
+
+$(METAL_TREE_STAMP):
+	rm -rf $(METAL_TREE) $(BUILD)/metal/stamps
+	mkdir -p $(METAL_TREE) $(BUILD)/metal/stamps
+	cp -r rtl tb model tests $(METAL_TREE)/
+	$(foreach patch,$(METAL_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(METAL_TREE) < $(patch) &&) true
+	$(PYTHON) $(METAL_TREE)/tests/cases/generate.py > $(BUILD)/metal/cases.log
 	touch $@
 
 # The ECO's top has the views and constraints of release 1.0's.
@@ -351,6 +369,23 @@ picture-bomet_tfm_eco: finish-bomet_tfm_eco
 ABSTRACT_FROM_bomet_tfm_eco := finish
 KEY_bomet_tfm_eco_abstract := $(call content_hash,$(KEY_bomet_tfm_eco_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(bomet_tfm_SDC))
 $(eval $(call abstract_rule,bomet_tfm_eco))
+
+# RELEASE 1.3 METAL-ONLY CHANGE
+# The strobe hold, wired on release 1.2's top from its spare cells. No cell
+# is added, removed, moved or resized: the stage changes connections and the
+# wires of the planned nets on the plan's metal and via layers alone.
+METAL_DIR := $(BUILD)/bomet_tfm_metal
+METAL_RTL_PATCHES := eco/1-rtl.patch eco/5-rtl.patch
+
+# The patched RTL, synthesized as release 1.1's was, for equivalence.
+KEY_bomet_tfm_metal_synth := $(call content_hash,metal synth $(KEY_tfm_part_abstract),$(RTL) $(METAL_RTL_PATCHES) tools/synth.tcl $(bomet_tfm_SDC) $(bomet_tfm_INPUTS) $(TOOLS_MK))
+METAL_SYNTH_STAMP := $(call stamp,bomet_tfm_metal,synth)
+
+$(METAL_SYNTH_STAMP): $(call stamp,tfm_part,abstract) | $(METAL_TREE_STAMP)
+	rm -f $(METAL_DIR)/stamps/synth-*
+	mkdir -p $(METAL_DIR)/stamps $(METAL_DIR)/logs $(METAL_DIR)/synth
+	RTL_DIR=$(METAL_TREE)/rtl $(SYNTH) bomet_tfm $(METAL_DIR)/synth > $(METAL_DIR)/logs/synth.log
+	touch $@
 
 # RELEASE 1.2 SPARES
 # Spare groups go into free sites of the release 1.0 partition and of the

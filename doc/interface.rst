@@ -61,8 +61,8 @@ below read zero, ignore writes and are acknowledged as usual.
 =======  ============  ======  ==========  ========================================================
 address  name          access  reset       contents
 =======  ============  ======  ==========  ========================================================
-0x000    ID            R       0x7F4D0002  block identification (release 1.0 read 0x7F4D0001)
-0x001    CTRL          RW      0x1         bit 0 adc_en (ADC EN pin); bit 1 adc_sync (write 1 to pulse SYNC for one cycle, reads 0)
+0x000    ID            R       0x7F4D0003  block identification (release 1.0 read 0x7F4D0001, releases 1.1 and 1.2 0x7F4D0002)
+0x001    CTRL          RW      0x1         bit 0 adc_en (ADC EN pin); bit 1 adc_sync (write 1 to pulse SYNC for one cycle, reads 0); bit 2 fire_hold (section Strobe hold)
 0x002    STATUS        R/W1C   0           bit 0 dropped (sticky, write 1 to clear); bit 1 refused (sticky, write 1 to clear); bits 7:4 firing index; bit 8 acquiring; bit 9 computing; bit 10 reading out
 0x003    DROP_COUNT    R/W     0           dropped strobes, bits 15:0, saturating; any write clears it
 0x004    GATE          RW      0           bits 7:0, gate delay in samples
@@ -158,11 +158,53 @@ that cycle (the index then reads 1 in the write's deciding cycle).
 Firing strobe
 -------------
 
-Every cycle in which ``fire`` is high is a strobe. A strobe is accepted or
-dropped by the rule in the specification, section Strobes and acquisition,
-which also gives the window and release cycles from which the earliest
-accepted strobe follows. Every strobe advances the firing index. A dropped
-strobe sets ``STATUS.dropped`` and increments ``DROP_COUNT``.
+Every cycle in which ``fire`` is high and ``CTRL.fire_hold`` is 0 is a
+strobe. A strobe is accepted or dropped by the rule in the specification,
+section Strobes and acquisition, which also gives the window and release
+cycles from which the earliest accepted strobe follows. Every strobe advances
+the firing index. A dropped strobe sets ``STATUS.dropped`` and increments
+``DROP_COUNT``.
+
+Strobe hold
+-----------
+
+``CTRL.fire_hold`` (bit 2) lets the host keep strobes out while it reloads
+the tables between frames. It is 0 after reset, reads back as written, and
+CTRL writes are never refused. While it is 1, a cycle in which ``fire`` is
+high is not a strobe. The firing index does not advance, no firing is
+accepted or dropped, and ``STATUS.dropped`` and ``DROP_COUNT`` do not change.
+An acquisition, compute or readout already under way runs on as if no hold
+were set. A frame held part-way keeps its firing index and goes on with the
+next strobe after the hold is cleared.
+
+The hold is in force in exactly the cycles in which the register holds 1. A
+CTRL write that starts in cycle ``t`` is acknowledged in ``t + 3`` and takes
+effect in that cycle, as every write does:
+
+====================  ===================================  ===================================
+write                 ``fire`` high in ``t + 2`` or        ``fire`` high in ``t + 3`` or
+                      earlier                              later
+====================  ===================================  ===================================
+sets ``fire_hold``    a strobe                             ignored until the clearing write
+clears ``fire_hold``  ignored (back to the setting         a strobe
+                      write's acknowledge)
+====================  ===================================  ===================================
+
+So once the setting write has been acknowledged no further strobe is taken,
+and a strobe in the acknowledge cycle of the clearing write is the first that
+counts. A write of the same value changes nothing. A strobe in the cycle
+before the setting write's acknowledge, or earlier, shows in STATUS from two
+cycles after it, so a STATUS read that starts after the acknowledge sees it
+(integration notes, section Strobe hold).
+
+Because a held cycle is no strobe, it starts no frame and refuses no table
+write. Table and grid writes are still refused while STATUS shows a frame in
+progress (section Writes refused during a frame): a hold set after a frame's
+first strobe keeps that frame open, with the tables locked, until the hold
+is cleared and the frame's remaining strobes arrive, or until reset.
+
+Reset clears the hold. ``fire_hold`` is not on a scan chain, and after shift
+mode its value is undefined until the next reset.
 
 Image stream
 ------------
@@ -206,6 +248,10 @@ Where requests meet
      - dropped; the strobe one cycle after it is the earliest accepted one
    * - ``fire`` high in consecutive cycles
      - the first may be accepted, the second is dropped
+   * - ``fire`` high while ``CTRL.fire_hold`` is 1
+     - no strobe: nothing is accepted, dropped or counted, and the firing index stays
+   * - ``fire`` high in the acknowledge cycle of a CTRL write that sets or clears the hold
+     - the written value applies: ignored after a set, a strobe after a clear (section Strobe hold)
    * - GATE or PROBE_OFFSET written after a strobe
      - the firing keeps the values that stood in its strobe cycle
    * - DIR, TRANS or grid written while STATUS shows, in cycle ``t + 2`` of the write, a firing index other than 0, acquiring or computing

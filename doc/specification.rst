@@ -62,8 +62,11 @@ then on is a sample.
 Strobes and acquisition
 -----------------------
 
-A strobe is a cycle in which ``fire`` is high. Cycle numbers in this section
-count from the strobe cycle ``s``.
+A strobe is a cycle in which ``fire`` is high and ``CTRL.fire_hold`` is 0.
+While the hold is 1, ``fire`` is ignored, and nothing below happens for that
+cycle (interface specification, section Strobe hold, gives the cycles around
+the writes that set and clear it). Cycle numbers in this section count from
+the strobe cycle ``s``.
 
 Every strobe advances the firing index (``STATUS.firing``, 0 after reset,
 modulo 16), whether accepted or dropped, and STATUS shows the advanced
