@@ -324,3 +324,128 @@ because transfers start four cycles apart, nor inside the register file,
 where one write has one address. The bench covers the nearest cases, a
 refusal and a clear back to back in both orders; the priority of the
 refusal stands in the RTL and is not exercised.
+
+Release 1.3 review
+------------------
+
+Release 1.3 adds ``CTRL.fire_hold`` (interface specification, section Strobe
+hold), built in metal on release 1.2's spare cells. This review covers the
+changed interface specification and specification, and the RTL of release 1.1
+with the release 1.3 patch. We worked each case cycle by cycle and ran it on
+the top: strobes in every cycle around the writes that set and clear the
+hold, a hold over part of a frame, refused writes next to the setting write,
+resets across the hold, and read-back of CTRL and ID. Release 1.1's bench was
+also run on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R13-1
+     - A pulse on ``fire`` under the hold advances nothing and leaves no
+       count or flag, though the pulser transmitted on it. In a frame with
+       firing 0 accepted at 30 and firing 1 dropped at 100, a hold from 203
+       to 8003 swallowed pulses at 300, 301, 1,500 and 2,500. The pulse at
+       8,003, the pulser's seventh, became firing 2 and computed with
+       element 2, and the frame's other strobes followed four behind. A
+       hold between frames that swallows the next frame's first pulse shifts
+       every firing of that frame. The image is wrong and nothing shows it
+       (DR5 again).
+     - high
+     - proposed: the interface specification and the integration notes
+       state that a pulse under the hold is lost, so the host stops the
+       source before the setting write and restarts it at ``STATUS.firing``
+       after the clear. If the spares allow, a sticky STATUS bit 2, set by
+       ``fire`` under the hold and cleared by writing 1, shows a swallowed
+       pulse.
+     - proposed: ``hold`` with pulses under the hold in mid-frame and
+       between frames, checking the index after the clear (and bit 2).
+   * - R13-2
+     - Release 1.1's bench on release 1.3: ``registers`` failed 6 reads
+       (ID 0x7F4D0003 against 0x7F4D0002, and CTRL 0x4 after a write of
+       0xFFFFFFFC), ``refuse`` its ID read, and the register port's unit
+       bench 2 CTRL reads. The acquisition control's unit bench leaves
+       ``fire_hold`` open, so every strobe was unknown in four-state
+       simulation. It passes with the port tied to 0. The other ten top runs
+       pass.
+     - medium
+     - proposed: release 1.1's runs must pass once the model gives ID
+       0x7F4D0003 and CTRL bit 2. Release 1.3's model, case and bench
+       patches follow the RTL patch, and the unit bench ties ``fire_hold``
+       to 0.
+     - The twelve release 1.1 runs and both unit benches on the release
+       1.3 sources.
+   * - R13-3
+     - Release 1.1 ignored CTRL bits 31:2, so a driver could write ones
+       there. After a CTRL write of 0xFFFFFFFD, 16 pulses left STATUS and
+       DROP_COUNT at 0 and streamed nothing. Only a CTRL read shows the
+       hold.
+     - medium
+     - proposed: the integration notes require CTRL bits 31:3 written as 0
+       and name the check of release 1.1 drivers.
+     - proposed: ``hold``, with a CTRL write of all ones before a frame.
+   * - R13-4
+     - The write that sets the hold also writes ``adc_en`` and ``adc_sync``.
+       A write of 0x4 during firing 0's window (cycles 49 to 2,096) turned
+       EN off from cycle 203, and 1,023 of the frame's 1,024 beats differed
+       from a run without the hold. This breaks the rule that acquisition
+       runs on. A write of 0x5 at the same point changed nothing in any
+       cycle, so the row of Where requests meet on CTRL writes during a
+       window says too much.
+     - medium
+     - proposed: the Strobe hold section requires the current ``adc_en``
+       and ``adc_sync`` 0 in the write (read CTRL, change bit 2, write it
+       back), and the row reads "adc_en changed or adc_sync written with 1".
+     - proposed: ``hold`` sets and clears the hold by read-modify-write
+       inside a window and compares the beats with the model.
+   * - R13-5
+     - The specification's section Scan puts every flop except the reset
+       synchronizer's on a chain, but ``fire_hold`` is on none. After a
+       load its value is arbitrary and a capture cannot set it, so the
+       strobe register captures an unknown whenever ``fire`` is 1. Stuck-at-0
+       faults on the ``fire`` input path can then be possible detects at
+       best.
+     - medium
+     - proposed: stitch the spare flop into one of top chains 8 to 10 in
+       metal, keeping the longest chain at 1,867, or state the exception in
+       the specification and the integration notes (section Scan) with the
+       mask that the test program needs.
+     - Scan shift check with the new lengths, or the stated exception.
+   * - R13-6
+     - The Strobe hold section cites the integration notes' section Strobe
+       hold, which does not exist. The notes give nothing of release 1.3
+       (ID, CTRL bit 2, the host's procedure).
+     - low
+     - proposed: a Release 1.3 section in the integration notes. The host
+       stops the source and sets the hold. It then reads STATUS and writes
+       the tables only at index 0 with bits 8 and 9 low, clears the hold and
+       restarts the source.
+     - None (document).
+   * - R13-7
+     - The plan's frame limit and "only the first firing's gate delay adds
+       to the frame" assume no hold. A hold of H cycles inside a frame adds
+       up to H, and the strobe after the clear pays its gate and alignment
+       again.
+     - low
+     - proposed: the specification states that the frame limit holds for
+       frames without a hold between their first and last strobe.
+     - ``workload`` (FIGURE frame_cycles, no hold).
+
+The hold's edges close as specified. A strobe in ``t + 2`` of the setting
+write is taken and one in ``t + 3`` is not. For the clearing write it is the
+other way round. A STATUS read that starts after the setting write's
+acknowledge sees a strobe of ``t + 2``, and a table write there is refused
+after it and accepted after a held pulse. A frame held part-way ran equal to
+a run without the hold in every cycle (index, STATUS bits 0, 1 and 8 to 10,
+DROP_COUNT and beats), with its table writes refused. Reset clears the hold,
+and a strobe in the first cycle after reset is accepted. CTRL bits 0 to 2 and
+ID read exactly the value of the cycle after the start, because the hold
+changes only in a CTRL write's acknowledge or in reset. On release 1.1's
+final top at the slow corner the ``fire`` input keeps 3.39 ns of setup slack
+and the read data register's bits 0 and 2 over 4.3 ns, enough for the new
+gates at the plan's spare reach.

@@ -10,11 +10,12 @@ parameterised by LANES. ``tests/test_model.py`` checks it against values
 worked by hand (a filter step, a CORDIC result, two weights, the earliest
 strobe, the window spacing, the envelope).
 
-This note describes the bench of release 1.1. Its changes to the RTL, model,
-cases and bench are kept as patches in ``eco/``, which ``make eco-tree``
-applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under
-``build/eco/tree``. The patched generator then writes the case files again
-in that copy, and sign-off runs it through ``signoff/bomet_tfm_eco.toml`` and
+This note describes the bench of release 1.1, and its last sections the
+changes of release 1.3. Release 1.1's changes to the RTL, model, cases and
+bench are kept as patches in ``eco/``, which ``make eco-tree`` applies to a
+copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under
+``build/eco/tree``. The patched generator then writes the case files again in
+that copy, and sign-off runs it through ``signoff/bomet_tfm_eco.toml`` and
 ``designs/bomet_tfm_eco.json``. The folders themselves stay at release 1.0,
 which ``make`` still runs for ``signoff/bomet_tfm.toml`` and
 ``signoff/tfm_part.toml``. Where the two benches differ, the text names the
@@ -376,3 +377,260 @@ it.
 
 The uncovered branch is the zero pass's, as in release 1.0. The whole
 sign-off of release 1.1 gives the figures of record.
+
+Release 1.3: strobe hold
+------------------------
+
+Release 1.3 adds ``CTRL.fire_hold`` (interface specification, section Strobe
+hold). Its RTL change is ``eco/5-rtl.patch``, and three more patches carry the
+model, the cases and the unit benches:
+
+=====================  ==========================================================
+patch                  contents
+=====================  ==========================================================
+``6-model.patch``      CTRL bit 2 and the hold in the model, ID 0x7F4D0003
+``7-cases.patch``      the new run ``hold``, five model self-tests, and the
+                       refuse run's ID check
+``8-bench.patch``      the unit benches of the register file and the
+                       acquisition control
+=====================  ==========================================================
+
+``make metal-tree`` applies all eight patches to a copy in
+``build/metal/tree`` and writes the cases there, and
+``signoff/bomet_tfm_metal.toml`` runs the thirteen runs of
+``designs/bomet_tfm_metal.json`` on it. The top-level bench is unchanged. It
+already drives ``fire`` in any cycle that a case file names, and the hold
+shows at the ports through STATUS, DROP_COUNT, CTRL and the image.
+
+The model keeps CTRL bits 0 and 2, and bit 1 reads 0. A cycle with ``fire``
+high is no strobe when CTRL bit 2 stands at 1 in that cycle, counting a write
+acknowledged in the cycle itself, so the edges of the interface
+specification's table follow from the acknowledge in ``t + 3``. The model
+lists such cycles apart from the strobes. They advance no index, start no
+frame and take no part in a refusal, and reset clears the bit with the other
+registers. The case files give them address 0xFFFE in their ``OP_FIRE``
+commands, which the bench drives like any other.
+
+Release 1.1's twelve runs keep their stimulus. The hold run is the last of
+the generator's builders, whose order gives the seeds, so every run keeps its
+seed, and the case files differ from release 1.1's only in expected read data. These are the ID
+reads of ``registers`` (five) and ``refuse`` (one), and the CTRL read after
+the write of 0xFFFFFFFC in ``registers``, which now returns 0x4.
+
+``tests/test_model.py`` adds five tests to release 1.1's seventeen, worked by
+hand from the specification:
+
+* the setting edge: a strobe in ``t + 2`` is taken and ``fire`` in ``t + 3``
+  is held, and a STATUS read from ``t + 4`` shows the strobe
+* the clearing edge: ``t + 2`` held, ``t + 3`` taken as firing 0 with its
+  window in the next pair 0
+* a held frame: firing 1 held at its earliest cycle (5,393 for a first strobe
+  in 16 at five lanes), STATUS and DROP_COUNT unchanged, a table write
+  refused, and firing 1 taken after the clear in the same frame
+* read-back of CTRL and ID, and a reset that clears the hold
+* a held ``fire`` in every cycle of a table write, which is accepted
+
+Hold run
+--------
+
+The hold run places ``fire`` against each CTRL write that sets or clears the
+hold, at five lanes. Around the writes it reads STATUS, DROP_COUNT or CTRL,
+so that each strobe taken or held shows at the port, and the generator stops
+if a planned outcome differs from the model's. The case file covers 91,604
+cycles with 85 strobes (18 accepted, 67 dropped), 202 cycles of ``fire``
+under the hold and two resets after the power-on reset. Frames A to D and F
+are streamed and compared beat for beat. Frame E is cut by reset while it is
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - case
+     - ``fire`` high in
+     - outcome
+   * - setting write, one case per offset, in firing 0's window (frame A)
+     - one of ``t - 3`` to ``t + 6``
+     - a dropped strobe up to ``t + 2``, held from ``t + 3``
+   * - clearing write, one case per offset (frame A)
+     - one of ``t - 3`` to ``t + 6``
+     - held up to ``t + 2``, a dropped strobe from ``t + 3``
+   * - setting write at the first strobe of frame A
+     - ``t + 2`` and ``t + 3``
+     - firing 0 accepted, ``t + 3`` held, a table write from ``t + 4``
+       refused by the index
+   * - clearing write at firing 11's earliest accepted cycle (frame A)
+     - ``t + 2`` and ``t + 3``
+     - ``t + 2`` held, firing 11 accepted in ``t + 3``
+   * - setting and clearing writes with ``fire`` in every cycle (frame F)
+     - ``t - 2`` to ``t + 6``
+     - five and four dropped strobes
+   * - a second write of the value already held, setting and clearing
+     - ``t - 1`` to ``t + 4``, and ``t``, ``t + 2``, ``t + 3``
+     - all held, and three strobes
+   * - CTRL written 0xFFFFFFFD before the first frame
+     - ``t + 3`` and 16 more cycles
+     - nothing taken, STATUS and DROP_COUNT 0, CTRL 0x5, a DIR write from
+       ``t + 4`` accepted
+   * - hold over part of frame B at index 7, set and cleared by
+       read-modify-write of CTRL in firing 6's window
+     - 64 cycles in a row, firing 7's earliest cycle and the cycles on
+       either side, and eight more
+     - firing 6 computed, index 7 and DROP_COUNT 5 throughout, a DIR write
+       refused, firing 7 accepted in ``t + 3`` of the clearing write
+   * - hold at index 15 (frame B)
+     - firing 15's earliest cycle
+     - no readout-only pass, STATUS shows index 15 and no activity, firing 15
+       accepted after the clear
+   * - hold from the cycle after frame C's firing 15, tables reloaded after
+       its compute
+     - every 400 cycles, and every cycle of the first 48 cycles of table
+       writes
+     - compute and readout run on, grid, DIR, TRANS and GAIN accepted, and
+       frame D, started in ``t + 3`` of the clearing write, uses the new
+       values
+   * - reset with the hold set (frame E, index 4)
+     - before the reset, and in the first cycle after it
+     - CTRL reads 0x1 after reset, and the strobe there is firing 0 of frame
+       F
+   * - setting write cut by reset in its ``t + 2``
+     - the first cycle after reset
+     - CTRL reads 0x1, and the strobe is accepted
+   * - CTRL written 0x0, 0x4, 0x6, 0x7, 0xFFFFFFFF, 0xFFFFFFFB, 0x2, 0x3, 0x5
+       and 0x1 after the last readout
+     - the acknowledge of each write that sets the hold
+     - read back with bits 0 and 2 as written and bit 1 0, nothing taken
+
+Each offset case reads STATUS from ``t + 4``, which shows the index of a
+strobe up to ``t + 3``, then DROP_COUNT from ``t + 10``, clears STATUS bit 0
+and reads STATUS again, so that every offset's outcome shows on its own. A
+setting case also sends ``fire`` under the hold between the cases. ID is read
+as 0x7F4D0003 at the start and at the end of the run.
+
+The run needs no exact compute end. It was also generated at every LANES from
+1 to 8 (71,947 to 301,323 cycles) and passed on the RTL built at each value.
+The generator writes it ahead of the refuse run, so that it is written at any
+LANES.
+
+The design review (section Release 1.3 review) asks the hold run for three
+cases, which are in it. Pulses under the hold in mid-frame and between frames
+are checked through the index after the clear (R13-1), a CTRL write of
+0xFFFFFFFD before the first frame holds every pulse (R13-3), and the hold is
+set and cleared by read-modify-write inside a window with the beats compared
+(R13-4).
+
+Unit benches of release 1.3
+---------------------------
+
+The register port's bench connects ``fire_hold`` and models CTRL bit 2. It
+checks ``fire_hold`` in every cycle of eight CTRL writes (the old value up to
+``t + 2`` and the new one in the acknowledge), writes of the value already
+held among them, and after each of its transfers. An eighth of its 3,000
+random transfers now go to CTRL while the status inputs are drawn at random,
+so that CTRL writes are seen never to be refused. ID is compared with 0x7F4D0003
+rather than the package's constant, and the hold is set before each of the
+four resets and checked low in reset.
+
+The acquisition control's bench drives ``fire_hold``, and its model masks
+``fire`` in the same cycle. The directed part sends 32 strobes under the hold
+in a window and one after the release, none of which changes the index, the
+dropped bit or the count. It then lowers the hold in the cycle after a masked
+strobe, so that the next cycle's strobe is accepted with the held index and
+computed with that element in the same frame. Six strobes in a row with the
+hold rising at the fourth give three drops. The random part runs for 12
+firing periods, toggles the hold about every 64 cycles with ``fire`` high in
+one cycle of 30, and compares every output in every cycle (996 strobes masked
+and 5 accepted at five lanes).
+
+Both benches pass at every LANES from 1 to 8 in the simulator and at five
+lanes in Verilator. Their ``.f`` files are unchanged.
+
+Bad inputs of release 1.3
+-------------------------
+
+Each new check was seen to fail on a bad input. No make target repeats these
+runs, and none of the edited files is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - result
+   * - release 1.1's RTL (patch 1 only) with release 1.3's bench and cases
+     - hold 16,482 errors, the first the ID; registers 6 and refuse 1; the
+       other ten runs pass
+   * - release 1.3's RTL with the hold reaching the acquisition control one
+       cycle late (a register added in the top's wiring)
+     - hold 3,154 errors, the first a STATUS read showing a strobe in
+       ``t + 3`` of the setting write
+   * - model with the hold's edge one cycle early, and one cycle late
+     - 2 and 3 of the five new model tests fail, and the generator stops at
+       the run's first edge ("fire at 702 held, planned a strobe"); the
+       offset cases alone, written with the plan's checks off, fail on
+       release 1.3's RTL with 4 errors each
+   * - acquisition control with ``fire_hold`` tied low
+     - "firing 3, expected 2" at the first masked strobe, then the bench's
+       time-out
+   * - acquisition control with ``fire_hold`` one cycle late
+     - "firing 2, expected 3" where the hold falls, then the time-out
+   * - register file with ``fire_hold`` one cycle late
+     - 103 of 43,911 checks fail
+   * - register file whose ``fire_hold`` keeps its value in reset
+     - 20 checks fail ("fire_hold cleared in reset")
+   * - package with release 1.1's ID
+     - 1 check fails
+   * - release 1.1's units
+     - neither unit bench builds, because the port ``fire_hold`` is missing
+
+Runs of release 1.3
+-------------------
+
+These runs were made on a copy with patches 1 to 8 applied, and the sign-off
+runs on ``build/metal/tree`` after ``make metal-tree``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - ``make metal-tree``
+     - case files of all 13 runs, the hold run's covering 91,604 cycles
+   * - ``signoff run signoff/bomet_tfm_metal.toml --only lock,design,bench``
+     - FAIL on design, "bench/runs: 13 runs (at most 12)"; lock PASS; bench
+       PASS, 13 of 13 runs in Verilator, ``bench_frame_cycles`` 86,138
+   * - ``signoff run signoff/bomet_tfm_metal.toml --only mutants``
+     - PASS, 90% of all (27 of 30) and 80% of control (16 of 20), in 691 s.
+       The seven survivors are release 1.1's, at the same places, and no
+       mutant was drawn in the hold's logic, for which the bad inputs above
+       stand in
+   * - ``python3 -m pytest -q tests/test_model.py`` in the copy
+     - 22 passed
+   * - every run of the top's bench in the simulator
+     - 13 of 13 pass (hold 91,624 cycles, 5,120 beats)
+   * - hold run at LANES 1 to 8 in the simulator
+     - 8 of 8 pass
+   * - register port and acquisition control benches, LANES 1 to 8
+     - pass on release 1.3's units
+   * - ``tests/lanes_sweep.py`` in the copy
+     - 8 passed, 0 failed, with the figures of the LANES sweep above
+
+Sign-off allows a bench twelve runs at most, and the design description lists
+thirteen, so the design check fails although every run passes. The runs have
+to be brought to twelve in ``designs/bomet_tfm_metal.json`` before release
+1.3 can sign off. Coverage, gate-level runs and the checks of the layout were
+not run.
+
+These parts of release 1.3 are not checked by any run:
+
+* ``adc_en`` or ``adc_sync`` changed by the write that sets or clears the hold
+  during a window (R13-4). The model has no ADC enable or SYNC, so the run
+  keeps CTRL bits 0 and 1 at 1 and 0 until the last readout has ended.
+* The transmitter's sequence after held pulses (R13-1). A held pulse leaves
+  nothing at the ports, and the run checks only that the index stays and
+  goes on after the clear.
+* ``fire_hold`` after shift mode, which the interface specification leaves
+  undefined until reset (R13-5).
+* A readout held by ``img_ready`` while the hold is set, and the frame limit
+  of a frame with a hold in it (R13-7). No frame of the hold run is measured.
