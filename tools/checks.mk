@@ -35,6 +35,9 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty $(STD_LIBS_typ) --simulat
 # Release 1.2 adds spares only, so its chains must be release 1.1's.
 SCAN_LENGTHS_tfm_part_1.2 := 948,949
 SCAN_LENGTHS_bomet_tfm_1.2 := 948,949,948,949,948,949,948,949,1865,1865,1865,1867
+# Release 1.3's hold register is on no chain, so its chains must be release 1.2's.
+SCAN_LENGTHS_tfm_part_1.3 := $(SCAN_LENGTHS_tfm_part_1.2)
+SCAN_LENGTHS_bomet_tfm_1.3 := $(SCAN_LENGTHS_bomet_tfm_1.2)
 
 check-scan: export-tfm_part export-bomet_tfm
 	mkdir -p $(CHECKS)
@@ -63,6 +66,8 @@ XCHECK_CASES_1.1 = cases=$(ECO_TREE)/tests/cases
 XCHECK_TREE_1.1 = $(ECO_TREE_STAMP)
 XCHECK_CASES_1.2 = $(XCHECK_CASES_1.1)
 XCHECK_TREE_1.2 = $(XCHECK_TREE_1.1)
+XCHECK_CASES_1.3 = cases=$(METAL_TREE)/tests/cases
+XCHECK_TREE_1.3 = $(METAL_TREE_STAMP)
 
 check-xcheck: $(XCHECK_TREE_$(RELEASE))
 	mkdir -p $(CHECKS)
