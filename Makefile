@@ -68,16 +68,19 @@ LEVELS := tfm_part bomet_tfm
 # RELEASES
 # The project checks and the hand-off read the newest release's levels unless
 # RELEASE names an earlier one: 1.0 the routed levels, 1.1 the ECO on the
-# release 1.0 top, 1.2 both with spare cells added.
-RELEASE ?= 1.2
+# release 1.0 top, 1.2 both with spare cells added, 1.3 the metal-only
+# change on the release 1.2 top.
+RELEASE ?= 1.3
 TOP_LEVEL_1.0 := bomet_tfm
 TOP_LEVEL_1.1 := bomet_tfm_eco
 TOP_LEVEL_1.2 := bomet_tfm_spare
+TOP_LEVEL_1.3 := bomet_tfm_metal
 PART_LEVEL_1.0 := tfm_part
 PART_LEVEL_1.1 := tfm_part
 PART_LEVEL_1.2 := tfm_part_spare
+PART_LEVEL_1.3 := tfm_part_spare
 TOP_LEVEL := $(TOP_LEVEL_$(RELEASE))
-$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE)))
+$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE)))
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 PART_LEVEL := $(PART_LEVEL_$(RELEASE))
 PART_DIR := $(BUILD)/$(PART_LEVEL)
@@ -85,9 +88,11 @@ PART_ABSTRACT := $(PART_DIR)/abstract
 CHECKS_1.0 := $(BUILD)/checks
 CHECKS_1.1 := $(BUILD)/checks_1.1
 CHECKS_1.2 := $(BUILD)/checks_1.2
+CHECKS_1.3 := $(BUILD)/checks_1.3
 DESIGN_JSON_1.0 := design.json
 DESIGN_JSON_1.1 := designs/bomet_tfm_eco.json
 DESIGN_JSON_1.2 := designs/bomet_tfm_eco.json
+DESIGN_JSON_1.3 := designs/bomet_tfm_metal.json
 # The release's top-level views and libraries, set once each level is defined.
 TOP_MACRO_LEFS = $($(TOP_LEVEL)_MACRO_LEFS)
 TOP_LIBS_slow = $($(TOP_LEVEL)_LIBS_slow)
@@ -489,13 +494,77 @@ test-spare-check:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/spare_bad \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 
+# RELEASE 1.3 METAL-ONLY STAGE
+# The plan's edits on release 1.2's top final database: no cell moves, and
+# only the planned nets and the used groups' tie nets are wired again, on
+# Metal1 to Metal3. The stage writes release 1.3's top and its spare map.
+METAL_FLOW := $(sort $(wildcard flow/bomet_tfm_metal/*)) flow/bomet_tfm/settings.tcl
+KEY_bomet_tfm_metal_finish := $(call content_hash,metal $(KEY_bomet_tfm_spare_finish),$(FLOW_COMMON) $(METAL_FLOW) $(bomet_tfm_SDC))
+bomet_tfm_metal_SDC := $(bomet_tfm_SDC)
+bomet_tfm_metal_MACRO_LEFS := $(bomet_tfm_spare_MACRO_LEFS)
+$(foreach corner,$(CORNERS),$(eval bomet_tfm_metal_LIBS_$(corner) := $(bomet_tfm_spare_LIBS_$(corner))))
+bomet_tfm_metal_GDS := $(bomet_tfm_spare_GDS)
+bomet_tfm_metal_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
+bomet_tfm_metal_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
+.PHONY: metal finish-bomet_tfm_metal check-flow-bomet_tfm_metal check-spare-bomet_tfm_metal picture-bomet_tfm_metal
+metal: finish-bomet_tfm_metal
+finish-bomet_tfm_metal: $(call stamp,bomet_tfm_metal,finish)
+
+define metal_finish_rule
+$(call stamp,bomet_tfm_metal,finish): $(call stamp,bomet_tfm_spare,finish)
+	rm -f $(METAL_DIR)/stamps/finish-*
+	mkdir -p $(METAL_DIR)/stamps $(METAL_DIR)/logs
+	start=$$$$(date +%s); \
+	LEVEL=bomet_tfm_metal RESULTS=$(METAL_DIR) SDC=$(bomet_tfm_SDC) MACRO_LEFS="$(bomet_tfm_metal_MACRO_LEFS)" \
+	  CORNERS="slow fast" LIBS_slow="$(bomet_tfm_metal_LIBS_slow)" LIBS_fast="$(bomet_tfm_metal_LIBS_fast)" \
+	  CLOCK_TREE_BUILT=1 PNR_HOOKS=$(PNR_HOOKS) IN_DB=$(BUILD)/bomet_tfm_spare/6_final.odb \
+	  PLAN=flow/bomet_tfm_metal/plan.tcl SPARE_MAP=$(BUILD)/bomet_tfm_spare/spare_map.tsv \
+	  $(PNR) -log $(METAL_DIR)/logs/metal.log flow/bomet_tfm_metal/metal.tcl > /dev/null; \
+	echo "bomet_tfm_metal metal $$$$(( $$$$(date +%s) - start )) s" | tee -a $(METAL_DIR)/logs/runtimes.txt
+	$(call merge_gds,bomet_tfm_metal)
+	touch $$@
+endef
+$(eval $(metal_finish_rule))
+
+check-flow-bomet_tfm_metal: finish-bomet_tfm_metal
+	$(PYTHON) scripts/check_flow.py --level bomet_tfm_metal --results $(METAL_DIR) --stage 6_final --pending signoff/pending
+
+# The floorplan's rules and the spare plan, with the used spares counted as used.
+check-spare-bomet_tfm_metal: finish-bomet_tfm_metal
+	$(PYTHON) scripts/check_floorplan.py --level bomet_tfm --def $(METAL_DIR)/6_final.def \
+	  --spare flow/spare/settings.tcl --used $(METAL_DIR)/spare_map.tsv \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bomet_tfm_metal_MACRO_LEFS)) \
+	  | tee $(METAL_DIR)/spare_check.txt
+
+# The top with the used spares and the new wires marked.
+picture-bomet_tfm_metal: finish-bomet_tfm_metal
+	mkdir -p runs
+	$(PYTHON) scripts/spare_picture.py --def $(METAL_DIR)/6_final.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(bomet_tfm_metal_MACRO_LEFS)) --spare-map $(METAL_DIR)/spare_map.tsv --pixel 0.5 --mark 4 \
+	  --changes $(METAL_DIR)/metal_changes.txt --wires $(METAL_DIR)/metal_wires.tsv --margin 30 \
+	  --out runs/bomet_tfm_metal_change.png
+
+ABSTRACT_FROM_bomet_tfm_metal := finish
+KEY_bomet_tfm_metal_abstract := $(call content_hash,$(KEY_bomet_tfm_metal_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $(bomet_tfm_SDC))
+$(eval $(call abstract_rule,bomet_tfm_metal))
+
+# The stage held to the flow's gate and the spare plan, and proved against the patched RTL.
+.PHONY: metal-ci test-spare-used-check
+metal-ci: check-flow-bomet_tfm_metal check-spare-bomet_tfm_metal test-spare-used-check .WAIT equiv-metal
+
+# The used-spare rules must fail on a small layout with a used spare missing, one undriven and one on a chain.
+test-spare-used-check:
+	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/spare_used_bad \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+
 # HAND-OFF
 # The views that chip integration takes, named by full corner, from the final
 # databases of both levels. Every corner's Liberty and SPEF come from the
 # abstract sessions, so they match the netlist and each other.
 HANDOFF_1.0 := $(BUILD)/handoff_1.0
 HANDOFF_1.1 := $(BUILD)/handoff_1.1
-HANDOFF_1.2 := $(BUILD)/handoff
+HANDOFF_1.2 := $(BUILD)/handoff_1.2
+HANDOFF_1.3 := $(BUILD)/handoff
 HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_CHECKS := $(CHECKS_$(RELEASE))/handoff
 HANDOFF_MODES := func shift
@@ -588,7 +657,7 @@ handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef
 	$(foreach corner,$(CORNERS),cp $(TOP_ABSTRACT)/$(TOP_LEVEL)_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
 	  cp $(TOP_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).spef && \
 	  cp $(PART_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
-	$(if $(filter 1.2,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
+	$(if $(filter 1.2 1.3,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
 	  cp $(TOP_DIR)/spare_map.tsv $(HANDOFF)/bomet_tfm_spare_map.tsv)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
 	mkdir -p $(HANDOFF)/rxadc16_estimates
@@ -634,6 +703,7 @@ clean-flow:
 # PROOFS AND PROJECT CHECKS
 include tools/equiv.mk
 include tools/spare.mk
+include tools/metal.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -654,6 +724,12 @@ function-bomet_tfm_eco: eco-tree
 	signoff run signoff/bomet_tfm_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/function_bomet_tfm_eco
 
+# Release 1.3's configuration: the lock and the design description; its
+# bench runs in bench-metal and in the release's sign-off.
+.PHONY: function-metal
+function-metal: metal-tree
+	signoff run signoff/bomet_tfm_metal.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_metal
+
 # Release 1.2's configurations: the lock and the design description alone,
 # since their RTL and bench are those that the two runs above check.
 .PHONY: function-spare
@@ -661,7 +737,7 @@ function-spare: eco-tree
 	signoff run signoff/tfm_part_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_spare
 	signoff run signoff/bomet_tfm_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_spare
 
-.PHONY: model-test model-test-eco
+.PHONY: model-test model-test-eco model-test-metal
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -670,12 +746,17 @@ model-test:
 model-test-eco: eco-tree
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_TREE)/tests/test_model.py
 
+# Release 1.3's model, in its patched copy.
+model-test-metal: metal-tree
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(METAL_TREE)/tests/test_model.py
+
 # CONTINUOUS INTEGRATION
 # The test command. The flow runs at full size through detailed routing and
 # the final netlist at every level, which the proofs then compare with the RTL.
 .PHONY: ci signoff
-ci: model-test model-test-eco function-tfm_part function-bomet_tfm function-bomet_tfm_eco function-spare ci-flow finish-tfm_part \
-  finish-bomet_tfm early equiv-tfm_part equiv-bomet_tfm eco-ci spare-ci project-check-tests test-release-defs
+ci: model-test model-test-eco model-test-metal function-tfm_part function-bomet_tfm function-bomet_tfm_eco function-spare \
+  function-metal bench-metal ci-flow finish-tfm_part finish-bomet_tfm early equiv-tfm_part equiv-bomet_tfm eco-ci spare-ci \
+  metal-ci project-check-tests test-release-defs
 
 # Release 1.1's ECO on the release 1.0 top that CI has just routed, held to
 # the flow's gate and proved against the patched RTL.
@@ -684,25 +765,30 @@ eco-ci: check-flow-bomet_tfm_eco .WAIT equiv-eco
 
 # SIGN-OFF
 # Every level of every release from its committed files to GDS, the whole
-# sign-off of the newest release's levels (release 1.2's partition and top)
-# one at a time, the project's checks on its top, the spare plan on both of
-# its levels, and the final DEFs of releases 1.0 and 1.1 against their release
-# records. With -j 3 the layout checks run beside the sign-offs; the analog
-# supplies' check follows the top's sign-off. signoff-1.0 and signoff-1.1 sign
-# off an earlier release in the same way.
+# sign-off of the newest release's levels (release 1.2's partition and
+# release 1.3's top) one at a time, the project's checks on its top, the
+# spare plan on both of its levels, and the final DEFs of releases 1.0, 1.1
+# and 1.2 against their release records. With -j 3 the layout checks run
+# beside the sign-offs; the analog supplies' check follows the top's
+# sign-off. signoff-1.0, signoff-1.1 and signoff-1.2 sign off an earlier
+# release in the same way.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco signoff-run-tfm_part_spare \
-  signoff-run-bomet_tfm_spare
-RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 analog-em-1.0 analog-em-1.1 analog-em-1.2
-.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 check-release-defs test-release-defs
-signoff: signoff-run-tfm_part_spare signoff-run-bomet_tfm_spare project-checks-1.2 analog-em-1.2 \
-  check-spare-tfm_part_spare check-spare-bomet_tfm_spare check-release-defs
+  signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal
+RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 analog-em-1.0 \
+  analog-em-1.1 analog-em-1.2 analog-em-1.3
+.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 check-release-defs test-release-defs
+signoff: signoff-run-tfm_part_spare signoff-run-bomet_tfm_metal project-checks-1.3 analog-em-1.3 \
+  check-spare-tfm_part_spare check-spare-bomet_tfm_metal check-release-defs
 
 signoff-1.0: signoff-run-tfm_part signoff-run-bomet_tfm project-checks-1.0 analog-em-1.0
 
 signoff-1.1: signoff-run-tfm_part signoff-run-bomet_tfm_eco project-checks-1.1 analog-em-1.1
+
+signoff-1.2: signoff-run-tfm_part_spare signoff-run-bomet_tfm_spare project-checks-1.2 analog-em-1.2 \
+  check-spare-tfm_part_spare check-spare-bomet_tfm_spare
 
 signoff-run-tfm_part: finish-tfm_part
 	signoff run signoff/tfm_part.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -721,6 +807,9 @@ signoff-run-tfm_part_spare: finish-tfm_part_spare
 signoff-run-bomet_tfm_spare: finish-bomet_tfm_spare eco-tree signoff-run-tfm_part_spare
 	signoff run signoff/bomet_tfm_spare.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+signoff-run-bomet_tfm_metal: finish-bomet_tfm_metal $(METAL_SYNTH_STAMP) metal-tree signoff-run-tfm_part_spare
+	signoff run signoff/bomet_tfm_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # Each release's checks start once its layouts and views are built.
 project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-bomet_tfm
 	$(MAKE) project-checks-layout RELEASE=1.0
@@ -731,6 +820,9 @@ project-checks-1.1: finish-tfm_part abstract-tfm_part finish-bomet_tfm_eco abstr
 project-checks-1.2: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_tfm_spare abstract-bomet_tfm_spare eco-tree
 	$(MAKE) project-checks-layout RELEASE=1.2
 
+project-checks-1.3: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_tfm_metal abstract-bomet_tfm_metal metal-tree
+	$(MAKE) project-checks-layout RELEASE=1.3
+
 analog-em-1.0: signoff-run-bomet_tfm
 	$(MAKE) check-analog-em RELEASE=1.0
 
@@ -740,15 +832,18 @@ analog-em-1.1: signoff-run-bomet_tfm_eco
 analog-em-1.2: signoff-run-bomet_tfm_spare
 	$(MAKE) check-analog-em RELEASE=1.2
 
+analog-em-1.3: signoff-run-bomet_tfm_metal
+	$(MAKE) check-analog-em RELEASE=1.3
+
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 and 1.1, rebuilt from the committed files,
-# must be the released ones: runs/release_defs.sha256 holds the SHA-256 that
-# their release records give.
-check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco
+# The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt from the committed
+# files, must be the released ones: runs/release_defs.sha256 holds the
+# SHA-256 that their release records give.
+check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco finish-tfm_part_spare finish-bomet_tfm_spare
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256
 
 test-release-defs:
 	rm -rf $(BUILD)/checks_release_bad
-	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
+	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco tfm_part_spare bomet_tfm_spare,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
 	  echo altered > $(BUILD)/checks_release_bad/$(level)/6_final.def &&) true
 	! (cd $(BUILD)/checks_release_bad && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256)

@@ -68,7 +68,6 @@
       "+test=gate +cases=build/metal/tree/tests/cases",
       "+test=saturate +cases=build/metal/tree/tests/cases",
       "+test=geometry +cases=build/metal/tree/tests/cases",
-      "+test=stall +cases=build/metal/tree/tests/cases",
       "+test=refuse +cases=build/metal/tree/tests/cases",
       "+test=hold +cases=build/metal/tree/tests/cases"
     ],

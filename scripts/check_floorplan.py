@@ -276,7 +276,7 @@ class Report:
 
 
 # CHECKS
-def check_level(level, design, macros, settings, report, spare=None):
+def check_level(level, design, macros, settings, report, spare=None, used=frozenset()):
     die = design["die"]
     rows = [Box(x, y, x + count * step, y + 3.78) for x, y, count, step in design["rows"]]
     core = Box(min(r.x0 for r in rows), min(r.y0 for r in rows), max(r.x1 for r in rows), max(r.y1 for r in rows))
@@ -339,7 +339,7 @@ def check_level(level, design, macros, settings, report, spare=None):
     spares = {name for name in design["components"] if spare and name.startswith(spare["prefix"])}
     check_scan(level, design, macros, report, leave_out=spares)
     if spare:
-        check_spare(level, design, macros, spare, blocks, cells, free, report)
+        check_spare(level, design, macros, spare, blocks, cells, free, report, used)
 
 
 def check_partition(design, macros, blocks, core, settings, report):
@@ -585,7 +585,7 @@ def listed(found, text="not"):
     return f" ({len(found)} {text}, such as {found[0]})" if found else ""
 
 
-def check_spare(level, design, macros, spare, blocks, cells, free, report):
+def check_spare(level, design, macros, spare, blocks, cells, free, report, used=frozenset()):
     components = design["components"]
     prefix = spare["prefix"]
 
@@ -759,7 +759,7 @@ def check_spare(level, design, macros, spare, blocks, cells, free, report):
     opened, untied, foreign, mixed, levels, outputs = [], [], [], [], [], []
     for name, (group, role) in sorted(role_of.items()):
         master = components[name]["master"]
-        if role.startswith("tie_"):
+        if role.startswith("tie_") or name in used:
             continue
         for pin in pins(master, "INPUT"):
             net = net_of.get((name, pin))
@@ -792,14 +792,15 @@ def check_spare(level, design, macros, spare, blocks, cells, free, report):
         for tie, _, pin, loads in spare["ties"]:
             for driver in by_role.get(f"tie_{tie}", []):
                 net = net_of.get((driver, pin))
-                want = {(cell, load_pin) for role, load_pin in loads for cell in by_role.get(role, [])}
-                have = {(c, p) for c, p in design["nets"].get(net, []) if (c, p) != (driver, pin)}
-                if not net or have != want:
+                want = {(cell, load_pin) for role, load_pin in loads for cell in by_role.get(role, []) if cell not in used}
+                have = {(c, p) for c, p in design["nets"].get(net, []) if (c, p) != (driver, pin) and c not in used}
+                if (not net and want) or have != want:
                     listing.append(f"{net or driver + '/' + pin}")
     fanout = {net: len(design["nets"][net]) - 1 for net in tie_of}
     heavy = sorted(net for net, loads in fanout.items() if loads > FANOUT_MAX)
 
-    inputs = sum(len(pins(components[n]["master"], "INPUT")) for n, (_, r) in role_of.items() if not r.startswith("tie_"))
+    inputs = sum(len(pins(components[n]["master"], "INPUT")) for n, (_, r) in role_of.items()
+                 if not r.startswith("tie_") and n not in used)
     report.figure("tie nets", f"{len(tie_of)}, {inputs} spare inputs")
     report.check(not opened, "every spare input on a net" + listed(opened, "open"))
     report.check(not untied, "every spare input driven by a tie cell alone" + listed(untied))
@@ -815,14 +816,53 @@ def check_spare(level, design, macros, spare, blocks, cells, free, report):
     flops = [n for n, c in components.items() if FLOP.match(c["master"]) and n not in spares]
     clocks = clock_nets(design, macros, flops)
     report.figure("clock nets traced from the registers", len(clocks))
-    clocked = sorted(f"{c}/{p} on {net}" for net in clocks for c, p in design["nets"].get(net, []) if c in spares)
+    clocked = sorted(f"{c}/{p} on {net}" for net in clocks for c, p in design["nets"].get(net, [])
+                     if c in spares and c not in used)
     report.check(bool(clocks) and not clocked, "no spare pin on a clock net" + listed(clocked, "on one"))
     unclocked = [name for name, (group, role) in sorted(role_of.items()) if FLOP.match(components[name]["master"])
-                 and tie_of.get(net_of.get((name, "CLK")), (None,))[0] != group]
+                 and name not in used and tie_of.get(net_of.get((name, "CLK")), (None,))[0] != group]
     report.check(not unclocked, "every spare flop's CLK on its group's tie net" + listed(unclocked))
     scan_nets = {net_of.get((n, pin)) for n in flops for pin in ("CLK", "SCD", "SCE")} - {None}
-    shared = sorted(f"{c}/{p}" for net in scan_nets for c, p in design["nets"].get(net, []) if c in spares)
+    shared = sorted(f"{c}/{p}" for net in scan_nets for c, p in design["nets"].get(net, []) if c in spares and c not in used)
     report.check(not shared, "no base register's CLK, SCD or SCE net holds a spare pin" + listed(shared, "found"))
+    if used:
+        check_used_spares(design, spares, role_of, used, pins, net_of, direction, tie_of, clocks, cells, report)
+
+
+# USED SPARES
+# A metal-only change wires some spares into the logic: each must stand in the
+# layout, every input driven once, and a used flop must be clocked from the
+# tree and keep its scan enable tied low. The reach of the spares still free
+# is given for each role.
+def check_used_spares(design, spares, role_of, used, pins, net_of, direction, tie_of, clocks, cells, report):
+    components = design["components"]
+    unknown = sorted(n for n in used if n not in spares)
+    report.check(not unknown, f"{len(used)} used spares of the map stand in the layout" + listed(unknown, "missing"))
+    report.figure("spares used and free", f"{len(used)} used, {len(spares) - len(used)} free")
+    undriven = []
+    for name in sorted(n for n in used if n in spares):
+        for pin in pins(components[name]["master"], "INPUT"):
+            net = net_of.get((name, pin))
+            drivers = [f"{c}/{p}" for c, p in design["nets"].get(net, []) if direction(c, p) != "INPUT"] if net else []
+            if len(drivers) != 1:
+                undriven.append(f"{name}/{pin}")
+    report.check(not undriven, "every input of a used spare driven once" + listed(undriven, "not"))
+    flops = sorted(n for n in used if n in spares and FLOP.match(components[n]["master"]))
+    unclocked = [n for n in flops if net_of.get((n, "CLK")) not in clocks]
+    on_chain = [n for n in flops if tie_of.get(net_of.get((n, "SCE")), (None, None))[1] != "low"]
+    report.check(not unclocked, f"{len(flops)} used spare flops clocked from the tree" + listed(unclocked, "not"))
+    report.check(not on_chain, "used spare flops keep SCE tied low, off the chains" + listed(on_chain, "not"))
+
+    # reach of the free spares of each role
+    free = defaultdict(list)
+    for name, (group, role) in role_of.items():
+        if name not in used and not role.startswith("tie_"):
+            free[role].append(cells[name][1].centre)
+    points = [box.centre for name, (component, box) in cells.items()
+              if name not in spares and not FILL.match(component["master"])]
+    for role in sorted(free):
+        worst = max(min(manhattan(point, target) for target in free[role]) for point in points) if points else 0.0
+        report.figure(f"reach of the free spare {role} cells, worst cell", f"{worst:.1f} um, {len(free[role])} free")
 
 
 def clock_nets(design, macros, flops):
@@ -863,6 +903,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", help="folder that holds common/ and LEVEL/ settings, default flow")
     parser.add_argument("--spare", metavar="SETTINGS", help="also holds the layout to this spare plan")
+    parser.add_argument("--used", metavar="SPARE_MAP", help="spare map whose state column marks the spares in use")
     parser.add_argument("--self-test", metavar="CASE", help="a case folder whose check must fail as its expected.txt says")
     args = parser.parse_args()
 
@@ -873,7 +914,8 @@ def main():
     design = read_def(args.def_file)
     settings = read_settings(Path(args.settings or "flow"), args.level)
     spare = spare_settings(args.spare, args.level, report) if args.spare else None
-    check_level(args.level, design, macros, settings, report, spare)
+    used = read_used(Path(args.used), report) if args.used else frozenset()
+    check_level(args.level, design, macros, settings, report, spare, used)
     print(f"{len(report.failures)} failed" if report.failures else "floorplan check passed")
     return 1 if report.failures else 0
 
@@ -884,6 +926,25 @@ def spare_settings(path, level, report):
     except (tkinter.TclError, ValueError, re.error) as error:
         report.check(False, f"spare settings {path} unread: {error}")
         return None
+
+
+def read_used(path, report):
+    used, columns = set(), None
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if line.startswith("# name"):
+            columns = [field.strip("# ") for field in fields]
+            continue
+        if not line.strip() or line.startswith("#"):
+            continue
+        if not columns or "state" not in columns or len(fields) != len(columns) or \
+                fields[columns.index("state")] not in ("used", "free"):
+            report.check(False, f"spare map {path} line unread: {line}")
+            continue
+        if fields[columns.index("state")] == "used":
+            used.add(fields[columns.index("name")])
+    report.check(bool(used), f"spare map {path} marks spares in use")
+    return frozenset(used)
 
 
 # SELF TEST
@@ -897,7 +958,8 @@ def self_test(case, lefs, spare_path=None):
         design = read_def(case / "case.def")
         path = spare_path or (case / "flow" / "spare" / "settings.tcl")
         spare = spare_settings(path, level, report) if spare_path or path.exists() else None
-        check_level(level, design, macros, read_settings(case / "flow", level), report, spare)
+        used = read_used(case / "used.tsv", report) if (case / "used.tsv").exists() else frozenset()
+        check_level(level, design, macros, read_settings(case / "flow", level), report, spare, used)
         return 1 if report.failures else 0
 
     return expect_failure.run(check, expect_failure.case_texts(case), str(case))

@@ -15,6 +15,8 @@ FILL_CELL = (240, 240, 240)
 MACRO_CELL = (150, 170, 200)
 GROUP = (210, 30, 30)
 REACH = (250, 200, 200)
+USED = (30, 60, 210)
+WIRE = (240, 130, 0)
 
 
 def main():
@@ -25,13 +27,16 @@ def main():
     parser.add_argument("--pixel", type=float, default=2.0, help="um per pixel")
     parser.add_argument("--mark", type=float, default=12.0, help="um round each group's cells")
     parser.add_argument("--reach", type=float, default=0.0, help="outline of each group's reach, um, 0 for none")
+    parser.add_argument("--changes", help="the metal-only stage's list of used spares; they are drawn in blue")
+    parser.add_argument("--wires", help="the metal-only stage's new wire shapes, drawn in orange")
+    parser.add_argument("--margin", type=float, help="crop to the changes and this many um round them")
     parser.add_argument("--out", required=True, help="PNG")
     args = parser.parse_args()
 
     groups = defaultdict(list)
     for line in Path(args.spare_map).read_text().splitlines():
         fields = line.split("\t")
-        if line.startswith("#") or len(fields) != 6:
+        if line.startswith("#") or len(fields) not in (6, 7):
             continue
         groups[fields[5]].append(fields[0])
     spares = {name for names in groups.values() for name in names}
@@ -42,15 +47,42 @@ def main():
         print(f"FAIL  {len(found)} of {len(spares)} spares of the map found in {args.def_path}")
         return 1
 
+    used = set()
+    if args.changes:
+        used = {line.split()[1] for line in Path(args.changes).read_text().splitlines() if line.startswith("spare ")}
+        if not used or not used <= spares:
+            print(f"FAIL  {len(used)} used spares in {args.changes}, {len(used - spares)} of them not in the map")
+            return 1
+    wires = []
+    if args.wires:
+        for line in Path(args.wires).read_text().splitlines():
+            fields = line.split("\t")
+            if line.startswith("#"):
+                continue
+            if len(fields) != 6:
+                print(f"FAIL  {args.wires}: line unread: {line}")
+                return 1
+            wires.append([int(v) / 1000.0 for v in fields[2:]])
+
     # AREA
+    # The whole level, or the changes and a margin round them.
+    left, bottom = 0.0, 0.0
     right = max(cell[2] + sizes.get(cell[1], (0, 0))[0] for cell in cells)
     top = max(cell[3] + sizes.get(cell[1], (0, 0))[1] for cell in cells)
-    width, height = int(right / args.pixel) + 1, int(top / args.pixel) + 1
+    if args.margin is not None:
+        marked = [found[n] for n in used] if used else list(found.values())
+        xs = [c[2] for c in marked] + [w[0] for w in wires] + [w[2] for w in wires]
+        ys = [c[3] for c in marked] + [w[1] for w in wires] + [w[3] for w in wires]
+        left, bottom = max(0.0, min(xs) - args.margin), max(0.0, min(ys) - args.margin)
+        right, top = min(right, max(xs) + args.margin), min(top, max(ys) + args.margin)
+    width, height = int((right - left) / args.pixel) + 1, int((top - bottom) / args.pixel) + 1
     image = np.full((height, width, 3), BACKGROUND, dtype=np.uint8)
 
     def draw(x0, y0, x1, y1, colour, outline=False):
+        x0, x1 = x0 - left, x1 - left
+        y0, y1 = y0 - bottom, y1 - bottom
         a, b = max(0, int(x0 / args.pixel)), min(width, int(x1 / args.pixel) + 1)
-        c, d = max(0, int((top - y1) / args.pixel)), min(height, int((top - y0) / args.pixel) + 1)
+        c, d = max(0, int((top - bottom - y1) / args.pixel)), min(height, int((top - bottom - y0) / args.pixel) + 1)
         if a >= b or c >= d:
             return
         if outline:
@@ -85,13 +117,23 @@ def main():
                     draw(px, py, px + args.pixel, py + args.pixel, REACH)
         draw(x0 - args.mark, y0 - args.mark, x1 + args.mark, y1 + args.mark, GROUP)
 
+    # CHANGE
+    # Used spares in blue, the new wiring in orange over them.
+    for name in used:
+        _, master, x, y, _ = found[name]
+        w, h = sizes[master]
+        draw(x - 1.0, y - 1.0, x + w + 1.0, y + h + 1.0, USED)
+    for x0, y0, x1, y1 in wires:
+        draw(x0, y0, x1, y1, WIRE)
+
     ppm = Path(args.out).with_suffix(".ppm")
     with open(ppm, "wb") as out:
         out.write(f"P6 {width} {height} 255\n".encode())
         out.write(image.tobytes())
     subprocess.run(["magick", str(ppm), "-colors", "32", args.out], check=True)
     ppm.unlink()
-    print(f"picture: {len(groups)} groups, {len(found)} spares, {width} x {height} pixels")
+    print(f"picture: {len(groups)} groups, {len(found)} spares, {len(used)} used, {len(wires)} new wire shapes, "
+          f"{width} x {height} pixels")
     return 0
 
 

@@ -1,0 +1,1 @@
+../spare_bad/case.def

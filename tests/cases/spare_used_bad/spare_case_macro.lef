@@ -1,0 +1,1 @@
+../spare_bad/spare_case_macro.lef
