@@ -51,6 +51,45 @@ Spare cells) gives the distances that a change can rely on.
 Release 1.2's GDS, netlists, timing views, SPEF and SDC replace release
 1.1's, and ``make handoff`` writes them with both spare maps.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the strobe hold, ``CTRL.fire_hold`` (bit 2), as a
+metal-only change on release 1.2's top: 16 spare cells of the top are wired
+in on Metal1 to Metal3 and their vias, and every cell, the base layers and
+the masks from Via3 up stay as release 1.2 drew them (ECO notes, section
+Release 1.3). The partition is release 1.2's. ID reads 0x7F4D0003.
+Release 1.3's top GDS, netlist, timing views, SPEF and SDC replace release
+1.2's, and ``make handoff`` writes them with the partition's spare map and
+the top's, in which a column marks the spares now used.
+
+Strobe hold
+-----------
+
+Software finds the hold by reading ID: 0x7F4D0003 or later has it, and
+0x7F4D0002 (releases 1.1 and 1.2) has not. The hold lets the host reload the
+tables between frames without racing the pulser, whose next strobe would
+otherwise lock the tables for a whole frame:
+
+#. Read CTRL and write it back with bit 2 set, bit 1 at 0 and bits 31:3 at
+   0, so that ``adc_en`` keeps its value and no SYNC pulse is sent. From the
+   write's acknowledge on, ``fire`` is ignored.
+#. Read STATUS. A strobe that came before the acknowledge shows there: if
+   bits 7:4 are not 0, a frame has started and its tables stay locked until
+   it ends. Wait until bits 7:4 read 0 and bits 8 and 9 are low.
+#. Write the grid, DIR, TRANS and GAIN, and read STATUS bit 1 to see that no
+   write was refused.
+#. Clear bit 2 the same way. A strobe in the clearing write's acknowledge
+   cycle is the first that counts.
+
+A pulse under the hold is lost to the block: it advances no firing index and
+is neither accepted nor dropped. The pulser must therefore hold its element
+sequence with the hold, and go on from the element that STATUS bits 7:4
+show. A driver written for release 1.1 or 1.2 that writes ones into CTRL
+bits 31:3 (0xFFFFFFFF, say) now sets the hold, and every strobe after it is
+ignored until bit 2 is written with 0: such drivers must be checked before
+they run on release 1.3.
+
 Outline and pins
 ----------------
 
@@ -221,7 +260,11 @@ chains     ports                                     flops each
 
 The lengths are those of the scan shift check on the final layouts of the
 final run at f396d8d, which saw every chain repeat its stream after exactly
-its length. One load of the longest chain takes 1,866 shift cycles, 37.3 us
+its length. Release 1.3's hold register is on no chain: it is a spare flop
+with its scan enable tied low, which captures its own input in shift mode
+too. After a scan load its value, and with it the strobe register's
+capture while ``fire`` is high, is unknown, so a test program holds
+``fire`` low in capture cycles and resets the block before functional use. One load of the longest chain takes 1,866 shift cycles, 37.3 us
 at 50 MHz. ``scan_en`` is held by case analysis in each mode, so no mode
 times its change. It must have settled before the first clock edge of the
 new mode.

@@ -197,6 +197,13 @@ before the setting write's acknowledge, or earlier, shows in STATUS from two
 cycles after it, so a STATUS read that starts after the acknowledge sees it
 (integration notes, section Strobe hold).
 
+A CTRL write also writes ``adc_en`` and ``adc_sync``, so the host reads CTRL,
+changes bit 2 and writes the result back with bit 1 at 0. Bits 31:3 are
+written as 0. A pulse on ``fire`` under the hold is lost to the block: it
+counts nowhere and the firing index stays, so the pulser's own sequence must
+stop while the hold stands, and go on from the element that STATUS bits 7:4
+show once it is cleared.
+
 Because a held cycle is no strobe, it starts no frame and refuses no table
 write. Table and grid writes are still refused while STATUS shows a frame in
 progress (section Writes refused during a frame): a hold set after a frame's
@@ -268,8 +275,8 @@ Where requests meet
      - the drop wins (the bit stays 1)
    * - Accumulator and readout on one image SRAM
      - fixed slot order, specification section Accumulate
-   * - CTRL.adc_sync or adc_en written during a window
-     - the window follows the capture register, so its samples are misaligned; write them between frames
+   * - CTRL written during a window with adc_en changed or adc_sync 1
+     - the window follows the capture register, so its samples are misaligned; write them between frames. A write that keeps adc_en and leaves adc_sync 0, such as one that sets or clears the hold, changes nothing there
    * - Readout stalled at a frame boundary
      - the next frame's first compute waits, and strobes are dropped until that compute has started
 

@@ -108,7 +108,9 @@ cycles apart (6,200 at four lanes). The earliest accepted strobe of firing
 The first cycle in which a strobe is accepted after reset is the first cycle
 after reset (see Reset). Only the first firing's gate delay adds to the frame,
 and at five lanes the frame limit holds for gates up to 78 samples (the
-implementation plan derives it).
+implementation plan derives it). The limit is for a frame with no hold
+between its first and last strobe: a hold inside a frame adds its length,
+and the strobe after it pays its gate and alignment again.
 
 Frame bookkeeping is done at the strobe, in strobe order:
 
@@ -353,8 +355,11 @@ and every beat of a readout pass one set of gains.
 Scan
 ----
 
-Every flop except the reset synchronizer's is on a scan chain when ``scan_en``
-is high. Partition ``p`` has chains ``2p`` and ``2p+1`` on top ports
+Every flop except the reset synchronizer's and ``CTRL.fire_hold`` is on a
+scan chain when ``scan_en`` is high. The hold register of release 1.3 is a
+spare flop wired in metal, with its scan enable tied low, so it captures its
+functional input in shift mode too, and its value after a scan test is
+undefined until reset. Partition ``p`` has chains ``2p`` and ``2p+1`` on top ports
 ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]``; the top's own four chains use
 ``scan_in[11:8]`` and ``scan_out[11:8]``. In the RTL, scan outputs are tied
 low. While ``scan_en`` is high the reset synchronizer holds its output

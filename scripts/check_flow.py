@@ -19,7 +19,7 @@ UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|names nothing|lists is
 # Levels whose stage draws the analog input wires after routing. The router
 # then flags each analog port once, a Short on Metal4 against the ADC's
 # obstruction, and these must be the report's only markers.
-LATE_ANALOG_WIRES = ("bomet_tfm_eco", "bomet_tfm_spare")
+LATE_ANALOG_WIRES = ("bomet_tfm_eco", "bomet_tfm_spare", "bomet_tfm_metal")
 ANALOG_PORTS = [f"ain[{k}]" for k in range(16)]
 ANALOG_MARKERS = {("Short", "Metal4", tuple(sorted((f"net:{port}", "inst:u_adc")))): port for port in ANALOG_PORTS}
 NUMBER = r"(-?\d+(?:\.\d+)?)"
@@ -155,7 +155,7 @@ def check_level(level, results, rows, stage=ROUTED_STAGE):
 
     # The image SRAMs' read paths leave under 1 ns, so no image SRAM may be clocked after its first read register.
     clocks = results / f"{stage}_macro_clocks.rpt"
-    if level in ("bomet_tfm", "bomet_tfm_eco", "bomet_tfm_spare"):
+    if level in ("bomet_tfm", "bomet_tfm_eco", "bomet_tfm_spare", "bomet_tfm_metal"):
         lines = clocks.read_text().splitlines() if clocks.exists() else []
         images = [MACRO_CLOCK.match(line) for line in lines if line.startswith("u_img")]
         late = [f"{m.group(1)} by {1000 * (float(m.group(2)) - float(m.group(3))):.0f} ps" for m in images

@@ -102,7 +102,7 @@ def main():
         draw(x, y, x + w, y + h, colour)
 
     # GROUPS
-    # Each group as a red box round its cells, and its reach as a diamond.
+    # Each group as a red box round its cells (an outline beside a change), and its reach as a diamond.
     for names in groups.values():
         boxes = [(found[n][2], found[n][3], found[n][2] + sizes[found[n][1]][0], found[n][3] + sizes[found[n][1]][1])
                  for n in names]
@@ -115,7 +115,7 @@ def main():
                 for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1)):
                     px, py = cx + sx * min(t, args.reach), cy + sy * max(0.0, args.reach - t)
                     draw(px, py, px + args.pixel, py + args.pixel, REACH)
-        draw(x0 - args.mark, y0 - args.mark, x1 + args.mark, y1 + args.mark, GROUP)
+        draw(x0 - args.mark, y0 - args.mark, x1 + args.mark, y1 + args.mark, GROUP, outline=bool(used))
 
     # CHANGE
     # Used spares in blue, the new wiring in orange over them.

@@ -230,30 +230,25 @@ proc plain_wire {path} {
   return ""
 }
 
-# New wire laid over or against kept wire is merged with it on each track,
-# and every wire on a changed layer is split where another path meets it, so
-# that wires join at their ends.
+# New wire laid over or against kept wire is merged with it on its track, and
+# a kept wire that a new path meets part-way is split there, so that wires
+# join at their ends. Kept wire away from the new paths stays as it was.
 proc join_wires {kept branch} {
-  set wires {}
-  set others {}
-  foreach path [concat $kept $branch] {
-    set wire [plain_wire $path]
-    if {$wire eq ""} {
-      lappend others $path
-    } else {
-      lappend wires [list {*}$wire [expr {$path in $branch}]]
-    }
-  }
   set points {}
-  foreach path [concat $kept $branch] {
+  foreach path $branch {
     lappend points {*}[path_points $path]
   }
   set tracks {}
-  foreach wire $wires {
-    lassign $wire layer direction track low high new
-    dict lappend tracks [list $layer $direction $track] [list $low $high $new]
+  set result {}
+  foreach path [concat $kept $branch] {
+    set wire [plain_wire $path]
+    if {$wire eq ""} {
+      lappend result $path
+      continue
+    }
+    lassign $wire layer direction track low high
+    dict lappend tracks [list $layer $direction $track] [list $low $high [expr {$path in $branch}] $path]
   }
-  set result $others
   dict for {key spans} $tracks {
     lassign $key layer direction track
     if {[llength [lsearch -all -index 2 $spans 1]]} {
@@ -262,15 +257,16 @@ proc join_wires {kept branch} {
         lassign $span low high
         if {[llength $merged] && $low <= [lindex $merged end 1]} {
           lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+          lset merged end 2 ""
         } else {
-          lappend merged [list $low $high]
+          lappend merged [list $low $high [lindex $span 3]]
         }
       }
     } else {
-      set merged [lmap span $spans {lrange $span 0 1}]
+      set merged [lmap span $spans {list [lindex $span 0] [lindex $span 1] [lindex $span 3]}]
     }
     foreach span $merged {
-      lassign $span low high
+      lassign $span low high original
       set cuts [list $low $high]
       foreach point $points {
         lassign $point point_layer x y
@@ -281,6 +277,10 @@ proc join_wires {kept branch} {
         }
       }
       set cuts [lsort -integer -unique $cuts]
+      if {[llength $cuts] == 2 && $original ne ""} {
+        lappend result $original
+        continue
+      }
       for {set k 0} {$k < [llength $cuts] - 1} {incr k} {
         set a [lindex $cuts $k]
         set b [lindex $cuts [expr {$k + 1}]]
