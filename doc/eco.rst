@@ -1,5 +1,12 @@
-Release 1.1 ECO
-===============
+BOMET-TFM ECO notes
+===================
+
+The block has had two changes after release 1.0: release 1.1 as an ECO that
+adds cells beside the register file, and release 1.3 in metal alone on the
+spare cells that release 1.2 put into the base layers.
+
+Release 1.1
+-----------
 
 Release 1.1 refuses writes that would change the pixel grid or the angle
 tables during a frame, or the depth gains during readout. In release 1.0
@@ -11,7 +18,7 @@ file stay as they were. Release 1.0's RTL, bench and scripts are unchanged,
 so ``make`` still rebuilds release 1.0 exactly.
 
 The change
-----------
+~~~~~~~~~~
 
 The interface specification, section Writes refused during a frame, gives
 the rule and its cycles. In short, for a write transfer that starts in cycle
@@ -37,7 +44,7 @@ and bits 8 and 9 meet without a gap. After an abandoned frame the firing
 index stays other than 0, and a reset is the way to write the tables again.
 
 Patches
--------
+~~~~~~~
 
 Every change to the RTL, bench, model and case generator is a patch in
 ``eco/``, which make applies in name order to a copy of ``rtl``, ``tb``,
@@ -62,7 +69,7 @@ patch                  contents
 patched RTL (``designs/bomet_tfm_eco.json``), with the top's locked limits.
 
 The ECO on the database
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` reads the release 1.0 final database of the top as make rebuilds
 it and writes release 1.1's into ``build/bomet_tfm_eco``. It runs in four
@@ -104,7 +111,7 @@ equivalence checker (``make equiv-eco``), and sign-off's own equivalence
 check compares it with the patched RTL's synthesis.
 
 What the ECO touched
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the ECO stage, which every build from commit d81d906
 on repeats exactly (the ECO's final DEF is byte-identical in CI and in the
@@ -146,7 +153,7 @@ eight. The plan then moved that register's scan-chain load onto its buffer,
 which keeps the register at eight.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Sign-off of the release 1.0 top (release run at 842fed6) against sign-off of
 the ECO's top (release run of release 1.1):
@@ -199,7 +206,7 @@ the common four-input gate 0.025 ns later than those from ``address[1]``
 did.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The router of the ECO stage reports each of the 16 analog input ports
   against the ADC's obstruction. Release 1.0 moves those ports after its

@@ -396,9 +396,12 @@ patch                  contents
 =====================  ==========================================================
 
 ``make metal-tree`` applies all eight patches to a copy in
-``build/metal/tree`` and writes the cases there, and
-``signoff/bomet_tfm_metal.toml`` runs the thirteen runs of
-``designs/bomet_tfm_metal.json`` on it. The top-level bench is unchanged. It
+``build/metal/tree`` and writes the cases there. Release 1.3's bench has
+thirteen runs, and sign-off takes twelve at most, so
+``designs/bomet_tfm_metal.json`` lists the hold run and eleven of release
+1.1's, and ``signoff/bomet_tfm_metal.toml`` runs those. ``make bench-metal``
+runs the hold run and the twelfth, ``stall``, in the simulator, and CI runs it
+on every landing. The top-level bench is unchanged. It
 already drives ``fire`` in any cycle that a case file names, and the hold
 shows at the ports through STATUS, DROP_COUNT, CTRL and the image.
 
@@ -616,11 +619,11 @@ runs on ``build/metal/tree`` after ``make metal-tree``.
    * - ``tests/lanes_sweep.py`` in the copy
      - 8 passed, 0 failed, with the figures of the LANES sweep above
 
-Sign-off allows a bench twelve runs at most, and the design description lists
-thirteen, so the design check fails although every run passes. The runs have
-to be brought to twelve in ``designs/bomet_tfm_metal.json`` before release
-1.3 can sign off. Coverage, gate-level runs and the checks of the layout were
-not run.
+Sign-off allows a bench twelve runs at most, and the design description
+listed thirteen when the runs above were made, so their design check failed
+although every run passed. The description now leaves out ``stall``, which
+``make bench-metal`` runs instead. Coverage, gate-level runs and the checks of
+the layout were not run in this table; the release run gives them.
 
 These parts of release 1.3 are not checked by any run:
 
