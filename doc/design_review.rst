@@ -357,14 +357,13 @@ also run on the new RTL.
        every firing of that frame. The image is wrong and nothing shows it
        (DR5 again).
      - high
-     - proposed: the interface specification and the integration notes
-       state that a pulse under the hold is lost, so the host stops the
-       source before the setting write and restarts it at ``STATUS.firing``
-       after the clear. If the spares allow, a sticky STATUS bit 2, set by
-       ``fire`` under the hold and cleared by writing 1, shows a swallowed
-       pulse.
-     - proposed: ``hold`` with pulses under the hold in mid-frame and
-       between frames, checking the index after the clear (and bit 2).
+     - The interface specification (section Strobe hold) and the
+       integration notes (section Strobe hold) state that a pulse under the
+       hold is lost and that the pulser's sequence stops with the hold and
+       goes on from ``STATUS.firing``. No STATUS bit was added: release 1.3
+       changes nothing else that software sees.
+     - ``hold``: pulses under the hold in mid-frame and between frames, with
+       the index read after the clear.
    * - R13-2
      - Release 1.1's bench on release 1.3: ``registers`` failed 6 reads
        (ID 0x7F4D0003 against 0x7F4D0002, and CTRL 0x4 after a write of
@@ -374,10 +373,9 @@ also run on the new RTL.
        simulation. It passes with the port tied to 0. The other ten top runs
        pass.
      - medium
-     - proposed: release 1.1's runs must pass once the model gives ID
-       0x7F4D0003 and CTRL bit 2. Release 1.3's model, case and bench
-       patches follow the RTL patch, and the unit bench ties ``fire_hold``
-       to 0.
+     - Release 1.3's model, case and bench patches (``6-model.patch`` to
+       ``8-bench.patch``) give the new ID and CTRL bit 2; release 1.1's runs
+       keep their stimulus, and the unit benches drive the new port.
      - The twelve release 1.1 runs and both unit benches on the release
        1.3 sources.
    * - R13-3
@@ -386,9 +384,11 @@ also run on the new RTL.
        DROP_COUNT at 0 and streamed nothing. Only a CTRL read shows the
        hold.
      - medium
-     - proposed: the integration notes require CTRL bits 31:3 written as 0
-       and name the check of release 1.1 drivers.
-     - proposed: ``hold``, with a CTRL write of all ones before a frame.
+     - The interface specification and integration notes require CTRL bits
+       31:3 written as 0, and the notes ask for release 1.1 and 1.2 drivers
+       to be checked.
+     - ``hold``: a CTRL write of 0xFFFFFFFD before the first frame holds
+       every pulse.
    * - R13-4
      - The write that sets the hold also writes ``adc_en`` and ``adc_sync``.
        A write of 0x4 during firing 0's window (cycles 49 to 2,096) turned
@@ -398,11 +398,12 @@ also run on the new RTL.
        cycle, so the row of Where requests meet on CTRL writes during a
        window says too much.
      - medium
-     - proposed: the Strobe hold section requires the current ``adc_en``
-       and ``adc_sync`` 0 in the write (read CTRL, change bit 2, write it
-       back), and the row reads "adc_en changed or adc_sync written with 1".
-     - proposed: ``hold`` sets and clears the hold by read-modify-write
-       inside a window and compares the beats with the model.
+     - The Strobe hold section asks for read, change bit 2, write back with
+       bit 1 at 0, and the row of Where requests meet names a CTRL write with
+       ``adc_en`` changed or ``adc_sync`` 1.
+     - ``hold``: the hold set and cleared by read-modify-write inside a
+       window, beats compared with the model. A write of 0x4 in a window is
+       not run (the model has no ADC enable).
    * - R13-5
      - The specification's section Scan puts every flop except the reset
        synchronizer's on a chain, but ``fire_hold`` is on none. After a
@@ -411,20 +412,18 @@ also run on the new RTL.
        faults on the ``fire`` input path can then be possible detects at
        best.
      - medium
-     - proposed: stitch the spare flop into one of top chains 8 to 10 in
-       metal, keeping the longest chain at 1,867, or state the exception in
-       the specification and the integration notes (section Scan) with the
-       mask that the test program needs.
-     - Scan shift check with the new lengths, or the stated exception.
+     - The exception is stated in the specification (section Scan), the
+       integration notes (section Scan) and the ECO notes (section Release
+       1.3), with ``fire`` held low in capture. The register stays off the
+       chains, as the metal-only plan requires; a test gap.
+     - Scan shift check: every chain at release 1.2's length.
    * - R13-6
      - The Strobe hold section cites the integration notes' section Strobe
        hold, which does not exist. The notes give nothing of release 1.3
        (ID, CTRL bit 2, the host's procedure).
      - low
-     - proposed: a Release 1.3 section in the integration notes. The host
-       stops the source and sets the hold. It then reads STATUS and writes
-       the tables only at index 0 with bits 8 and 9 low, clears the hold and
-       restarts the source.
+     - The integration notes have sections Release 1.3 and Strobe hold,
+       with the host's procedure.
      - None (document).
    * - R13-7
      - The plan's frame limit and "only the first firing's gate delay adds
@@ -432,8 +431,9 @@ also run on the new RTL.
        up to H, and the strobe after the clear pays its gate and alignment
        again.
      - low
-     - proposed: the specification states that the frame limit holds for
-       frames without a hold between their first and last strobe.
+     - The specification (section Strobes and acquisition) states that the
+       frame limit holds for a frame with no hold between its first and last
+       strobe.
      - ``workload`` (FIGURE frame_cycles, no hold).
 
 The hold's edges close as specified. A strobe in ``t + 2`` of the setting

@@ -223,3 +223,203 @@ Open items
   specification gives ``c0``; the ``refuse`` run needs five lanes.
 * A readout pass of zeros (a frame with no accepted firing) is not covered,
   as in release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the strobe hold, ``CTRL.fire_hold`` (interface
+specification, section Strobe hold), in metal alone on release 1.2's top.
+Every cell of release 1.2, fill included, keeps its place and size, so the
+change costs only the masks that it names below. The partition is release
+1.2's, and release 1.3's top reads its views.
+
+The change
+~~~~~~~~~~
+
+The RTL patch ``eco/5-rtl.patch`` adds the register ``fire_hold`` in the
+register file, loaded by a CTRL write from data bit 2 and cleared by reset,
+masks ``fire`` into the strobe register, and sets ID bit 0. The new read
+terms (CTRL bit 2 and ID bit 0) join the read data at the port register's
+input, one stage after the read mux, because the read mux holds the top's
+tightest paths. In release 1.2's flow timing the read data register has
++0.186 ns at bit 0 and +0.407 ns at bit 2, where one spare gate costs up to
+0.4 ns, while the gates that load the port register have more than 4.3 ns.
+The master holds the address until ``reg_ack`` and only this port's writes
+change the hold, so the late terms read as of the cycle after the start,
+as the register port requires. The patches ``6-model.patch`` to
+``8-bench.patch`` carry the model, the cases (the new run ``hold``) and the
+unit benches (verification notes, section Release 1.3: strobe hold).
+
+The metal-only plan
+~~~~~~~~~~~~~~~~~~~
+
+``flow/bomet_tfm_metal/plan.tcl`` states the change as pin moves on release
+1.2's top netlist. The taps were found by evaluating the top netlist's
+address decode over every address and by the base's timing
+(``flow/bomet_tfm_metal/plan_timing.tcl``). The groups are those whose tie
+nets lie on Metal1 to Metal3 (g29, g32, g38), and g47 for the register,
+whose clock leaf is the only one with room within 50 um of a group.
+
+=======  ==================================  ============================================
+group    spares used                         function
+=======  ==================================  ============================================
+g47      ``flop_0``                          ``fire_hold``
+g38      ``mux_0``, ``inv_0``                its input: CTRL write ? data bit 2 : hold
+g38      ``inv_1``, ``nor_0``                strobe register's D: ``fire`` and not hold
+g38      ``buf_0``                           the hold repeated towards g29
+g32      ``inv_0``, ``nand_0``, ``nand_1``,  CTRL write: write cycle (``eco_tap_pending_X``,
+         ``nor_0``                           ``net4289``) and CTRL address (``_4032_`` low,
+                                             ``eco_net_010`` high)
+g29      ``nand_0``, ``mux_0``               read data bit 0 or ID address (``eco_net_010``,
+                                             ``u_regs._01863_``)
+g29      ``inv_0``, ``nor_0``, ``nor_1``,    read data bit 2 or (hold and CTRL address)
+         ``inv_1``
+=======  ==================================  ============================================
+
+Base nets cut, each losing one pin to a new net: ``net20814`` (the strobe
+register's D behind its hold buffer), ``u_regs.read_data[0]`` and
+``u_regs.read_data[2]`` (the B_N pins of ``u_regs._07877_`` and
+``u_regs._07879_``, the gates that load the port register). Base nets
+joined, each gaining one or two spare inputs: ``_4032_``, ``eco_net_010``,
+``eco_tap_pending_X``, ``net4289``, ``u_regs._01863_``, ``net3664`` (data bit
+2 inverted), ``net13641`` (synchronized reset) and ``clknet_leaf_271_clk``,
+besides the three cut nets. Tie nets undone: ``spare_g29_hi``,
+``spare_g29_lo0``, ``spare_g29_lo1``, ``spare_g32_hi``, ``spare_g32_lo0``,
+``spare_g38_hi``, ``spare_g38_lo0``, ``spare_g38_lo1``, ``spare_g47_hi`` and
+``spare_g47_lo1``; ``spare_g29_hi`` also takes ``spare_g29_mux_0/A0``, the
+mux's constant 1. The plan counts 16 new nets, 11 base nets and 10 tie nets:
+37 nets wired again.
+
+Each new path's slack at the slow corner before routing, from release 1.2's
+flow timing (latest arrival at the tapped nets, required time where the path
+joins the base) less 0.4 ns for each spare stage, the budget in which the
+spare plan's reach table (``make spare-reach``) lets a spare drive its wire:
+
+==================================================  ======  ==========
+path                                                stages  slack, ns
+==================================================  ======  ==========
+``fire`` to the strobe register                     2       +2.618
+hold to the strobe register                         1       +6.022
+write cycle and CTRL address to the hold            4       +3.648
+data bit 2 to the hold                              2       +5.433
+ID address to read data bit 0's port gate           2       +3.450
+read data bit 0 to its port gate                    1       +4.829
+hold and CTRL address to bit 2's port gate          6       +1.985
+read data bit 2 to its port gate                    2       +4.516
+==================================================  ======  ==========
+
+The hold register's clock arrives with ``clknet_leaf_271_clk``'s seven
+sinks: 2.192 ns at the slow corner and 0.887 ns at the fast one, against
+2.174 and 0.879 ns at the strobe register's leaf. Its short path into the
+strobe register (one NOR2) therefore faces 8 ps of skew at the fast corner,
+well inside a clock-to-output of the spare flop. The leaf goes from seven
+sinks to eight, the kit's fanout limit. The register has no scan path: its
+scan enable stays tied low, and its scan input follows D, with which it
+shares its way in. It is a test gap: stuck-at faults on the hold register
+and its input mux are seen by no scan pattern, only by the bench's hold run,
+and the strobe register's capture is unknown while ``fire`` is high after a
+scan load (integration notes, section Scan).
+
+Masks. The used spares' pins are on Metal1, their tie wiring in these groups
+on Metal1 to Metal3, and every new net is shorter than 260 um, which Metal2
+and Metal3 carry. The cut nets ``read_data[0]`` and ``read_data[2]`` climb to
+Metal4 and Metal5, so each is cut at its Via3 landing beside the load and
+keeps its upper wiring; ``spare_g47_hi`` reaches Metal5 and loses only the
+register's reset pin. So Metal1, Via1, Metal2, Via2 and Metal3 change, and
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay:
+five masks of thirteen. An antenna violation on a rewired net would be cured
+by the router with metal alone; no diode can be added.
+
+The stage
+~~~~~~~~~
+
+``make metal`` runs ``flow/bomet_tfm_metal/metal.tcl`` on release 1.2's top
+final database as make rebuilds it:
+
+#. The plan's pin moves are applied, each spare checked to be free and every
+   input of a used spare driven.
+#. Each changed net keeps its wire but near the pins that left it: paths on
+   Metal1 to Metal3 that end at nothing are taken back from the lost pin to
+   the first branch, pin or held layer, within 20 um. A tie net of a used
+   group on Metal1 to Metal3 keeps only its remaining pins' ways in, which
+   the router may move.
+#. Every other net lends its wire to a special copy, which the router keeps
+   clear of, and gets the same wire object back afterwards.
+#. A changed net that gains pins is joined by a branch net of its own, from
+   an anchor pin on its kept wire, on a track crossing, to the new pins. The
+   router works on Metal2 and Metal3 only; wire ends inside an anchor meet
+   the kept point, and new wire laid on a kept wire's track is merged with
+   it.
+#. The stage fails on any new or removed path on a held layer, on any base
+   cell moved, changed or added, and on an antenna violation. The router's
+   check of the whole layout must report only the 16 analog-port markers of
+   release 1.2.
+
+It writes release 1.3's top, its spare map (``spare_map.tsv``, with a state
+column), the list of changed nets and the shapes of the new wiring. The
+equivalence checker proves the netlist written from the final DEF equal to
+release 1.3's patched RTL, and that RTL's synthesis equal to it too
+(``make equiv-metal``); sign-off's own equivalence check compares the
+netlist with that synthesis.
+
+What the change touched
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========  ===========================
+item                                   plan        stage and sign-off
+=====================================  ==========  ===========================
+spare cells used                       16          16
+cells added, removed, moved, resized   0           0
+new nets                               16          16
+base nets cut or joined                11          11
+tie nets undone                        10          10
+nets rerouted (sign-off's figure)      37          37
+masks changed                          5           5 (frozen layers: 0
+                                                   changes on the other 8)
+router markers                         16 analog   16 analog
+=====================================  ==========  ===========================
+
+Slack at the endpoints that the change reaches, and at the read data
+registers, from sign-off's parasitics of each layout (release 1.2's and
+release 1.3's top, func mode), by ``flow/bomet_tfm_metal/plan_timing.tcl``:
+
+=====================================  ===================  ===================
+endpoint                               release 1.2          release 1.3
+                                       setup / hold, ns     setup / hold, ns
+=====================================  ===================  ===================
+strobe register D                      +3.431 / +0.132      +2.986 / +0.232
+``reg_rdata[0]`` D                     +4.428 / +0.463      +3.229 / +0.569
+``reg_rdata[2]`` D                     +4.393 / +0.426      +2.622 / +0.524
+hold register D                        none                 +3.054 / +0.349
+``read_data[7]`` D (worst of the top)  +0.079 / +0.484      +0.076 / +0.484
+``read_data[6]`` D                     +0.146 / +0.582      +0.143 / +0.582
+``read_data[4]`` D                     +0.701 / +0.475      +0.371 / +0.475
+=====================================  ===================  ===================
+
+The read-back terms take none of the read mux's margin by their own gates.
+The top's worst path is the same, ``u_regs.address[3]`` to
+``u_regs.read_data[7]``, at +0.076 ns against +0.079 ns; its arrival at
+``u_regs._12394_`` came 5 ps later, upstream of every changed net, and the
+flow's extraction shows 1,037 nets whose capacitance moved, mostly by
+coupling to the new wires. ``read_data[4]`` lost 0.33 ns: its worst path
+runs through ``_4032_``, the CTRL address tap, which now drives a 130 um
+branch to group g32 as well.
+
+.. image:: ../runs/bomet_tfm_metal_change.png
+   :alt: The used spares and the new wiring beside the register file
+
+The picture shows the register file's column of the top, 0.5 um a pixel,
+with the spare groups outlined in red, the used spares in blue and the new
+wiring in orange.
+
+Open items
+~~~~~~~~~~
+
+* The hold register is on no scan chain (above), a test gap by the plan.
+* ``read_data[4]`` keeps +0.371 ns where it had +0.701 ns, because the CTRL
+  address is tapped from ``_4032_``, a net of the read mux; a tap from a
+  buffered copy would have spared it.
+* The bench runs twelve runs in sign-off (``stall`` runs in
+  ``make bench-metal``), since sign-off takes twelve at most.
+* The router's check of the anchors and merged wire is its own; the
+  held-wire method was not tried on another change.

@@ -282,6 +282,26 @@ those whose files the run read.
      - 
      - 0
      - 0.931 / 6.948
+   * - release 1.3 metal-only stage, first plan (``metal.rst``)
+     - top
+     - c278e06
+     - metal stage, stopped at pin access
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6.948
+   * - release 1.3 metal-only stage (``metal.rst``)
+     - top
+     - ff0f848
+     - metal stage, sign-off by groups
+     - +0.040 (sign-off +0.076)
+     - 0
+     - +0.067 (sign-off +0.063)
+     - 
+     - 16, all on the analog ports
+     - 6.948
 
 
 Function runs:
