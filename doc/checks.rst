@@ -19,16 +19,18 @@ for the others. ``make project-checks`` runs all six, and ``make
 project-check-tests`` runs all six bad cases. They read the levels of the
 release that ``RELEASE`` names and write to its folder:
 
-=======  ========================  =========================  =====================
-release  top                       partition                  folder
-=======  ========================  =========================  =====================
-1.2      ``build/bomet_tfm_spare``  ``build/tfm_part_spare``   ``build/checks_1.2``
-1.1      ``build/bomet_tfm_eco``    ``build/tfm_part``         ``build/checks_1.1``
-1.0      ``build/bomet_tfm``        ``build/tfm_part``         ``build/checks``
-=======  ========================  =========================  =====================
+=======  ==========================  ==========================  =====================
+release  top                         partition                   folder
+=======  ==========================  ==========================  =====================
+1.3      ``build/bomet_tfm_metal``   ``build/tfm_part_spare``    ``build/checks_1.3``
+1.2      ``build/bomet_tfm_spare``   ``build/tfm_part_spare``    ``build/checks_1.2``
+1.1      ``build/bomet_tfm_eco``     ``build/tfm_part``          ``build/checks_1.1``
+1.0      ``build/bomet_tfm``         ``build/tfm_part``          ``build/checks``
+=======  ==========================  ==========================  =====================
 
-Release 1.2 is the default. ``make signoff`` runs them on release 1.2, and
-``make signoff-1.0`` and ``make signoff-1.1`` on the earlier releases.
+Release 1.3 is the default. ``make signoff`` runs them on release 1.3, and
+``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` on the
+earlier releases.
 
 Netlists and parasitics
 -----------------------
@@ -386,7 +388,18 @@ base net, two groups' tie cells crossed, a spare in a halo, a spare
 flip-flop's clock on the clock and a scan enable on ``scan_en``. It fails on
 17 lines.
 
-The scan shift check of release 1.2 also holds every chain to release 1.1's
+On release 1.3's top the same rules run with ``--used`` and the stage's
+spare map, whose state column marks the spares now in the logic
+(``make check-spare-bomet_tfm_metal``). Used spares leave the tie rules, and
+each must stand in the layout, have every input driven once, and, for a
+flip-flop, be clocked from the tree with its scan enable tied low. The
+check gives, for each cell role, the worst distance from a cell of the level
+to the nearest free spare of that role. ``make test-spare-used-check`` runs
+it on ``tests/cases/spare_used_bad``, the same layout with a map that marks a
+spare that does not exist, one with an open input and a flip-flop on a scan
+enable net; it fails on those three rules.
+
+The scan shift check of releases 1.2 and 1.3 also holds every chain to release 1.1's
 length (948 and 949 in the partition, 1,865 and 1,867 at the top), and its
 bad case fails on lengths that it is not given.
 
