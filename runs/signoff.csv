@@ -33,6 +33,23 @@ bomet_tfm_eco,setup_slack_ns,0.080972
 bomet_tfm_eco,synth_cells,61184
 bomet_tfm_eco,timed_endpoints,38950
 bomet_tfm_eco,wire_length_um,4.77973e+06
+bomet_tfm_metal,bench_frame_cycles,86138
+bomet_tfm_metal,bench_lanes,5
+bomet_tfm_metal,cell_area_um2,1.08776e+06
+bomet_tfm_metal,core_area_um2,6.90063e+06
+bomet_tfm_metal,die_area_um2,6.9477e+06
+bomet_tfm_metal,die_aspect_ratio,1.31286
+bomet_tfm_metal,excepted_endpoints,12
+bomet_tfm_metal,exceptions,6
+bomet_tfm_metal,frame_cycles_margin,690.8
+bomet_tfm_metal,hold_slack_ns,0.063236
+bomet_tfm_metal,max_delays_ns,4
+bomet_tfm_metal,period_ns,8
+bomet_tfm_metal,power_mw,175.622
+bomet_tfm_metal,setup_slack_ns,0.075567
+bomet_tfm_metal,synth_cells,61236
+bomet_tfm_metal,timed_endpoints,38955
+bomet_tfm_metal,wire_length_um,4.79279e+06
 bomet_tfm_spare,bench_frame_cycles,86138
 bomet_tfm_spare,bench_lanes,5
 bomet_tfm_spare,cell_area_um2,1.08776e+06
