@@ -302,6 +302,17 @@ those whose files the run read.
      - 
      - 16, all on the analog ports
      - 6.948
+   * - release 1.3 (``release_1_3.rst``)
+     - partition / top
+     - d8aca24
+     - release sign-off, project checks, hand-off; made twice, the second
+       time on a new machine beside the locked files (lock passing)
+     - +0.454 / +0.076
+     - 0
+     - +0.091 / +0.063
+     - 
+     - 0 / 16, all on the analog ports
+     - 0.931 / 6.948
 
 
 Function runs:
@@ -337,3 +348,17 @@ Function runs:
    * - equivalence of release 1.2's partition and top against their RTL
      - 6866cd7
      - both EQUIVALENT (CI and sign-off)
+   * - release 1.3's bench (twelve runs), coverage and mutants
+       (``bomet_tfm_metal``)
+     - ff0f848
+     - bench 12 of 12 runs, lines 100% (885 of 885), branches 99.48% (386
+       of 388), mutants 90% / 80% with release 1.1's seven survivors
+   * - equivalence of release 1.3's top and of its patched RTL's synthesis
+       against the patched RTL
+     - ff0f848
+     - both EQUIVALENT (working build and CI)
+   * - ``make signoff-1.0`` in the working build
+     - 516539d
+     - SIGNOFF PASS for ``tfm_part`` (30 passed) and ``bomet_tfm`` (31
+       passed), release 1.0's project checks passing; exit 0 in 5,744 s,
+       beside other runs
