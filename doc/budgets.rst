@@ -4,7 +4,7 @@ Partition port budgets
 Every port of ``tfm_part`` is registered at the boundary, inside the
 partition, and the top drives and captures it with registers of its own. A
 path between the levels is therefore one register-to-register path in one
-cycle, and we split that cycle into an outside share, which the top spends,
+cycle, and that cycle is split into an outside share, which the top spends,
 and an inside share, which the partition spends. The partition's constraints
 carry the outside share as its input and output delays. Both shares are
 counted from the mean clock arrival at the partition's registers, as every
@@ -39,8 +39,8 @@ port limits, so a constraint file that drifts from this sheet fails there.
 Samples and pixel terms
 -----------------------
 
-We start from 3.2 ns outside, the figure of the implementation plan, and
-check it against what each side has to do. Outside, the top's sample and term
+The split starts from 3.2 ns outside, the figure of the implementation
+plan, checked against what each side has to do. Outside, the top's sample and term
 registers in the spine drive a wire across the 40 um channel and along the
 partition's pin edge:
 
@@ -51,7 +51,7 @@ partition's pin edge:
 
 That is about 1.75 ns, so 3.2 ns leaves the top 1.45 ns. Inside, the input
 buffer, at most about 150 um of wire to the boundary register and its setup
-come to about 0.45 ns against 4.56 ns. We keep the larger margin outside,
+come to about 0.45 ns against 4.56 ns. The larger margin stays outside,
 because the top's routes are long and pass through the crowded band beside
 the image SRAMs, while the boundary registers sit in the column next to the
 pin edge.
@@ -91,8 +91,8 @@ Scan
 
 In the shift mode at 20.0 ns the top gives each chain 8.0 ns at its own
 ``scan_in`` and ``scan_out`` ports, which the tester is expected to meet. The
-route from the north edge to a partition's pins is up to about 2 mm, which we
-budget at 2.0 ns, so the partition sees 10.0 ns outside and keeps 9.76 ns for
+route from the north edge to a partition's pins is up to about 2 mm, budgeted
+at 2.0 ns, so the partition sees 10.0 ns outside and keeps 9.76 ns for
 the way to the first and from the last register of each chain.
 
 In the func mode the chains carry no data, but the scan flops' scan inputs

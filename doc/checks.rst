@@ -4,8 +4,8 @@ Project checks
 Sign-off judges most of the design, but it does not trace scan chains, watch
 for unknown control outputs, time the two levels flat, or judge the analog
 supplies' current density and the ADC's keep-outs, and it judges the
-antennas of nets that cross the partition's edge only in part. We cover these
-with six short scripts. Each has a make target that runs it on the latest
+antennas of nets that cross the partition's edge only in part. Six short scripts
+cover these. Each has a make target that runs it on the latest
 build and a test target that runs it on a bad case under ``tests/cases``,
 which must fail. Every test goes through one rule (``scripts/expect_failure.py``):
 the check must fail, every expected text must stand in a line that begins
@@ -107,8 +107,8 @@ released) it samples these nets at every falling clock edge for 8,000 cycles:
 * ``pix_valid`` into each partition and ``psum_valid`` out of each partition
 
 A run fails if any bit is unknown, if the bench ends before 8,000 cycles, if
-it reports an error, or if no strobe or no register acknowledge was seen. We
-run the bench's ``early`` and ``registers`` cases, which strobe ``fire`` and
+it reports an error, or if no strobe or no register acknowledge was seen. The
+check runs the bench's ``early`` and ``registers`` cases, which strobe ``fire`` and
 keep the register port busy within those cycles. At the register port's
 latency of three cycles the ``registers`` case strobes first in cycle
 6,394, so the window is 8,000 cycles (it was 6,000 at a latency of two).
@@ -296,8 +296,8 @@ abstract, and so do those of all 194 pins of the top's abstract. On the
 partition, the metal areas are equal or larger on every pin layer, by up to
 2.65 um2. The script takes 3 s on the partition and 9 s on the top.
 
-Sign-off's antenna check runs OpenROAD's ``check_antennas`` on the top. We ran
-it on the top's final DEF of that sign-off, once for each of four copies of
+Sign-off's antenna check runs OpenROAD's ``check_antennas`` on the top. It was
+run on the top's final DEF of that sign-off, once for each of four copies of
 the partition's LEF:
 
 =====================================================  ==============

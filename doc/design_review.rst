@@ -145,8 +145,8 @@ Register port latency review
 This review covers the register port's changed latency (RTL at commit
 14aa69d): ``reg_ack`` in the third cycle after the start, a transfer every
 fourth cycle, a write effective in the cycle of ``reg_ack``, and a read that
-returns the value of the cycle after the start. We worked each case below
-cycle by cycle, first from the interface specification and the
+returns the value of the cycle after the start. Each case below was
+worked cycle by cycle, first from the interface specification and the
 specification alone, then against the RTL and the reference model:
 
 * reads and writes back to back, and a write followed by a read of the same
@@ -216,7 +216,7 @@ specification was reviewed from the requirements and the specification
 alone, without the RTL, model or bench, by working concrete cycles through
 the window's edges at five lanes. Ten findings came back; the fixes are in
 the interface specification and the specification, and one of them (RR1)
-also in the RTL patch. The reviewer's cycle numbers took the firing index as
+also in the RTL patch. The review's cycle numbers took the firing index as
 advanced from ``s + 1``; the RTL advances it, as STATUS shows it, from
 ``s + 2``, which the specification now states (RR7), so the edges below are
 one cycle later than the review's.
@@ -331,7 +331,7 @@ Release 1.3 review
 Release 1.3 adds ``CTRL.fire_hold`` (interface specification, section Strobe
 hold), built in metal on release 1.2's spare cells. This review covers the
 changed interface specification and specification, and the RTL of release 1.1
-with the release 1.3 patch. We worked each case cycle by cycle and ran it on
+with the release 1.3 patch. Each case was worked cycle by cycle and run on
 the top: strobes in every cycle around the writes that set and clear the
 hold, a hold over part of a frame, refused writes next to the setting write,
 resets across the hold, and read-back of CTRL and ID. Release 1.1's bench was

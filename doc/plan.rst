@@ -108,7 +108,7 @@ LANES   partition  top
 ======  =========  ======
 
 LANES 7 comes nearest the partition's plan but brings the top within 4% of
-its size ceiling and the outline to about 7.1 mm2. We use LANES 5, the
+its size ceiling and the outline to about 7.1 mm2. The design uses LANES 5, the
 nearest value that keeps the 7 mm2 outline and the top's ceiling.
 
 Memories
@@ -279,8 +279,8 @@ Reach
 ~~~~~
 
 A metal-only change joins a spare to cells that stand where they are, so the
-spares must be close enough that the new wire costs little. We allow one spare
-stage and its wire 0.4 ns at the slow corner, 5% of the period. The reach of
+spares must be close enough that the new wire costs little. The plan allows one
+spare stage and its wire 0.4 ns at the slow corner, 5% of the period. The reach of
 each driver, loaded by four NAND inputs over the kit's signal wire (2.07
 ohm/um, 0.173 fF/um), from ``make spare-reach`` (``flow/spare/reach.py``, the
 slow Liberty's tables at a 0.2 ns input slew and the wire's Elmore delay):

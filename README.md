@@ -215,7 +215,7 @@ Open:
 - Global route reads the top about 1 ns better than detailed route before
   the ECO (+0.534 against -0.435 ns at f396d8d) on the readout's and the
   register port's paths, because the platform's
-  wire figures give Metal1 almost no capacitance while our flow routes
+  wire figures give Metal1 almost no capacitance while the flow routes
   signals on it. Estimates corrected for this agreed within 0.03 ns, but the
   repairs they drew crowded the ECO, which ended at -2.305 ns, so they were
   taken back (`runs/bomet_tfm_north_band.rst`).
