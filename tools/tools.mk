@@ -13,3 +13,8 @@ EQUIV = eqcheck
 
 # VERSIONS
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# RELEASE 1.4 SYNTHESIS
+# Register enables become clock gates; the fewest register bits behind one gate.
+SYNTH_POWER = gatesyn tools/synth_power.tcl
+CLOCK_GATE_MIN_BITS := 3
