@@ -69,18 +69,20 @@ LEVELS := tfm_part bomet_tfm
 # The project checks and the hand-off read the newest release's levels unless
 # RELEASE names an earlier one: 1.0 the routed levels, 1.1 the ECO on the
 # release 1.0 top, 1.2 both with spare cells added, 1.3 the metal-only
-# change on the release 1.2 top.
-RELEASE ?= 1.3
+# change on the release 1.2 top, 1.4 both levels laid out anew for power.
+RELEASE ?= 1.4
 TOP_LEVEL_1.0 := bomet_tfm
 TOP_LEVEL_1.1 := bomet_tfm_eco
 TOP_LEVEL_1.2 := bomet_tfm_spare
 TOP_LEVEL_1.3 := bomet_tfm_metal
+TOP_LEVEL_1.4 := bomet_tfm_power
 PART_LEVEL_1.0 := tfm_part
 PART_LEVEL_1.1 := tfm_part
 PART_LEVEL_1.2 := tfm_part_spare
 PART_LEVEL_1.3 := tfm_part_spare
+PART_LEVEL_1.4 := tfm_part_power
 TOP_LEVEL := $(TOP_LEVEL_$(RELEASE))
-$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE)))
+$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE)))
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 PART_LEVEL := $(PART_LEVEL_$(RELEASE))
 PART_DIR := $(BUILD)/$(PART_LEVEL)
@@ -89,10 +91,12 @@ CHECKS_1.0 := $(BUILD)/checks
 CHECKS_1.1 := $(BUILD)/checks_1.1
 CHECKS_1.2 := $(BUILD)/checks_1.2
 CHECKS_1.3 := $(BUILD)/checks_1.3
+CHECKS_1.4 := $(BUILD)/checks_1.4
 DESIGN_JSON_1.0 := design.json
 DESIGN_JSON_1.1 := designs/bomet_tfm_eco.json
 DESIGN_JSON_1.2 := designs/bomet_tfm_eco.json
 DESIGN_JSON_1.3 := designs/bomet_tfm_metal.json
+DESIGN_JSON_1.4 := designs/bomet_tfm_power.json
 # The release's top-level views and libraries, set once each level is defined.
 TOP_MACRO_LEFS = $($(TOP_LEVEL)_MACRO_LEFS)
 TOP_LIBS_slow = $($(TOP_LEVEL)_LIBS_slow)
@@ -160,7 +164,7 @@ define run_stage
 	rm -f $(BUILD)/$(1)/stamps/$(2)-*
 	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs
 	start=$$$$(date +%s); \
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$($(1)_SDC) \
+	LEVEL=$(1) $(if $($(1)_DESIGN),DESIGN=$($(1)_DESIGN)) RESULTS=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$($(1)_SDC) \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" CORNERS="slow fast" LIBS_slow="$($(1)_LIBS_slow)" LIBS_fast="$($(1)_LIBS_fast)" \
 	CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) PNR_HOOKS=$(PNR_HOOKS) \
 	$(if $(PREVIOUS_$(2)),IN_DB=$(BUILD)/$(1)/$(DB_$(PREVIOUS_$(2))).odb) \
@@ -282,9 +286,11 @@ $(ECO_TREE_STAMP):
 	touch $@
 
 # Release 1.3's patches follow release 1.1's in eco/. Its copy, in
-# build/metal/tree, takes them all, and release 1.1's keeps its own four.
+# build/metal/tree, takes those of releases 1.1 and 1.3, and release 1.1's
+# keeps its own four.
 METAL_TREE := $(BUILD)/metal/tree
-METAL_PATCHES := $(sort $(wildcard eco/*.patch))
+METAL_PATCHES := eco/1-rtl.patch eco/2-model.patch eco/3-cases.patch eco/4-bench.patch eco/5-rtl.patch eco/6-model.patch \
+  eco/7-cases.patch eco/8-bench.patch
 KEY_metal_tree := $(call content_hash,metal tree,$(METAL_PATCHES) $(ECO_COPIED))
 METAL_TREE_STAMP := $(BUILD)/metal/stamps/tree-$(KEY_metal_tree)
 .PHONY: metal-tree
@@ -297,6 +303,24 @@ $(METAL_TREE_STAMP):
 	cp -r rtl tb model tests $(METAL_TREE)/
 	$(foreach patch,$(METAL_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(METAL_TREE) < $(patch) &&) true
 	$(PYTHON) $(METAL_TREE)/tests/cases/generate.py > $(BUILD)/metal/cases.log
+	touch $@
+
+# Release 1.4's copy, in build/power/tree, takes release 1.3's patches and
+# the power changes after them.
+POWER_TREE := $(BUILD)/power/tree
+POWER_PATCHES := $(METAL_PATCHES) $(wildcard eco/9-rtl.patch)
+KEY_power_tree := $(call content_hash,power tree,$(POWER_PATCHES) $(ECO_COPIED))
+POWER_TREE_STAMP := $(BUILD)/power/stamps/tree-$(KEY_power_tree)
+.PHONY: power-tree
+
+power-tree: $(POWER_TREE_STAMP)
+
+$(POWER_TREE_STAMP):
+	rm -rf $(POWER_TREE) $(BUILD)/power/stamps
+	mkdir -p $(POWER_TREE) $(BUILD)/power/stamps
+	cp -r rtl tb model tests $(POWER_TREE)/
+	$(foreach patch,$(POWER_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(POWER_TREE) < $(patch) &&) true
+	$(PYTHON) $(POWER_TREE)/tests/cases/generate.py > $(BUILD)/power/cases.log
 	touch $@
 
 # The ECO's top has the views and constraints of release 1.0's.
@@ -564,7 +588,8 @@ test-spare-used-check:
 HANDOFF_1.0 := $(BUILD)/handoff_1.0
 HANDOFF_1.1 := $(BUILD)/handoff_1.1
 HANDOFF_1.2 := $(BUILD)/handoff_1.2
-HANDOFF_1.3 := $(BUILD)/handoff
+HANDOFF_1.3 := $(BUILD)/handoff_1.3
+HANDOFF_1.4 := $(BUILD)/handoff
 HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_CHECKS := $(CHECKS_$(RELEASE))/handoff
 HANDOFF_MODES := func shift
@@ -657,7 +682,7 @@ handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef
 	$(foreach corner,$(CORNERS),cp $(TOP_ABSTRACT)/$(TOP_LEVEL)_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
 	  cp $(TOP_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).spef && \
 	  cp $(PART_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
-	$(if $(filter 1.2 1.3,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
+	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
 	  cp $(TOP_DIR)/spare_map.tsv $(HANDOFF)/bomet_tfm_spare_map.tsv)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
 	mkdir -p $(HANDOFF)/rxadc16_estimates
@@ -700,10 +725,111 @@ tool-versions:
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
+# RELEASE 1.4 POWER
+# A new base of both levels from release 1.3's RTL with the power changes of
+# eco/9-rtl.patch. Synthesis turns register enables into clock gates, the
+# layout swaps each gate for its scan twin as it swaps the flops, and both
+# levels are laid out anew by release 1.0's stage scripts with settings of
+# their own, which source release 1.0's and change what the new base needs.
+POWER_LEVELS := tfm_part_power bomet_tfm_power
+POWER_RTL_PATCHES := eco/1-rtl.patch eco/5-rtl.patch $(wildcard eco/9-rtl.patch)
+POWER_ABSTRACT := $(BUILD)/tfm_part_power/abstract
+POWER_BASE_tfm_part_power := tfm_part
+POWER_BASE_bomet_tfm_power := bomet_tfm
+tfm_part_power_DESIGN := tfm_part
+bomet_tfm_power_DESIGN := bomet_tfm
+
+tfm_part_power_SDC := $(tfm_part_SDC)
+tfm_part_power_MACRO_LEFS := $(tfm_part_MACRO_LEFS)
+$(foreach corner,$(CORNERS),$(eval tfm_part_power_LIBS_$(corner) := $(tfm_part_LIBS_$(corner))))
+tfm_part_power_GDS := $(tfm_part_GDS)
+tfm_part_power_PICTURE_WIDTH := $(tfm_part_PICTURE_WIDTH)
+
+bomet_tfm_power_SDC := $(bomet_tfm_SDC)
+bomet_tfm_power_MACRO_LEFS := $(PLATFORM)/lef/$(bomet_tfm_SRAM).lef views/rxadc16.lef $(POWER_ABSTRACT)/tfm_part_power.lef
+$(foreach corner,$(CORNERS),$(eval bomet_tfm_power_LIBS_$(corner) := $(STD_LIBS_$(corner)) \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_$(corner)).lib views/rxadc16_$(CORNER_NAME_$(corner)).lib \
+  $(POWER_ABSTRACT)/tfm_part_power_$(corner).lib))
+bomet_tfm_power_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part_power/6_final.gds
+bomet_tfm_power_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
+bomet_tfm_power_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
+bomet_tfm_power_FINISH_AFTER = $(call stamp,tfm_part_power,finish)
+
+# KEYS
+# A stage's key takes in release 1.0's script of the stage, which the level's
+# own sources, and the spare plan, which the placement runs.
+POWER_FLOW := flow/power/gates.tcl flow/spare/lay_in.tcl flow/spare/plan.py flow/spare/settings.tcl scripts/check_floorplan.py
+KEY_tfm_part_power_synth := $(call content_hash,power tfm_part,$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(tfm_part_SDC) $(TOOLS_MK))
+define power_keys
+NETLIST_$(1) := $(BUILD)/$(1)/synth/$($(1)_DESIGN).v
+KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),floorplan) $$(call stage_inputs,$(POWER_BASE_$(1)),floorplan))
+$$(foreach stage,$$(filter-out floorplan,$(LAYOUT_STAGES)),$$(eval KEY_$(1)_$$(stage) := $$(call content_hash,$$(KEY_$(1)_$$(PREVIOUS_$$(stage))),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),$$(stage)) $$(call stage_inputs,$(POWER_BASE_$(1)),$$(stage)))))
+ABSTRACT_FROM_$(1) := finish
+KEY_$(1)_abstract := $$(call content_hash,$$(KEY_$(1)_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $$($(1)_SDC))
+endef
+$(eval $(call power_keys,tfm_part_power))
+KEY_bomet_tfm_power_synth := $(call content_hash,power bomet_tfm $(KEY_tfm_part_power_abstract),$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(bomet_tfm_SDC) $(bomet_tfm_INPUTS) $(TOOLS_MK))
+$(eval $(call power_keys,bomet_tfm_power))
+
+$(foreach level,$(POWER_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(POWER_LEVELS),$(eval $(call abstract_rule,$(level))))
+
+# SYNTHESIS
+# The top is synthesized against the partition's release 1.4 views.
+POWER_SYNTH_ENV := RTL_DIR=$(POWER_TREE)/rtl CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) PARTITION_VIEWS=$(POWER_ABSTRACT)
+SYNTH_AFTER_tfm_part_power :=
+SYNTH_AFTER_bomet_tfm_power = $(call stamp,tfm_part_power,abstract)
+
+define power_level_rules
+.PHONY: synth-$(1) check-$(1) check-spare-$(1) check-flow-$(1) early-$(1) picture-$(1)
+synth-$(1): $(call stamp,$(1),synth)
+
+$(call stamp,$(1),synth): $(SYNTH_AFTER_$(1)) | $(POWER_TREE_STAMP)
+	rm -f $(BUILD)/$(1)/stamps/synth-*
+	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs $(BUILD)/$(1)/synth
+	$(POWER_SYNTH_ENV) $(SYNTH_POWER) $($(1)_DESIGN) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/logs/synth.log
+	touch $$@
+
+# The floorplan's rules, the spare groups' among them, on the placed and the
+# final layout.
+check-$(1): place-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/3_place.def \
+	  --spare flow/spare/settings.tcl --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$($(1)_MACRO_LEFS))
+
+check-spare-$(1): finish-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/6_final.def \
+	  --spare flow/spare/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
+	  | tee $(BUILD)/$(1)/spare_check.txt
+
+check-flow-$(1): eco-$(1)
+	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --pending signoff/pending
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def --out $(BUILD)/signoff/early_$(1)
+
+picture-$(1): place-$(1) finish-$(1)
+	mkdir -p runs
+	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
+	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
+	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log && \
+	  magick runs/$(1)_$(stage).png -colors 32 runs/$(1)_$(stage).png &&) true
+endef
+$(foreach level,$(POWER_LEVELS),$(eval $(call power_level_rules,$(level))))
+
+.PHONY: power power-flow
+power: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abstract-bomet_tfm_power
+
+# CI's share: both levels through detailed routing, held to the flow's gate.
+power-flow: check-flow-tfm_part_power abstract-tfm_part_power check-flow-bomet_tfm_power
+
 # PROOFS AND PROJECT CHECKS
 include tools/equiv.mk
 include tools/spare.mk
 include tools/metal.mk
+include tools/power.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -736,6 +862,13 @@ function-metal: metal-tree
 function-spare: eco-tree
 	signoff run signoff/tfm_part_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_spare
 	signoff run signoff/bomet_tfm_spare.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_spare
+
+# Release 1.4's configurations: the lock and the design description; the
+# bench runs in bench-power and in the release's sign-off.
+.PHONY: function-power
+function-power: power-tree
+	signoff run signoff/tfm_part_power.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_power
+	signoff run signoff/bomet_tfm_power.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_power
 
 .PHONY: model-test model-test-eco model-test-metal
 
@@ -776,12 +909,17 @@ eco-ci: check-flow-bomet_tfm_eco .WAIT equiv-eco
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco signoff-run-tfm_part_spare \
-  signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal
-RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 analog-em-1.0 \
-  analog-em-1.1 analog-em-1.2 analog-em-1.3
-.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 check-release-defs test-release-defs
-signoff: signoff-run-tfm_part_spare signoff-run-bomet_tfm_metal project-checks-1.3 analog-em-1.3 \
-  check-spare-tfm_part_spare check-spare-bomet_tfm_metal check-release-defs
+  signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal signoff-run-tfm_part_power signoff-run-bomet_tfm_power
+RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
+  analog-em-1.0 analog-em-1.1 analog-em-1.2 analog-em-1.3 analog-em-1.4
+.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-release-defs \
+  test-release-defs
+signoff: signoff-run-tfm_part_power signoff-run-bomet_tfm_power project-checks-1.4 analog-em-1.4 \
+  check-spare-tfm_part_power check-spare-bomet_tfm_power check-gating-tfm_part_power check-gating-bomet_tfm_power \
+  check-release-defs
+
+signoff-1.3: signoff-run-tfm_part_spare signoff-run-bomet_tfm_metal project-checks-1.3 analog-em-1.3 \
+  check-spare-tfm_part_spare check-spare-bomet_tfm_metal
 
 signoff-1.0: signoff-run-tfm_part signoff-run-bomet_tfm project-checks-1.0 analog-em-1.0
 
@@ -810,6 +948,13 @@ signoff-run-bomet_tfm_spare: finish-bomet_tfm_spare eco-tree signoff-run-tfm_par
 signoff-run-bomet_tfm_metal: finish-bomet_tfm_metal $(METAL_SYNTH_STAMP) metal-tree signoff-run-tfm_part_spare
 	signoff run signoff/bomet_tfm_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+signoff-run-tfm_part_power: finish-tfm_part_power power-tree
+	signoff run signoff/tfm_part_power.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The top's power takes each partition's figure from the partition's run.
+signoff-run-bomet_tfm_power: finish-bomet_tfm_power power-tree signoff-run-tfm_part_power
+	signoff run signoff/bomet_tfm_power.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # Each release's checks start once its layouts and views are built.
 project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-bomet_tfm
 	$(MAKE) project-checks-layout RELEASE=1.0
@@ -823,6 +968,9 @@ project-checks-1.2: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_t
 project-checks-1.3: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_tfm_metal abstract-bomet_tfm_metal metal-tree
 	$(MAKE) project-checks-layout RELEASE=1.3
 
+project-checks-1.4: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abstract-bomet_tfm_power power-tree
+	$(MAKE) project-checks-layout RELEASE=1.4
+
 analog-em-1.0: signoff-run-bomet_tfm
 	$(MAKE) check-analog-em RELEASE=1.0
 
@@ -835,15 +983,19 @@ analog-em-1.2: signoff-run-bomet_tfm_spare
 analog-em-1.3: signoff-run-bomet_tfm_metal
 	$(MAKE) check-analog-em RELEASE=1.3
 
+analog-em-1.4: signoff-run-bomet_tfm_power
+	$(MAKE) check-analog-em RELEASE=1.4
+
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt from the committed
-# files, must be the released ones: runs/release_defs.sha256 holds the
-# SHA-256 that their release records give.
-check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco finish-tfm_part_spare finish-bomet_tfm_spare
+# The final DEFs of releases 1.0 to 1.3, rebuilt from the committed files,
+# must be the released ones: runs/release_defs.sha256 holds the SHA-256 that
+# their release records give.
+check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco finish-tfm_part_spare finish-bomet_tfm_spare \
+  finish-bomet_tfm_metal
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256
 
 test-release-defs:
 	rm -rf $(BUILD)/checks_release_bad
-	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco tfm_part_spare bomet_tfm_spare,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
+	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco tfm_part_spare bomet_tfm_spare bomet_tfm_metal,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
 	  echo altered > $(BUILD)/checks_release_bad/$(level)/6_final.def &&) true
 	! (cd $(BUILD)/checks_release_bad && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256)

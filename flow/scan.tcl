@@ -1,7 +1,12 @@
 # SCAN TWINS
+# A clock gate's twin has a test enable, which opens it in shift mode so that
+# the registers behind it shift.
 proc scan_twin {master} {
   if {[regexp {^sg13g2_dfrbp(q?)_([12])$} $master -> q drive]} {
     return sg13g2_sdfrbp${q}_$drive
+  }
+  if {$master eq "sg13g2_lgcp_1"} {
+    return sg13g2_slgcp_1
   }
   return ""
 }
@@ -29,8 +34,8 @@ proc scan_excluded {name patterns} {
 }
 
 # REPLACE
-# Every flop but the excluded ones becomes its scan twin after the floorplan,
-# with its enable on the scan_en port.
+# Every flop and clock gate but the excluded ones becomes its scan twin after
+# the floorplan, with its enable on the scan_en port.
 proc scan_replace_flops {enable_port exclude} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -62,7 +67,7 @@ proc scan_replace_flops {enable_port exclude} {
     [$inst findITerm SCE] connect $enable
     incr replaced
   }
-  puts "scan: $replaced flops replaced, [llength $kept] kept off the chains"
+  puts "scan: $replaced flops and clock gates replaced, [llength $kept] kept off the chains"
   foreach name $kept {
     puts "scan: kept $name"
   }

@@ -30,7 +30,12 @@ if {[info exists ::env(IN_DB)]} {
   }
   read_libraries
   read_verilog $::env(NETLIST)
-  link_design $level
+  # A level of a later release keeps its design's module name.
+  if {[info exists ::env(DESIGN)]} {
+    link_design $::env(DESIGN)
+  } else {
+    link_design $level
+  }
 }
 
 # CONSTRAINTS

@@ -1,0 +1,13 @@
+# Release 1.4 lays the top out anew with release 1.0's settings, but for
+# those below.
+source flow/bomet_tfm/settings.tcl
+
+# SPARES
+# Laid in at placement by the plan of release 1.2.
+set spare_level bomet_tfm
+
+# CLOCK TREE
+# Behind a thousand clock gates the tree has three times the nets, and with
+# double spacing on half its levels the router needed 14 minutes where it
+# had needed one. Only the root nets keep the rule.
+lappend clock_tree_options -apply_ndr root_only
