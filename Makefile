@@ -830,6 +830,7 @@ include tools/equiv.mk
 include tools/spare.mk
 include tools/metal.mk
 include tools/power.mk
+include tools/gating.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -889,7 +890,30 @@ model-test-metal: metal-tree
 .PHONY: ci signoff
 ci: model-test model-test-eco model-test-metal function-tfm_part function-bomet_tfm function-bomet_tfm_eco function-spare \
   function-metal bench-metal ci-flow finish-tfm_part finish-bomet_tfm early equiv-tfm_part equiv-bomet_tfm eco-ci spare-ci \
-  metal-ci project-check-tests test-release-defs
+  metal-ci power-ci project-check-tests test-release-defs
+
+# POWER BREAKDOWN
+# Power by unit, kind and phase from a sign-off run's power reports. The
+# breakdown must fail on unparsed lines, a missing column, a missing layout
+# and totals that disagree.
+POWER_RUNS := $(BUILD)/signoff
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown:
+	mkdir -p $(CHECKS_1.4)/power
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/tfm_part_power > $(CHECKS_1.4)/power/tfm_part_power.rst
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/bomet_tfm_power --partition $(POWER_RUNS)/tfm_part_power \
+	  > $(CHECKS_1.4)/power/bomet_tfm_power.rst
+
+test-power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --self-test tests/cases/power_breakdown_bad
+
+# Release 1.4's levels synthesized and routed, held to the flow's gate and the
+# spare rules, both proved against release 1.4's RTL, the gating check on
+# both, and the bench's one run that sign-off leaves out.
+.PHONY: power-ci
+power-ci: function-power power-flow check-spare-tfm_part_power check-spare-bomet_tfm_power bench-power-ci \
+  check-gating-tfm_part_power check-gating-bomet_tfm_power test-gating test-power-breakdown .WAIT \
+  equiv-tfm_part_power equiv-bomet_tfm_power
 
 # Release 1.1's ECO on the release 1.0 top that CI has just routed, held to
 # the flow's gate and proved against the patched RTL.

@@ -3,8 +3,11 @@
 source flow/bomet_tfm/settings.tcl
 
 # SPARES
-# Laid in at placement by the plan of release 1.2.
+# Laid in after global routing by release 1.2's plan. The top's last repairs
+# add about 1% of area, and its spares must come to 1.0 to 1.1% of the final
+# area.
 set spare_level bomet_tfm
+set spare_area_scale 1.03
 
 # CLOCK TREE
 # Behind a thousand clock gates the tree has three times the nets, and with

@@ -1,7 +1,8 @@
 # SPARES IN A NEW BASE
-# The spare plan puts its groups on free sites of the placed level. They are
-# fixed there ahead of the clock tree, so that the tree, the repairs and the
-# router work round them, and their tie nets are wired with the design.
+# The spare plan puts its groups on free sites of the level before detailed
+# routing, sized for the area that the level ends with. They are fixed there,
+# so that the later repairs and the router work round them, and their tie
+# nets are wired with the design.
 source flow/spare/settings.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -12,7 +13,7 @@ write_def $plan_dir/placed.def
 exec python3 flow/spare/plan.py --level $spare_level --def $plan_dir/placed.def \
   --lef $platform/lef/sg13g2_tech.lef --lef $platform/lef/sg13g2_stdcell.lef \
   {*}[concat {*}[lmap lef $::env(MACRO_LEFS) {list --lef $lef}]] \
-  --out $plan_dir/plan.tcl --summary $plan_dir/plan.txt > $plan_dir/plan.log
+  --area-scale $spare_area_scale --out $plan_dir/plan.tcl --summary $plan_dir/plan.txt > $plan_dir/plan.log
 
 set spare_cells {}
 set tie_nets {}

@@ -326,8 +326,10 @@ def plan(args, seeds=()):
     cell_area = sum(c[3] for c in cells)
     one_group = group_cells(settings)
     group_area = sum(widths[m] * ROW_HEIGHT for _, m in one_group)
-    budget = int(np.floor(cell_area * settings["area_pct"] / 100.0 / group_area + 1e-9))
-    limit = int(np.floor(cell_area * settings["area_max_pct"] / 100.0 / group_area + 1e-9))
+    # A plan ahead of the repairs sizes the spares for the area that the level will end with.
+    final_area = cell_area * args.area_scale
+    budget = int(np.floor(final_area * settings["area_pct"] / 100.0 / group_area + 1e-9))
+    limit = int(np.floor(final_area * settings["area_max_pct"] / 100.0 / group_area + 1e-9))
 
     points = np.array([c[2] for c in cells])
     die = design["die"]
@@ -502,6 +504,8 @@ def main():
     parser.add_argument("--settings", default="flow/spare/settings.tcl")
     parser.add_argument("--out", required=True, help="the stage's plan, in Tcl")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--area-scale", type=float, default=1.0,
+                        help="the level's final standard-cell area over the area in the DEF")
     args = parser.parse_args()
     seeds = []
     while True:

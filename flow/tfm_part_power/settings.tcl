@@ -3,8 +3,12 @@
 source flow/tfm_part/settings.tcl
 
 # SPARES
-# Laid in at placement by the plan of release 1.2.
+# Laid in after placement by release 1.2's plan. Laid in after the clock
+# tree, they took free sites of the pin column that its routes then lacked,
+# and global routing overflowed there. The partition keeps its spares within
+# 1% of the placed area.
 set spare_level tfm_part
+set spare_area_scale 1.0
 
 # CLOCK TREE
 # The top's tree needs double spacing on its root nets alone, and so does
