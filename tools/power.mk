@@ -4,7 +4,11 @@ POWER_SIM_RUNS := workload backpressure reset_acquire reset_compute reset_readou
   geometry refuse hold stall
 POWER_SIM_SEED_backpressure := +seed=11
 POWER_SIM_DIR := $(BUILD)/power/sim
-.PHONY: bench-power
+.PHONY: bench-power bench-power-ci
+
+# Sign-off takes twelve runs at most and leaves out stall, which CI runs.
+bench-power-ci:
+	$(MAKE) bench-power POWER_SIM_RUNS=stall
 
 bench-power: $(POWER_TREE_STAMP)
 	mkdir -p $(POWER_SIM_DIR)
