@@ -11,6 +11,9 @@ CHECKS := $(CHECKS_$(RELEASE))
 CHECK_DIR_tfm_part := $(PART_DIR)
 CHECK_DIR_bomet_tfm := $(TOP_DIR)
 latest_def = $(shell ls -t $(CHECK_DIR_$(1))/[0-9]_*.def 2>/dev/null | head -n 1)
+# The top reads its release's partition view, whose pins the release's own layout drew.
+CHECK_LEFS_tfm_part = $(tfm_part_MACRO_LEFS)
+CHECK_LEFS_bomet_tfm = $(TOP_MACRO_LEFS)
 $(foreach level,$(LEVELS),$(eval CHECK_DEF_$(level) ?= $(call latest_def,$(level))))
 
 define export_rule
@@ -19,7 +22,7 @@ export-$(1):
 	mkdir -p $(CHECKS)/export
 	rm -f $(CHECKS)/export/$(1).*
 	PLATFORM=$(PLATFORM) DEF=$$(CHECK_DEF_$(1)) NETLIST_OUT=$(CHECKS)/export/$(1).v \
-	  FLOW_SPEF=$$(wildcard $$(basename $$(CHECK_DEF_$(1))).spef) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  FLOW_SPEF=$$(wildcard $$(basename $$(CHECK_DEF_$(1))).spef) MACRO_LEFS="$$(CHECK_LEFS_$(1))" \
 	  LIBS_slow="$$($(1)_LIBS_slow)" LIBS_fast="$$($(1)_LIBS_fast)" \
 	  $(PNR) -log $(CHECKS)/export/$(1).log scripts/export_level.tcl > /dev/null
 	@echo "export-$(1): netlist from $$(CHECK_DEF_$(1)), parasitics $$$$(cat $(CHECKS)/export/$(1).parasitics)"
@@ -68,6 +71,8 @@ XCHECK_CASES_1.2 = $(XCHECK_CASES_1.1)
 XCHECK_TREE_1.2 = $(XCHECK_TREE_1.1)
 XCHECK_CASES_1.3 = cases=$(METAL_TREE)/tests/cases
 XCHECK_TREE_1.3 = $(METAL_TREE_STAMP)
+XCHECK_CASES_1.4 = cases=$(POWER_TREE)/tests/cases
+XCHECK_TREE_1.4 = $(POWER_TREE_STAMP)
 
 check-xcheck: $(XCHECK_TREE_$(RELEASE))
 	mkdir -p $(CHECKS)
