@@ -1,0 +1,2 @@
+tests/power/sram_stand_in.sv
+tests/power/gating_intent.sv
