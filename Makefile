@@ -672,7 +672,7 @@ project-check-tests: test-port-timing test-mode-sdc test-handoff-lef
 # VIEWS
 # The manifest names the commit and date of the build; doc/handoff.rst
 # describes each file.
-handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef
+handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef $(if $(filter 1.4,$(RELEASE)),power-breakdown)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/bomet_tfm.gds
@@ -684,6 +684,8 @@ handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef
 	  cp $(PART_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
 	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
 	  cp $(TOP_DIR)/spare_map.tsv $(HANDOFF)/bomet_tfm_spare_map.tsv)
+	$(if $(filter 1.4,$(RELEASE)),cp $(CHECKS_1.4)/power/tfm_part_power.rst $(HANDOFF)/tfm_part_power.rst && \
+	  cp $(CHECKS_1.4)/power/bomet_tfm_power.rst $(HANDOFF)/bomet_tfm_power.rst)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
 	mkdir -p $(HANDOFF)/rxadc16_estimates
 	cp views/rxadc16.lef views/rxadc16_*.lib tb/rxadc16.sv $(HANDOFF)/rxadc16_estimates/
@@ -831,6 +833,7 @@ include tools/spare.mk
 include tools/metal.mk
 include tools/power.mk
 include tools/gating.mk
+include tools/intent.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -908,12 +911,13 @@ test-power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --self-test tests/cases/power_breakdown_bad
 
 # Release 1.4's levels synthesized and routed, held to the flow's gate and the
-# spare rules, both proved against release 1.4's RTL, the gating check on
-# both, and the bench's one run that sign-off leaves out.
+# spare rules, both proved against release 1.4's RTL and their inferred gates
+# against release 1.3's, the gating check on both, the bench of the gating
+# intent with its mutants, and the bench's one run that sign-off leaves out.
 .PHONY: power-ci
 power-ci: function-power power-flow check-spare-tfm_part_power check-spare-bomet_tfm_power bench-power-ci \
-  check-gating-tfm_part_power check-gating-bomet_tfm_power test-gating test-power-breakdown .WAIT \
-  equiv-tfm_part_power equiv-bomet_tfm_power
+  check-gating-tfm_part_power check-gating-bomet_tfm_power test-gating test-power-breakdown bench-intent test-intent \
+  .WAIT equiv-tfm_part_power equiv-bomet_tfm_power equiv-gates-tfm_part_power equiv-gates-bomet_tfm_power
 
 # Release 1.1's ECO on the release 1.0 top that CI has just routed, held to
 # the flow's gate and proved against the patched RTL.

@@ -449,3 +449,203 @@ changes only in a CTRL write's acknowledge or in reset. On release 1.1's
 final top at the slow corner the ``fire`` input keeps 3.39 ns of setup slack
 and the read data register's bits 0 and 2 over 4.3 ns, enough for the new
 gates at the plan's spare reach.
+
+Release 1.4 review
+------------------
+
+Release 1.4 recovers power with clock gates that synthesis infers from
+register enables and with the RTL patch ``9-rtl.patch`` (SHA-256
+bd3b969dcb80c83b8aa5f72358128b0e52803aea64294d118049e3f94db899b4), which
+gives more registers an enable. This review covers the power notes, the patch
+against release 1.3's patched RTL, the scripts that infer, swap, stitch and
+place the gates, both levels' settings and constraints, the reset
+synchronizer, the clock gate wrapper, the kit's Liberty of both gate cells and
+its SRAM model. Each case was worked cycle by cycle on the patched RTL: every
+gate in shift mode and through reset, a readout stalled for thousands of
+cycles and in firing 15, refused table writes and the strobe hold in
+mid-frame, the first strobe after reset and after a long gap, the ADC capture
+path, and the SRAM read registers after a write, an idle cycle and a reset.
+On release 1.4's RTL the bench's thirteen runs, the LANES sweep from 1 to 8
+and the unknown control output check all pass. Workload runs of both
+releases' RTL counted the toggles at the element SRAMs' pins. The layouts of
+both levels from the flow at 8db567e (partition DEF SHA-256 5d23e9c2…, top
+ae31e44c…) were timed at the slow and fast corners on the flow's extraction,
+beside release 1.3's final layouts, and the scan shift check ran on them. The
+plan's arithmetic was redone from the baseline figures that it cites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R14-1
+     - The tree builder gives each of the top's 1,212 clock gates a tree of
+       its own, a root inverter and one or more leaf inverters for about
+       five registers, so the top's clock tree grows from 1,247 cells to
+       3,066. The mean clock arrival at the top's registers, which the
+       integration notes give the chip as the block's insertion delay
+       (2.107 and 0.942 ns), moves from 2.116 to 2.497 ns at the slow corner
+       and from 0.945 to 1.178 ns at the fast one (release 1.3's final top
+       against the top at 8db567e, same extraction). The partition's own mean
+       moves from 1.180 to 1.302 ns. On a chip tree balanced for release
+       1.3, the outputs come up to 0.39 ns late and the inputs must be held
+       0.39 ns longer. The power notes keep the interface unchanged, give
+       measure 2 no test and list fewer tree buffers.
+     - medium
+     - Proposed: the integration notes and the hand-off give release 1.4's
+       insertion delay at each corner from its sign-off and say that the
+       chip's tree must be balanced again. The power notes drop "fewer tree
+       buffers". If the chip's tree can't change, the tree builder must hold
+       the insertion delay to release 1.3's.
+     - Sign-off's clock_latency_ns of both levels in the release record,
+       beside release 1.3's. The hand-off's port timing check on release
+       1.4's views.
+   * - R14-2
+     - The partition's sign-off configuration sets power_mw to at most
+       16.0 mW, the notes' 15.2 mW estimate with 5% in hand. The top counts
+       each partition at its own run's power, and its levels check needs
+       that run to pass. Sign-off's power check of a partition laid out from
+       release 1.3's RTL with inferred gates (DEF 3e524682…) gave 18.70 mW,
+       which fails the goal, while the top's own cells on the same RTL
+       (58.86 mW) bring the whole to about 133.7 mW, 15.3 mW under the
+       requirement. The RTL measures in the partition are estimated at
+       4.0 mW (measures 3 to 7), so the goal needs at least two thirds of
+       them. The notes say the release goal holds at half.
+     - medium
+     - Proposed: the partition's goal follows from the release's, as
+       149.0 mW less the top's own power, divided by four (22.5 mW with the
+       top's 58.86 mW), or the partition's figure is recorded without a
+       goal.
+     - Sign-off of the partition, then the top, on release 1.4's layouts.
+   * - R14-3
+     - Measure 5 takes the element SRAMs' write data at a tenth of release
+       1.3's toggles. Workload runs of both releases' RTL count 0.208 and
+       0.053 changes a bit and cycle at each element SRAM's write data in
+       partition 0, whose activity sign-off uses, a quarter of the old rate.
+       With the SRAM power script's write data share on release 1.3's
+       sign-off activity (0.275 mW at release 1.3's rate, 0.375 mW without),
+       a macro comes to about 0.445 mW, not 0.40 mW, and measure 5 saves
+       4.3 mW, not 5.0 mW. The D-pin allowance also undercounts its filter
+       share, since 576 bits x 4 x 0.25 x 4.32 uW is 2.49 mW, not 2.3 mW.
+       The sum falls from 56.7 to about 55.9 mW.
+     - low
+     - Proposed: the power notes take the counted rate and the corrected
+       allowance.
+     - Sign-off's instance power of ``u_mem0`` to ``u_mem3`` (partition) in
+       the power notes' section Result.
+   * - R14-4
+     - Measures 7 (downsizing after routing, 1.5 mW) and 8 (no image SRAM
+       read in a frame's first firing, 0.1 mW) count in the sum, but no
+       layout script resizes a cell after routing, and the patched
+       accumulator still reads every word in the first firing (the read does
+       not look at ``first``, which only zeroes the old word).
+     - low
+     - Proposed: both come out of the sum (about 54.3 mW with R14-3), or
+       they are built with their tests. Measure 7 then keeps the slack rule
+       that the notes give.
+     - The power notes' section Result, measure by measure.
+   * - R14-5
+     - The power notes (measure 3) say that the gated read register is no
+       longer equal cycle by cycle to release 1.3's. By the kit's model,
+       A_DOUT changes only at a read, because the wrappers drive A_REN with
+       ``en & ~we``. After a write, an idle cycle or a reset, the gated
+       register therefore holds the word that release 1.3's register
+       reloads. Only the proof needs the read condition, since it takes
+       A_DOUT as a free input. The macro's Liberty gives the A_DOUT arc with
+       no condition, and no bench checks that a reader takes the word only
+       in the cycle after its read.
+     - low
+     - Proposed: the notes say that the register's state is unchanged and
+       name the proof's need.
+     - Bench runs with an SRAM stand-in whose A_DOUT holds the read word
+       for the cycle after the read alone.
+   * - R14-6
+     - Release 1.4's layouts swap every flop for its scan twin, including
+       ``CTRL.fire_hold``, and add the wrappers' ``read_q`` flops. The scan
+       shift check on the layouts at 8db567e passes on all twelve chains,
+       which hold 950 and 951 flops in each partition and 1,866, 1,867,
+       1,867 and 1,867 at the top, with ``fire_hold`` at position 582 of
+       chain 10. The specification (section Scan), the interface
+       specification (section Strobe hold) and the integration notes
+       (section Scan) still put the hold register on no chain and give
+       release 1.3's lengths (948, 949, 1,865, 1,866).
+     - low
+     - Proposed: the three documents give release 1.4's chains and drop the
+       hold register's exception for it. A load now sets the register, so
+       ``fire`` need not be held low in capture. The scan shift check gets
+       release 1.4's lengths.
+     - Scan shift check with release 1.4's lengths.
+   * - R14-7
+     - For release 1.4 the project checks export the top with the macro
+       views of release 1.0's top, among them release 1.0's partition
+       abstract, whose pin shapes release 1.4's partition no longer has. On
+       the top's final DEF at 8db567e the export's extraction finds 1,756
+       layout faults, opens at the partition's pins, and keeps no
+       parasitics, so the scan shift check, flat timing and every other
+       check on the exported top stop. With release 1.4's abstract in its
+       place, the export runs.
+     - medium
+     - Proposed: the export takes the views of the release's own levels.
+     - ``make check-scan`` and ``make check-flat-timing`` for release 1.4 in
+       a build folder of their own.
+   * - R14-8
+     - ``make bench-power`` in a build folder other than ``build`` writes a
+       source list that names ``build/power/tree`` for every RTL and bench
+       file, because it takes the paths from the design file as they stand.
+       Only the cases and the gate cell's model come from the folder's own
+       tree. A patch newer than ``build/power/tree`` is then simulated in its
+       old form and passes.
+     - low
+     - Proposed: the bench runs move the design file's tree to the folder's
+       own, as the gating check does.
+     - ``make bench-power`` in a fresh build folder, with its source list
+       checked.
+
+Every other edge closes on the patched RTL and the layouts at 8db567e:
+
+* Shift. Both levels' gates are scan gates with their test enable on
+  ``scan_en`` (1,212 at the top, 355 in the partition), and the scan shift
+  check shifts every gated register.
+* Reset. Every gated register has an asynchronous clear, which acts without
+  a clock, except the SRAM read registers, which had none in release 1.3
+  either. The new ``read_q`` has none. In reset the SRAM enables are low, so
+  ``read_q`` is 0 from the first edge and the read register holds. The
+  synchronizer is unchanged and on no chain, and ``scan_en`` holds its
+  output inactive in shift.
+* Next state. The patch changes no register where a reader takes it. The
+  strobe's gate and offset are read only with ``strobe``, the band sums are
+  zero whenever their flag is low, the accumulator's capture sums are read
+  only in windows that hold their band, the boundary registers only after
+  their valid, and ``reg_rdata`` is zero outside ``reg_ack`` from reset on.
+  The term pipe takes the previous pixel's word in ``I(P) + 2``, the
+  accumulator its old word in ``E(2w) + 3`` and readout its word in the third
+  cycle after the issue, each right after its own read.
+* Enables at the slow corner. The latest is the register file's table write
+  decode from the address register, at +0.406 ns. The port-fed enables
+  leave +2.171 ns (``reg_req``), +2.727 ns (``fire``) and +2.600 ns
+  (``pix_valid`` in the partition). Hold at the enables is at least
+  +0.114 ns.
+* ADC capture. Its 30 registers stay plain and in their fence. The ``CLK``
+  pin's internal point (2.125 + 0.4 ns) is level with the capture flops
+  (2.508 to 2.569 ns), as in release 1.3. DOUT keeps +3.218 ns of setup
+  and +0.089 ns of hold (+3.283 and +0.117 ns in release 1.3).
+* Port registers lie within -0.11 to +0.07 ns of the mean at the slow
+  corner. The partition's registers run 0.18 to 0.25 ns ahead of the top's
+  mean, against 0.06 to 0.08 ns in release 1.3 and the budget sheet's
+  0.3 ns.
+* Setup and hold at the flow's finish are +0.076 and +0.068 ns at the top
+  and +0.277 and +0.074 ns in the partition. The top's worst setup is still
+  the register port's read. The partition's is now the gated
+  ``pix_tx_delay_q`` to the element SRAM's address (+0.454 ns in release
+  1.3). The finish before 8db567e missed hold by 0.022 ns at two
+  image SRAMs' ``A_ADDR[1]``, because the gated ``memory_addr`` lost its
+  enable multiplexer. The ECO stage's delay cells close it.
+
+IR drop, sign-off's power, slack and clock checks, the typical corner and
+the mutant check were not run for release 1.4. The new enables leave a
+stuck-at-1 mutant with no visible effect, so those mutants rest on
+sign-off's proof.

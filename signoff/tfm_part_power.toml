@@ -82,7 +82,8 @@ stage = "layout"
 reason = "The layout flow swaps the flops for scan flops and stitches the chains; the RTL only declares the ports and ties scan_out low."
 
 # POWER GOAL
-# The partition's share of the release's power goal, from the power plan.
+# The partition's share of the release's power goal: the power plan's
+# estimate of 15.2 mW with 5% in hand.
 [[goal]]
 figure = "power_mw"
-max = 18.0
+max = 16.0
