@@ -41,6 +41,9 @@ SCAN_LENGTHS_bomet_tfm_1.2 := 948,949,948,949,948,949,948,949,1865,1865,1865,186
 # Release 1.3's hold register is on no chain, so its chains must be release 1.2's.
 SCAN_LENGTHS_tfm_part_1.3 := $(SCAN_LENGTHS_tfm_part_1.2)
 SCAN_LENGTHS_bomet_tfm_1.3 := $(SCAN_LENGTHS_bomet_tfm_1.2)
+# Release 1.4's chains, stitched anew, hold every register, the strobe hold's among them.
+SCAN_LENGTHS_tfm_part_1.4 := 950,951
+SCAN_LENGTHS_bomet_tfm_1.4 := 950,951,950,951,950,951,950,951,1866,1867,1867,1867
 
 check-scan: export-tfm_part export-bomet_tfm
 	mkdir -p $(CHECKS)
