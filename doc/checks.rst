@@ -22,15 +22,18 @@ release that ``RELEASE`` names and write to its folder:
 =======  ==========================  ==========================  =====================
 release  top                         partition                   folder
 =======  ==========================  ==========================  =====================
+1.4      ``build/bomet_tfm_power``   ``build/tfm_part_power``    ``build/checks_1.4``
 1.3      ``build/bomet_tfm_metal``   ``build/tfm_part_spare``    ``build/checks_1.3``
 1.2      ``build/bomet_tfm_spare``   ``build/tfm_part_spare``    ``build/checks_1.2``
 1.1      ``build/bomet_tfm_eco``     ``build/tfm_part``          ``build/checks_1.1``
 1.0      ``build/bomet_tfm``         ``build/tfm_part``          ``build/checks``
 =======  ==========================  ==========================  =====================
 
-Release 1.3 is the default. ``make signoff`` runs them on release 1.3, and
-``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` on the
-earlier releases.
+Release 1.4 is the default. ``make signoff`` runs them on release 1.4, and
+``make signoff-1.0`` to ``make signoff-1.3`` on the earlier releases. The
+top's export reads the partition view of its own release, since release 1.4's
+partition has its pins where its own layout put them. Release 1.4 also has
+the clock gating check below, which ``make signoff`` and CI run.
 
 Netlists and parasitics
 -----------------------
@@ -401,7 +404,9 @@ enable net; it fails on those three rules.
 
 The scan shift check of releases 1.2 and 1.3 also holds every chain to release 1.1's
 length (948 and 949 in the partition, 1,865 and 1,867 at the top), and its
-bad case fails on lengths that it is not given.
+bad case fails on lengths that it is not given. Release 1.4's chains are stitched anew and
+hold every register, the strobe hold register among them. The check holds
+them to 950 and 951 in the partition and to 1,866 and 1,867 at the top.
 
 Released layouts
 ----------------
@@ -411,3 +416,94 @@ release 1.1's top and compares their final DEFs with the SHA-256 that the
 release records give, listed in ``runs/release_defs.sha256``.
 ``make test-release-defs`` runs the same comparison on three altered files,
 which must fail.
+
+Clock gating
+------------
+
+Release 1.4's synthesis turns register enables into clock gates, and the
+layout swaps each for the scan gate, as it swaps the flops. The RTL's own
+``clock_gate`` wrappers stay as they are. ``scripts/check_gating.py`` measures
+how much of each level sits behind a gate and how often each gate is closed
+while the ``workload`` case of the top-level testbench runs.
+
+The level's flat netlist is simulated with the kit's Verilog cell models,
+with their timing off. The partition's netlist takes the place of the
+partition RTL under all four instances in the top's RTL. The top's netlist
+runs around the partition's RTL. A monitor is bound into the level's module,
+so that it runs under the bench unchanged. It counts the rising edges of the
+level's ``clk`` and of every gate's ``GCLK`` pin from time zero to the end of
+the run. A gate is closed in a cycle whose clock edge does not reach its
+output. An unknown edge counts as open.
+
+The netlist is traced from every flop's clock pin back through buffers and
+inverters to the clock port, a gate or a tie cell, so a routed netlist with
+its clock tree reads the same as a synthesized one. Flops with a tied clock
+(the spares) are left out. A flop is counted behind the gate nearest its clock
+pin. The report has three parts:
+
+* each gate with its cell, the flops behind it, their unit and the share of
+  cycles in which it was closed;
+* each unit with the flops behind a gate against all its flops, and the share
+  of its flops' clock edges that gating removed;
+* the same two figures for the whole level.
+
+A unit is the first scope of the instance path. A generate scope such as
+``g_lane[0]`` takes the instance below it along, and a scope listed under
+``split_units`` is split into the scopes below it. For the partition, the
+four copies' counts are summed.
+
+The rules come from ``scripts/gating.toml``:
+
+====================  =================================================================
+setting               rule
+====================  =================================================================
+``register_floor``    the least share of a level's flops behind a gate
+``always_open``       gates allowed to stay open through the whole run, each with its
+                      reason
+``split_units``       scopes that the report splits into units
+====================  =================================================================
+
+A level fails if its share is under the floor, or if a gate that is not
+listed never closes. A listed gate that closed, or that is not in the netlist,
+also fails, so that the list stays current. The check fails when the bench does
+not end on ``BENCH PASS``, when the simulator exits with an error or runs
+past its time-out, or when a bound copy of the monitor does not report every
+gate.
+
+``make check-gating-tfm_part_power`` and ``make check-gating-bomet_tfm_power``
+run the check on the synthesized netlists in ``build/tfm_part_power/synth``
+and ``build/bomet_tfm_power/synth``, and write ``build/LEVEL/gating.txt``.
+Another netlist, such as an export of the final DEF, can be given as
+``GATING_NETLIST_tfm_part_power=...`` or ``GATING_NETLIST_bomet_tfm_power=...``.
+Each run takes under half a minute.
+
+``make test-gating`` runs ``tests/cases/gating_bad``, a small netlist with its
+own bench and settings. The enable of ``u_b``'s gate is tied high, and five of
+its twelve flops are on the clock port. The check must fail on both:
+
+* ``u_b.clockgate$_1 never closes``
+* ``7 of 12 registers behind clock gates (58.3%), floor 75.0%``
+
+A third gate, ``u_c.u_cell``, is also tied open, but it is listed with its
+reason, so it must pass.
+
+Result on release 1.4's synthesized netlists (``make check-gating-tfm_part_power``
+and ``make check-gating-bomet_tfm_power`` in the working build from the files of commit
+9166bf3, the ``workload`` case, 173,026 cycles, ``BENCH PASS`` at both
+levels):
+
+==========  =====  ===================  ====================
+level       gates  flops behind a gate  clock edges removed
+==========  =====  ===================  ====================
+partition   355    1,877 of 1,901       73.3%
+top         1,212  7,377 of 7,469       77.2%
+==========  =====  ===================  ====================
+
+The floors stand at 95% for both levels, a few points under these shares. No
+gate stayed open through the run, so the ``always_open`` list is empty. In
+the top, 126 gates never opened: the 607 flops behind them keep their reset
+values through the case (the drop counter in ``u_acq`` and the second queue
+entry's bits in ``u_compute.u_readout``, for example). The flops left on the
+clock port are the ADC capture registers (30), which stay plain registers at
+the macro, the two reset synchronizer flops, and single registers whose
+enable has fewer than three bits.

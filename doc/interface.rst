@@ -210,8 +210,9 @@ progress (section Writes refused during a frame): a hold set after a frame's
 first strobe keeps that frame open, with the tables locked, until the hold
 is cleared and the frame's remaining strobes arrive, or until reset.
 
-Reset clears the hold. ``fire_hold`` is not on a scan chain, and after shift
-mode its value is undefined until the next reset.
+Reset clears the hold. In release 1.3 ``fire_hold`` is on no scan chain,
+and after shift mode its value is undefined until the next reset. From
+release 1.4 it is on a chain and shifts like every other register.
 
 Image stream
 ------------

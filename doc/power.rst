@@ -406,9 +406,9 @@ no.  measure                         units                 saving   timing      
 1    clock gating inferred from      all but the geometry  21.7 mW  enable setup at the     enable multiplexers   gates with their test
      register enables, registers     engine and lanes               gate, a tree level      go, 1,709 gates       enable on ``scan_en``
      (15.23 + 4 x 2.79 - 4.66)                                      ahead of its registers
-2    clock tree built after          both levels           14.7 mW  new skew between gated  fewer tree buffers    none
-     gating, each gate beside its                                   and ungated registers
-     registers (8.48 + 4 x 1.56)
+2    clock tree built after          both levels           14.7 mW  new skew between gated  a tree behind each    none
+     gating, each gate beside its                                   and ungated registers   gate, more tree
+     registers (8.48 + 4 x 1.56)                                                            cells
 3    read registers loaded the       ``u_mem0..3``,        5.9 mW   none                    4 x 57 + 57 gates     equivalence needs the
      cycle after a read              ``u_img0..3``                                                                read condition
      (4 x 1.15 + 1.31)
@@ -416,22 +416,28 @@ no.  measure                         units                 saving   timing      
      (2.12 + 1.81 + 0.87 + 0.71)     ``u_filter_bank``,             registered valid bits                         RTL patch
                                      ``u_band_sum``,
                                      ``u_term_pipe``
-5    store word and SRAM write       ``u_filter_bank``,    5.0 mW   none                    4 x 16 gates          bench runs
+5    store word and SRAM write       ``u_filter_bank``,    4.3 mW   none                    4 x 16 gates          bench runs
      data held between writes        ``u_mem0..3``
-     (1.29 + 3.96 - 0.26)
+     (write data toggles counted:
+     a quarter of release 1.3's)
 6    boundary registers loaded on    partition boundary    2.3 mW   enable from the port,   4 x 29 gates          bench runs
      their valid (1.73 + 0.54)                                      inside share
-7    downsizing after routing        logic of drive 2 or   1.5 mW   0.1 ns kept on every    smaller cells         none
-     where slack allows              more                           touched path
-8    SRAM accesses only where used   ``u_img0..3``         0.1 mW   none                    a few cells           bench runs
+7    downsizing after routing        logic of drive 2 or   not      0.1 ns kept on every    smaller cells         none
+     where slack allows (1.5 mW)     more                  taken    touched path
+8    SRAM accesses only where used   ``u_img0..3``         not      none                    a few cells           bench runs
+     (0.1 mW)                                              taken
 9    operands held where results     ``u_geometry``,       0        none                    a few cells           bench runs
      are not used                    filters, lanes
-sum                                                        56.7 mW
+sum                                                        54.3 mW
 ===  ==============================  ====================  =======  ======================  ====================  ======================
 
-The sum brings the estimate to 175.6 - 56.7 = 118.9 mW, 30.1 mW under the
+The sum brings the estimate to 175.6 - 54.3 = 121.3 mW, 27.7 mW under the
 goal of 149.0 mW. The goal needs 26.6 mW, so it holds if the estimates fall
-short by as much as half. Measures 1 and 2 alone give 36.4 mW. The partition
+short by as much as half. Measures 1 and 2 alone give 36.4 mW. The sum takes
+the design review's corrections (section Release 1.4 review, R14-3 and
+R14-4): measure 5 at the write data toggles that workload runs of both
+releases' RTL counted, and measures 7 and 8 out of the sum, as they are not
+built in release 1.4. The partition
 comes to about 15.2 mW from 22.84 mW and the top's own cells to about 58.2 mW
 from 84.25 mW. The ADC's 10.8 mW stays.
 
@@ -453,23 +459,30 @@ The measures in more detail:
   clocks apply to every gate, and paths between gated and ungated registers
   see new skew. The clock tree section below gives the tree's power before
   and after.
-* Measure 3. The read register keeps its last read word where release 1.3
-  followed the macro's output, so it is no longer equal cycle by cycle to
-  release 1.3's. It is still unknown until the first read, as before.
+* Measure 3. By the kit's model the macro's output changes only at a read,
+  so the gated read register holds in every cycle the word that release
+  1.3's reloaded. Only the equivalence proof needs the read condition, since
+  it takes the macro's output as a free input. The bench of the gating
+  intent runs with SRAM stand-ins whose output holds the read word for the
+  cycle after the read alone (Verification notes, section Gating intent bench). The
+  register is still unknown until the first read, as before.
 * Measure 4. The band sums must still load zeros once when compute ends, so
   that ``psum_i`` and ``psum_q`` are zero while ``psum_valid`` is low.
 * Measure 6. The enable starts at the partition's input port, so it must meet
   the gate's setup within the inside share of 4.56 ns (Partition port
   budgets, section Budgets), less the gate's lead over its registers. The
   top's share is untouched.
-* Measure 7 counts a quarter of the power of the logic cells of drive 2 or
-  more (2.75 mW at the top and 4 x 0.86 mW), a rate not measured on this
-  design. No cell on a path with less than 0.2 ns of setup slack at the slow
+* Measure 7 would take a quarter of the power of the logic cells of drive 2
+  or more (2.75 mW at the top and 4 x 0.86 mW), a rate not measured on this
+  design. It is not taken in release 1.4: the top's worst path keeps less
+  than the 0.1 ns that the rule below asks of every touched path, and the
+  goal is met without it. No cell on a path with less than 0.2 ns of setup slack at the slow
   corner is touched, and every touched path keeps 0.1 ns. The top's worst
   path (+0.076 ns, the register port's read) and the partition's (+0.454
   ns) stay as they are.
-* Measure 8 counts the image SRAM reads of each frame's first firing, whose
-  old word is not used (1,024 of 17,408 reads per SRAM). The element SRAMs
+* Measure 8 would save the image SRAM reads of each frame's first firing,
+  whose old word is not used (1,024 of 17,408 reads per SRAM). It is not
+  taken: the accumulator still reads every word in the first firing. The element SRAMs
   read nothing unused in the workload. By the reference model every term of
   its grid lies in the window and in range.
 * Measure 9 counts nothing. The filters' multipliers change only with a
@@ -481,8 +494,13 @@ Clock tree
 ~~~~~~~~~~
 
 The clock tree is built after the gates are placed, each gate beside its
-registers, so that the tree ends at the gates and each gate drives its
-registers directly. Before and after, with every measure above:
+registers. The estimate below took the tree to end at the gates, each gate
+driving its registers directly. The tree builder instead gives each gate a
+small tree of its own (an inverter at the gate and one or more beside its
+registers), and balances the gated branches against the rest, so the top's
+tree grows from 1,247 cells to about 3,000 and the mean clock arrival at the
+top's registers moves from 2.116 to 2.497 ns at the slow corner (design
+review, R14-1). Before and after, with every measure above, as estimated:
 
 ===========  =================  ========================  ===========================
 level        release 1.3        release 1.4, estimated    sinks on the main tree

@@ -355,11 +355,13 @@ and every beat of a readout pass one set of gains.
 Scan
 ----
 
-Every flop except the reset synchronizer's and ``CTRL.fire_hold`` is on a
-scan chain when ``scan_en`` is high. The hold register of release 1.3 is a
-spare flop wired in metal, with its scan enable tied low, so it captures its
-functional input in shift mode too, and its value after a scan test is
-undefined until reset. Partition ``p`` has chains ``2p`` and ``2p+1`` on top ports
+Every flop except the reset synchronizer's is on a scan chain when
+``scan_en`` is high, and every clock gate is open, so that the registers
+behind it shift. In release 1.3 alone ``CTRL.fire_hold`` is on no chain: its
+register is a spare flop wired in metal, with its scan enable tied low, so
+it captures its functional input in shift mode too, and its value after a
+scan test is undefined until reset. From release 1.4 it is an ordinary
+register on the top's chain 10. Partition ``p`` has chains ``2p`` and ``2p+1`` on top ports
 ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]``; the top's own four chains use
 ``scan_in[11:8]`` and ``scan_out[11:8]``. In the RTL, scan outputs are tied
 low. While ``scan_en`` is high the reset synchronizer holds its output

@@ -637,3 +637,158 @@ These parts of release 1.3 are not checked by any run:
   undefined until reset (R13-5).
 * A readout held by ``img_ready`` while the hold is set, and the frame limit
   of a frame with a hold in it (R13-7). No frame of the hold run is measured.
+
+Gating intent bench
+-------------------
+
+Release 1.4 gives many registers an enable for the cycles in which their value
+is used, and synthesis turns those enables into clock gates. A gate that is
+held open costs power and nothing else, because the register then reloads the
+value it already holds, so the locked bench cannot see it. A second bench for
+that stands beside the locked one. It runs the same testbench and case
+files on the power tree's RTL, with assertions of the enables bound into the
+RTL's modules and a stand-in for the kit's SRAM macros.
+
+The assertions are in ``tests/power/gating_intent.sv``, one checker module per
+RTL module, bound by module name so that every instance is checked (56
+checkers in the top). Each says that a register group holds its value in
+every cycle in which its enable is low, written with the RTL's own signals.
+Checks of registers with an asynchronous reset are disabled while ``rst_n``
+is low. The SRAM wrappers have no reset.
+
+==============  =====================================================  ==========================================
+unit            registers                                              enable
+==============  =====================================================  ==========================================
+SRAM wrappers   ``rdata`` of ``sram_256x64`` and ``sram_512x64``       ``read_q``
+tfm_part        ``smp_pair_q``, ``smp_data_q``, ``smp_store_q``,       ``smp_valid``
+                ``smp_index_q``
+tfm_part        ``pix_tx_delay_q``, ``pix_tx_weight_q``,               ``pix_valid``
+                ``pix_rx_delay_q``, ``pix_rx_weight_q``
+filter bank     ``queue_count``                                        ``smp_valid || issue_done``
+filter bank     ``first_channel``, ``first_sample``, ``first_store``,  ``issue_valid``
+                ``first_index``
+filter bank     the same four of the second stage                      ``first_valid``
+filter bank     ``store_addr``, ``store_word``                         ``second_valid && second_store``
+filter band     ``scaled_i``, ``scaled_q``                             ``step``
+term pipe       ``weight_read``                                        ``pix_valid``
+term pipe       ``sum_phase``, ``sum_last``                            ``window_active``
+band sum        ``sum_i[b]``, ``sum_q[b]``                             ``band_valid[b] || psum_valid[b]``
+accumulate      ``sum_i_q[p][b]``, ``sum_q_q[p][b]``                   ``psum_valid[p][b]``
+readout         ``issue_word_q[0]``, ``[1]``, ``[2]``                  ``issue``, ``issue_q[0]``, ``issue_q[1]``
+register port   ``write``, ``address``, ``data``                       ``reg_req``
+register port   ``reg_rdata``                                          ``pending || reg_ack``
+acquisition     ``strobe_gate``, ``strobe_offset``                     ``fire && !fire_hold``
+==============  =====================================================  ==========================================
+
+The SRAM read registers have a second check that does not rest on
+``read_q``. A read presented in cycle ``c`` shows in ``rdata`` from ``c + 2``,
+and ``rdata`` may change at no other time.
+
+Stand-in SRAM
+~~~~~~~~~~~~~
+
+The kit's behavioural model changes ``A_DOUT`` only at a read, or at a write
+with ``A_REN`` high, and holds it through idle cycles and plain writes. A read
+register that loads in every cycle therefore reloads the same word, and a
+reader that takes the word late still gets it. ``tests/power/sram_stand_in.sv``
+defines both macros by their kit names and ports. It keeps the read word on
+``A_DOUT`` for the cycle after the read alone and drives a new 64-bit
+pseudo-random word in every other cycle. A read register that loads at any
+other time then changes, which the checks above catch, and a reader that uses
+the word too late gets noise, which the bench's image comparison catches.
+
+With the kit's models in place of the stand-in, both SRAM cases below pass
+all six runs, assertions included. This was run once by hand and is not a
+make target.
+
+Runs
+~~~~
+
+``make bench-intent`` runs the locked bench's workload, backpressure (seed
+11), registers, refuse, hold and reset_compute runs with the plusargs of
+``designs/bomet_tfm_power.json``. ``scripts/check_intent.py`` builds the file
+list from that design file, replaces the macros' model files with the
+stand-in and judges each run. A run passes when the bench's last line is
+``BENCH PASS``, the simulator exits with 0, no assertion failed and every
+checker module reports that it is bound. The checkers' summary lines (``gating
+intent:``) follow the bench's last line, and only the first 20 failures are
+printed in full.
+
+With ``eco/9-rtl.patch`` at sha256
+``bd3b969dcb80c83b8aa5f72358128b0e52803aea64294d118049e3f94db899b4``, every
+run passed:
+
+=============  ========  ============
+run            cycles    time (s)
+=============  ========  ============
+workload       173,026   1.0
+backpressure   178,091   1.0
+registers      12,866    0.4
+refuse         66,250    0.9
+hold           91,624    1.1
+reset_compute  107,490   0.9
+=============  ========  ============
+
+The other six runs of the design file (reset_acquire, reset_readout, early,
+gate, saturate, geometry) and the stall run also passed with the checkers and
+the stand-in, run by hand with the same files.
+
+Gates held open
+~~~~~~~~~~~~~~~
+
+``make test-intent`` applies each case of ``tests/cases/intent_bad`` to a copy
+of the power tree's RTL. Each case forces one enable to 1 and must make the
+bench fail with the text in its ``expected.txt``. All 11 cases failed as
+expected (``self-test of 11 cases passed``, 87 s in all).
+
+==================  ===========================================  ============  ==========================
+case                gate held open                               runs failed   first failure in workload
+==================  ===========================================  ============  ==========================
+sram_256x64_read    ``rdata`` of the element SRAM wrapper        6 of 6        cycle 2, ``a_read_hold``
+sram_512x64_read    ``rdata`` of the image SRAM wrapper          6 of 6        cycle 2, ``a_read_hold``
+part_pix            partition's ``pix_*_q``                      6 of 6        cycle 2767, ``a_pix_hold``
+accumulate_capture  accumulate's ``sum_i_q``, ``sum_q_q``        5 of 6        cycle 2776, ``a_capture_hold``
+part_smp            partition's ``smp_*_q``                      6 of 6        cycle 694, ``a_smp_hold``
+filter_first        filter bank's first stage                    6 of 6        cycle 26, ``a_first_hold``
+filter_store        ``store_addr``, ``store_word``               6 of 6        cycle 89, ``a_store_hold``
+filter_scaled       filter band's ``scaled_*``                   6 of 6        cycle 92, ``a_scaled_hold``
+term_sum            ``sum_phase``, ``sum_last``                  6 of 6        cycle 6050, ``a_sum_hold``
+readout_issue_word  ``issue_word_q[0]``                          5 of 6        cycle 83545, ``a_word0_hold``
+acq_strobe          ``strobe_gate``, ``strobe_offset``           4 of 6        none (backpressure: 685)
+==================  ===========================================  ============  ==========================
+
+The registers run has no compute or readout, so the accumulate and readout
+cases pass it. GATE and PROBE_OFFSET stay the same from strobe to strobe in
+the workload and hold runs, so acq_strobe fails only in the other four. Only
+the element SRAM case also fails the bench's own checks (2,048 image beats in
+error in the workload run), because the lanes read the element words over a
+whole window. Every other case is caught by the assertions alone.
+
+Some gates cannot be caught in RTL simulation, because the register would
+load exactly the value that it holds in every cycle in which its enable is
+low. Each of them was held open by hand in a copy of the RTL and passed all
+six runs:
+
+* ``queue_count``, whose enable is the condition for the count to change.
+* The filter bank's second stage, ``issue_word_q[1]`` and ``[2]``, and
+  ``weight_read``, whose inputs change only with the enable of the stage
+  before, one cycle ahead of their own.
+* ``sum_i`` and ``sum_q`` of the band sums, which are zero whenever the band
+  has no products and its flag is low.
+* ``reg_rdata``, which is zero whenever neither ``pending`` nor ``reg_ack`` is
+  set.
+
+The register port's ``write``, ``address`` and ``data`` could be caught, but
+the locked bench changes ``reg_we``, ``reg_addr`` and ``reg_wdata`` only when a
+transfer starts, so a gate held open there passes every run. The
+corresponding checks are kept, and cases for these gates are not.
+
+The checkers and the stand-in give no warning in Verilator's lint, with its
+default warnings or with ``-Wall``. The default lint of the whole bench gives
+two warnings, both outside them (a constant comparison in the geometry and the
+clock's delay in the locked testbench). The bench was also built with
+Verilator. Its workload and registers runs passed with no failure, and it
+stopped at the first failure on the part_pix case, ``a_pix_hold`` at the same
+clock edge as in the simulator (22,140 ns). Verilator runs the action block
+before the checkers' cycle count is updated, so its message gives cycle 2766
+for that edge. These were run by hand and are not make targets.
