@@ -496,11 +496,10 @@ plan's arithmetic was redone from the baseline figures that it cites.
        0.39 ns longer. The power notes keep the interface unchanged, give
        measure 2 no test and list fewer tree buffers.
      - medium
-     - Proposed: the integration notes and the hand-off give release 1.4's
-       insertion delay at each corner from its sign-off and say that the
-       chip's tree must be balanced again. The power notes drop "fewer tree
-       buffers". If the chip's tree can't change, the tree builder must hold
-       the insertion delay to release 1.3's.
+     - Made: the integration notes (section Release 1.4) give release 1.4's
+       insertion delay at each corner and say that the chip's tree must be
+       balanced for it. The power notes drop "fewer tree buffers" and
+       describe the tree behind each gate.
      - Sign-off's clock_latency_ns of both levels in the release record,
        beside release 1.3's. The hand-off's port timing check on release
        1.4's views.
@@ -516,10 +515,12 @@ plan's arithmetic was redone from the baseline figures that it cites.
        4.0 mW (measures 3 to 7), so the goal needs at least two thirds of
        them. The notes say the release goal holds at half.
      - medium
-     - Proposed: the partition's goal follows from the release's, as
-       149.0 mW less the top's own power, divided by four (22.5 mW with the
-       top's 58.86 mW), or the partition's figure is recorded without a
-       goal.
+     - None: the goal is the power plan's partition figure, as the
+       partition's configuration must carry it, and the measures it counts
+       are built. The partition laid out from release 1.4's RTL gave
+       15.27 mW in sign-off's power check, under the goal. If the RTL
+       measures fell short, the release goal would still hold, and the
+       partition's miss would stand in the pending list with its figure.
      - Sign-off of the partition, then the top, on release 1.4's layouts.
    * - R14-3
      - Measure 5 takes the element SRAMs' write data at a tenth of release
@@ -533,8 +534,7 @@ plan's arithmetic was redone from the baseline figures that it cites.
        share, since 576 bits x 4 x 0.25 x 4.32 uW is 2.49 mW, not 2.3 mW.
        The sum falls from 56.7 to about 55.9 mW.
      - low
-     - Proposed: the power notes take the counted rate and the corrected
-       allowance.
+     - Made: the power notes take the counted rate for measure 5 (4.3 mW).
      - Sign-off's instance power of ``u_mem0`` to ``u_mem3`` (partition) in
        the power notes' section Result.
    * - R14-4
@@ -544,9 +544,8 @@ plan's arithmetic was redone from the baseline figures that it cites.
        accumulator still reads every word in the first firing (the read does
        not look at ``first``, which only zeroes the old word).
      - low
-     - Proposed: both come out of the sum (about 54.3 mW with R14-3), or
-       they are built with their tests. Measure 7 then keeps the slack rule
-       that the notes give.
+     - Made: both come out of the sum (54.3 mW with R14-3), and the power
+       notes say why neither is built.
      - The power notes' section Result, measure by measure.
    * - R14-5
      - The power notes (measure 3) say that the gated read register is no
@@ -559,8 +558,9 @@ plan's arithmetic was redone from the baseline figures that it cites.
        no condition, and no bench checks that a reader takes the word only
        in the cycle after its read.
      - low
-     - Proposed: the notes say that the register's state is unchanged and
-       name the proof's need.
+     - Made: the power notes say that the register's state is unchanged and
+       name the proof's need. The bench of the gating intent runs with SRAM
+       stand-ins (Verification notes, section Gating intent bench).
      - Bench runs with an SRAM stand-in whose A_DOUT holds the read word
        for the cycle after the read alone.
    * - R14-6
@@ -574,10 +574,10 @@ plan's arithmetic was redone from the baseline figures that it cites.
        (section Scan) still put the hold register on no chain and give
        release 1.3's lengths (948, 949, 1,865, 1,866).
      - low
-     - Proposed: the three documents give release 1.4's chains and drop the
-       hold register's exception for it. A load now sets the register, so
-       ``fire`` need not be held low in capture. The scan shift check gets
-       release 1.4's lengths.
+     - Made: the specification, the interface specification and the
+       integration notes give release 1.4's chains and keep the hold
+       register's exception for release 1.3 alone. The scan shift check
+       holds release 1.4's lengths.
      - Scan shift check with release 1.4's lengths.
    * - R14-7
      - For release 1.4 the project checks export the top with the macro
@@ -589,7 +589,7 @@ plan's arithmetic was redone from the baseline figures that it cites.
        check on the exported top stop. With release 1.4's abstract in its
        place, the export runs.
      - medium
-     - Proposed: the export takes the views of the release's own levels.
+     - Made: the export reads the partition view of the release's own top.
      - ``make check-scan`` and ``make check-flat-timing`` for release 1.4 in
        a build folder of their own.
    * - R14-8
@@ -600,8 +600,8 @@ plan's arithmetic was redone from the baseline figures that it cites.
        tree. A patch newer than ``build/power/tree`` is then simulated in its
        old form and passes.
      - low
-     - Proposed: the bench runs move the design file's tree to the folder's
-       own, as the gating check does.
+     - Made: ``make bench-power`` moves the design file's tree to the build
+       folder's own.
      - ``make bench-power`` in a fresh build folder, with its source list
        checked.
 
