@@ -103,7 +103,7 @@ equiv-gates-$(1): $(SYNTH_AFTER_$(1)) | $(METAL_TREE_STAMP)
 	  echo "  - ['synth/$($(1)_DESIGN).v', 'synth/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$($(1)_DESIGN)'"; \
 	  echo "verilog_design2_top: '$($(1)_DESIGN)'"; \
-	  echo "liberty_files: [$(call equiv_libraries,$(1))]"; \
+	  echo "liberty_files: [$$(call equiv_libraries,$(1))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
