@@ -581,6 +581,106 @@ test-spare-used-check:
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/spare_used_bad \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 
+# RELEASE 1.4 POWER
+# A new base of both levels from release 1.3's RTL with the power changes of
+# eco/9-rtl.patch. Synthesis turns register enables into clock gates, the
+# layout swaps each gate for its scan twin as it swaps the flops, and both
+# levels are laid out anew by release 1.0's stage scripts with settings of
+# their own, which source release 1.0's and change what the new base needs.
+POWER_LEVELS := tfm_part_power bomet_tfm_power
+POWER_RTL_PATCHES := eco/1-rtl.patch eco/5-rtl.patch $(wildcard eco/9-rtl.patch)
+POWER_ABSTRACT := $(BUILD)/tfm_part_power/abstract
+POWER_BASE_tfm_part_power := tfm_part
+POWER_BASE_bomet_tfm_power := bomet_tfm
+tfm_part_power_DESIGN := tfm_part
+bomet_tfm_power_DESIGN := bomet_tfm
+
+tfm_part_power_SDC := $(tfm_part_SDC)
+tfm_part_power_MACRO_LEFS := $(tfm_part_MACRO_LEFS)
+$(foreach corner,$(CORNERS),$(eval tfm_part_power_LIBS_$(corner) := $(tfm_part_LIBS_$(corner))))
+tfm_part_power_GDS := $(tfm_part_GDS)
+tfm_part_power_PICTURE_WIDTH := $(tfm_part_PICTURE_WIDTH)
+
+bomet_tfm_power_SDC := $(bomet_tfm_SDC)
+bomet_tfm_power_MACRO_LEFS := $(PLATFORM)/lef/$(bomet_tfm_SRAM).lef views/rxadc16.lef $(POWER_ABSTRACT)/tfm_part_power.lef
+$(foreach corner,$(CORNERS),$(eval bomet_tfm_power_LIBS_$(corner) := $(STD_LIBS_$(corner)) \
+  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_$(corner)).lib views/rxadc16_$(CORNER_NAME_$(corner)).lib \
+  $(POWER_ABSTRACT)/tfm_part_power_$(corner).lib))
+bomet_tfm_power_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part_power/6_final.gds
+bomet_tfm_power_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
+bomet_tfm_power_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
+bomet_tfm_power_FINISH_AFTER = $(call stamp,tfm_part_power,finish)
+
+# KEYS
+# A stage's key takes in release 1.0's script of the stage, which the level's
+# own sources, and the spare plan, which the placement runs.
+POWER_FLOW := flow/power/gates.tcl flow/spare/lay_in.tcl flow/spare/plan.py flow/spare/settings.tcl scripts/check_floorplan.py
+KEY_tfm_part_power_synth := $(call content_hash,power tfm_part,$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(tfm_part_SDC) $(TOOLS_MK))
+define power_keys
+NETLIST_$(1) := $(BUILD)/$(1)/synth/$($(1)_DESIGN).v
+KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),floorplan) $$(call stage_inputs,$(POWER_BASE_$(1)),floorplan))
+$$(foreach stage,$$(filter-out floorplan,$(LAYOUT_STAGES)),$$(eval KEY_$(1)_$$(stage) := $$(call content_hash,$$(KEY_$(1)_$$(PREVIOUS_$$(stage))),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),$$(stage)) $$(call stage_inputs,$(POWER_BASE_$(1)),$$(stage)))))
+ABSTRACT_FROM_$(1) := finish
+KEY_$(1)_abstract := $$(call content_hash,$$(KEY_$(1)_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $$($(1)_SDC))
+endef
+$(eval $(call power_keys,tfm_part_power))
+KEY_bomet_tfm_power_synth := $(call content_hash,power bomet_tfm $(KEY_tfm_part_power_abstract),$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(bomet_tfm_SDC) $(bomet_tfm_INPUTS) $(TOOLS_MK))
+$(eval $(call power_keys,bomet_tfm_power))
+
+$(foreach level,$(POWER_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(POWER_LEVELS),$(eval $(call abstract_rule,$(level))))
+
+# SYNTHESIS
+# The top is synthesized against the partition's release 1.4 views.
+POWER_SYNTH_ENV := RTL_DIR=$(POWER_TREE)/rtl CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) PARTITION_VIEWS=$(POWER_ABSTRACT)
+SYNTH_AFTER_tfm_part_power :=
+SYNTH_AFTER_bomet_tfm_power = $(call stamp,tfm_part_power,abstract)
+
+define power_level_rules
+.PHONY: synth-$(1) check-$(1) check-spare-$(1) check-flow-$(1) early-$(1) picture-$(1)
+synth-$(1): $(call stamp,$(1),synth)
+
+$(call stamp,$(1),synth): $(SYNTH_AFTER_$(1)) | $(POWER_TREE_STAMP)
+	rm -f $(BUILD)/$(1)/stamps/synth-*
+	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs $(BUILD)/$(1)/synth
+	$(POWER_SYNTH_ENV) $(SYNTH_POWER) $($(1)_DESIGN) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/logs/synth.log
+	touch $$@
+
+# The floorplan's rules, the spare groups' among them, on the placed and the
+# final layout.
+check-$(1): place-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/3_place.def \
+	  --spare flow/spare/settings.tcl --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$($(1)_MACRO_LEFS))
+
+check-spare-$(1): finish-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/6_final.def \
+	  --spare flow/spare/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
+	  | tee $(BUILD)/$(1)/spare_check.txt
+
+check-flow-$(1): eco-$(1)
+	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --pending signoff/pending
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def --out $(BUILD)/signoff/early_$(1)
+
+picture-$(1): place-$(1) finish-$(1)
+	mkdir -p runs
+	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
+	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
+	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log && \
+	  magick runs/$(1)_$(stage).png -colors 32 runs/$(1)_$(stage).png &&) true
+endef
+$(foreach level,$(POWER_LEVELS),$(eval $(call power_level_rules,$(level))))
+
+.PHONY: power power-flow
+power: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abstract-bomet_tfm_power
+
+# CI's share: both levels through detailed routing, held to the flow's gate.
+power-flow: check-flow-tfm_part_power abstract-tfm_part_power check-flow-bomet_tfm_power
+
 # HAND-OFF
 # The views that chip integration takes, named by full corner, from the final
 # databases of both levels. Every corner's Liberty and SPEF come from the
@@ -596,7 +696,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SDC_func := constraints/bomet_tfm.sdc
 HANDOFF_SDC_shift := constraints/bomet_tfm_shift.sdc
 TOP_ABSTRACT := $(TOP_DIR)/abstract
-HANDOFF_ABSTRACTS := $(call stamp,$(TOP_LEVEL),abstract) $(call stamp,$(PART_LEVEL),abstract)
+HANDOFF_ABSTRACTS = $(call stamp,$(TOP_LEVEL),abstract) $(call stamp,$(PART_LEVEL),abstract)
 .PHONY: handoff handoff-sdc check-port-timing test-port-timing test-mode-sdc
 
 # MODE CONSTRAINTS
@@ -726,106 +826,6 @@ tool-versions:
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
-
-# RELEASE 1.4 POWER
-# A new base of both levels from release 1.3's RTL with the power changes of
-# eco/9-rtl.patch. Synthesis turns register enables into clock gates, the
-# layout swaps each gate for its scan twin as it swaps the flops, and both
-# levels are laid out anew by release 1.0's stage scripts with settings of
-# their own, which source release 1.0's and change what the new base needs.
-POWER_LEVELS := tfm_part_power bomet_tfm_power
-POWER_RTL_PATCHES := eco/1-rtl.patch eco/5-rtl.patch $(wildcard eco/9-rtl.patch)
-POWER_ABSTRACT := $(BUILD)/tfm_part_power/abstract
-POWER_BASE_tfm_part_power := tfm_part
-POWER_BASE_bomet_tfm_power := bomet_tfm
-tfm_part_power_DESIGN := tfm_part
-bomet_tfm_power_DESIGN := bomet_tfm
-
-tfm_part_power_SDC := $(tfm_part_SDC)
-tfm_part_power_MACRO_LEFS := $(tfm_part_MACRO_LEFS)
-$(foreach corner,$(CORNERS),$(eval tfm_part_power_LIBS_$(corner) := $(tfm_part_LIBS_$(corner))))
-tfm_part_power_GDS := $(tfm_part_GDS)
-tfm_part_power_PICTURE_WIDTH := $(tfm_part_PICTURE_WIDTH)
-
-bomet_tfm_power_SDC := $(bomet_tfm_SDC)
-bomet_tfm_power_MACRO_LEFS := $(PLATFORM)/lef/$(bomet_tfm_SRAM).lef views/rxadc16.lef $(POWER_ABSTRACT)/tfm_part_power.lef
-$(foreach corner,$(CORNERS),$(eval bomet_tfm_power_LIBS_$(corner) := $(STD_LIBS_$(corner)) \
-  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_$(corner)).lib views/rxadc16_$(CORNER_NAME_$(corner)).lib \
-  $(POWER_ABSTRACT)/tfm_part_power_$(corner).lib))
-bomet_tfm_power_GDS := $(PLATFORM)/gds/$(bomet_tfm_SRAM).gds $(BUILD)/tfm_part_power/6_final.gds
-bomet_tfm_power_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
-bomet_tfm_power_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
-bomet_tfm_power_FINISH_AFTER = $(call stamp,tfm_part_power,finish)
-
-# KEYS
-# A stage's key takes in release 1.0's script of the stage, which the level's
-# own sources, and the spare plan, which the placement runs.
-POWER_FLOW := flow/power/gates.tcl flow/spare/lay_in.tcl flow/spare/plan.py flow/spare/settings.tcl scripts/check_floorplan.py
-KEY_tfm_part_power_synth := $(call content_hash,power tfm_part,$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(tfm_part_SDC) $(TOOLS_MK))
-define power_keys
-NETLIST_$(1) := $(BUILD)/$(1)/synth/$($(1)_DESIGN).v
-KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),floorplan) $$(call stage_inputs,$(POWER_BASE_$(1)),floorplan))
-$$(foreach stage,$$(filter-out floorplan,$(LAYOUT_STAGES)),$$(eval KEY_$(1)_$$(stage) := $$(call content_hash,$$(KEY_$(1)_$$(PREVIOUS_$$(stage))),$(FLOW_COMMON) $(POWER_FLOW) $$($(1)_SDC) flow/$(POWER_BASE_$(1))/settings.tcl flow/$(1)/settings.tcl $$(call stage_inputs,$(1),$$(stage)) $$(call stage_inputs,$(POWER_BASE_$(1)),$$(stage)))))
-ABSTRACT_FROM_$(1) := finish
-KEY_$(1)_abstract := $$(call content_hash,$$(KEY_$(1)_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $$($(1)_SDC))
-endef
-$(eval $(call power_keys,tfm_part_power))
-KEY_bomet_tfm_power_synth := $(call content_hash,power bomet_tfm $(KEY_tfm_part_power_abstract),$(RTL) $(POWER_RTL_PATCHES) tools/synth_power.tcl $(bomet_tfm_SDC) $(bomet_tfm_INPUTS) $(TOOLS_MK))
-$(eval $(call power_keys,bomet_tfm_power))
-
-$(foreach level,$(POWER_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach level,$(POWER_LEVELS),$(eval $(call abstract_rule,$(level))))
-
-# SYNTHESIS
-# The top is synthesized against the partition's release 1.4 views.
-POWER_SYNTH_ENV := RTL_DIR=$(POWER_TREE)/rtl CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) PARTITION_VIEWS=$(POWER_ABSTRACT)
-SYNTH_AFTER_tfm_part_power :=
-SYNTH_AFTER_bomet_tfm_power = $(call stamp,tfm_part_power,abstract)
-
-define power_level_rules
-.PHONY: synth-$(1) check-$(1) check-spare-$(1) check-flow-$(1) early-$(1) picture-$(1)
-synth-$(1): $(call stamp,$(1),synth)
-
-$(call stamp,$(1),synth): $(SYNTH_AFTER_$(1)) | $(POWER_TREE_STAMP)
-	rm -f $(BUILD)/$(1)/stamps/synth-*
-	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs $(BUILD)/$(1)/synth
-	$(POWER_SYNTH_ENV) $(SYNTH_POWER) $($(1)_DESIGN) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/logs/synth.log
-	touch $$@
-
-# The floorplan's rules, the spare groups' among them, on the placed and the
-# final layout.
-check-$(1): place-$(1)
-	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/3_place.def \
-	  --spare flow/spare/settings.tcl --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-	  $(addprefix --lef ,$($(1)_MACRO_LEFS))
-
-check-spare-$(1): finish-$(1)
-	$(PYTHON) scripts/check_floorplan.py --level $(POWER_BASE_$(1)) --def $(BUILD)/$(1)/6_final.def \
-	  --spare flow/spare/settings.tcl \
-	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
-	  | tee $(BUILD)/$(1)/spare_check.txt
-
-check-flow-$(1): eco-$(1)
-	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --pending signoff/pending
-
-early-$(1): place-$(1)
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def --out $(BUILD)/signoff/early_$(1)
-
-picture-$(1): place-$(1) finish-$(1)
-	mkdir -p runs
-	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
-	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
-	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log && \
-	  magick runs/$(1)_$(stage).png -colors 32 runs/$(1)_$(stage).png &&) true
-endef
-$(foreach level,$(POWER_LEVELS),$(eval $(call power_level_rules,$(level))))
-
-.PHONY: power power-flow
-power: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abstract-bomet_tfm_power
-
-# CI's share: both levels through detailed routing, held to the flow's gate.
-power-flow: check-flow-tfm_part_power abstract-tfm_part_power check-flow-bomet_tfm_power
 
 # PROOFS AND PROJECT CHECKS
 include tools/equiv.mk
