@@ -81,6 +81,20 @@ tfm_part,setup_slack_ns,0.453875
 tfm_part,synth_cells,17739
 tfm_part,timed_endpoints,11772
 tfm_part,wire_length_um,1.17518e+06
+tfm_part_power,bench_frame_cycles,86138
+tfm_part_power,bench_lanes,5
+tfm_part_power,cell_area_um2,303827
+tfm_part_power,core_area_um2,915873
+tfm_part_power,die_area_um2,930613
+tfm_part_power,excepted_endpoints,0
+tfm_part_power,exceptions,2
+tfm_part_power,hold_slack_ns,0.072538
+tfm_part_power,period_ns,8
+tfm_part_power,power_mw,15.2711
+tfm_part_power,setup_slack_ns,0.34599
+tfm_part_power,synth_cells,16221
+tfm_part_power,timed_endpoints,12496
+tfm_part_power,wire_length_um,1.13179e+06
 tfm_part_spare,bench_frame_cycles,86138
 tfm_part_spare,bench_lanes,5
 tfm_part_spare,cell_area_um2,306002
