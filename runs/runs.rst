@@ -313,6 +313,89 @@ those whose files the run read.
      - 
      - 0 / 16, all on the analog ports
      - 0.931 / 6.948
+   * - release 1.4, first layout: inferred gates, release 1.3's RTL
+       (``power.rst``)
+     - partition / top
+     - 6902ed5
+     - flow's finish
+     - +0.343 / +0.046
+     - 0
+     - +0.071 / +0.054
+     - 0
+     - 0 / 16, all on the analog ports
+     - 0.931 / 6.948
+   * - release 1.4, gates moved to their registers, root-only clock rules
+     - top
+     - 8db567e
+     - flow's finish; detailed route 53 s (821 s before)
+     - +0.076
+     - 0
+     - -0.022, two image SRAM address pins
+     - 0
+     - 16, all on the analog ports
+     - 6.948
+   * - release 1.4, partition 13.44 um narrower
+     - partition
+     - 8db567e (trial)
+     - global route failed: 297 nets across the lower region's edge for 159
+       tracks
+     - 
+     - 
+     - 
+     - GRT-0116
+     - 
+     - 0.917
+   * - release 1.4, partition's spares laid in after the tree
+     - partition
+     - 8db567e (trial)
+     - global route failed in the pin column
+     - 
+     - 
+     - 
+     - GRT-0116
+     - 
+     - 0.931
+   * - release 1.4, delay cells on the last hold misses
+     - top
+     - 8db567e
+     - flow's finish
+     - +0.076
+     - 0
+     - +0.068
+     - 0
+     - 16, all on the analog ports
+     - 6.948
+   * - release 1.4, sign-off of the top (``power.rst``)
+     - top
+     - 9166bf3
+     - sign-off: electrical failed, two clock leaf buffers with nine loads
+       after the image SRAMs' clock pins moved up
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 6.948
+   * - release 1.4, clock gates moved off the overfull clock nets
+     - top
+     - 920aa4d
+     - flow's finish
+     - +0.036
+     - 0
+     - +0.068
+     - 0
+     - 16, all on the analog ports
+     - 6.948
+   * - release 1.4, whole sign-off with ``--record`` of the partition
+     - partition
+     - 9166bf3
+     - SIGNOFF PASS (29 passed)
+     - +0.346
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 0.931
 
 
 Function runs:

@@ -8,6 +8,10 @@ source flow/bomet_tfm/settings.tcl
 # area.
 set spare_level bomet_tfm
 set spare_area_scale 1.03
+# The ECO stage's repair buffers come after the plan, and one of them stood
+# 7 um beyond the reach, so the plan covers the cells outside the channels
+# 15 um closer.
+set spare_reach_margin 15.0
 
 # CLOCK TREE
 # Behind a thousand clock gates the tree has three times the nets, and with

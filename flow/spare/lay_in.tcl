@@ -13,7 +13,7 @@ write_def $plan_dir/placed.def
 exec python3 flow/spare/plan.py --level $spare_level --def $plan_dir/placed.def \
   --lef $platform/lef/sg13g2_tech.lef --lef $platform/lef/sg13g2_stdcell.lef \
   {*}[concat {*}[lmap lef $::env(MACRO_LEFS) {list --lef $lef}]] \
-  --area-scale $spare_area_scale --out $plan_dir/plan.tcl --summary $plan_dir/plan.txt > $plan_dir/plan.log
+  --area-scale $spare_area_scale --reach-margin $spare_reach_margin --out $plan_dir/plan.tcl --summary $plan_dir/plan.txt > $plan_dir/plan.log
 
 set spare_cells {}
 set tie_nets {}

@@ -414,9 +414,11 @@ def plan(args, seeds=()):
             for group in groups:
                 nearest[:] = np.minimum(nearest, manhattan(points, group["centre"]))
 
+    # A plan ahead of the last repairs covers the cells outside the channels within a margin less, for the
+    # buffers that those repairs add.
     phases = [(control_mask & ~in_channel, settings["control_reach"]),
               (control_mask & in_channel, settings["channel_reach"]),
-              (~in_channel, settings["reach"]),
+              (~in_channel, settings["reach"] - args.reach_margin),
               (in_channel, settings["channel_reach"])]
     for mask, radius in phases:
         while (mask & (nearest > radius)).any():
@@ -506,6 +508,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--area-scale", type=float, default=1.0,
                         help="the level's final standard-cell area over the area in the DEF")
+    parser.add_argument("--reach-margin", type=float, default=0.0,
+                        help="um by which the plan covers cells outside the channels closer than the settings' reach")
     args = parser.parse_args()
     seeds = []
     while True:

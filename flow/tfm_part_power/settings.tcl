@@ -9,6 +9,7 @@ source flow/tfm_part/settings.tcl
 # 1% of the placed area.
 set spare_level tfm_part
 set spare_area_scale 1.0
+set spare_reach_margin 0.0
 
 # CLOCK TREE
 # The top's tree needs double spacing on its root nets alone, and so does
