@@ -55,14 +55,17 @@ bomet_tfm_power,bench_lanes,5
 bomet_tfm_power,cell_area_um2,1.05847e+06
 bomet_tfm_power,core_area_um2,6.90063e+06
 bomet_tfm_power,die_area_um2,6.9477e+06
+bomet_tfm_power,die_aspect_ratio,1.31286
 bomet_tfm_power,excepted_endpoints,8
 bomet_tfm_power,exceptions,6
+bomet_tfm_power,frame_cycles_margin,690.8
 bomet_tfm_power,hold_slack_ns,0.067796
 bomet_tfm_power,max_delays_ns,4
 bomet_tfm_power,period_ns,8
 bomet_tfm_power,power_mw,113.542
 bomet_tfm_power,setup_slack_ns,0.183359
 bomet_tfm_power,synth_cells,53284
+bomet_tfm_power,timed_endpoints,41389
 bomet_tfm_power,wire_length_um,4.6889e+06
 bomet_tfm_spare,bench_frame_cycles,86138
 bomet_tfm_spare,bench_lanes,5
