@@ -2,7 +2,7 @@ BOMET-TFM integration notes
 ===========================
 
 These notes are for the chip team that places ``bomet_tfm`` in the flaw
-detector ASIC. The block is one hard macro with its own power grid and clock
+detector ASIC. Release 1.4 is the current release (section Release 1.4). The block is one hard macro with its own power grid and clock
 tree. It holds the analog team's ADC macro ``rxadc16`` at its south edge and
 four copies of the partition ``tfm_part``.
 
@@ -62,6 +62,39 @@ Release 1.3). The partition is release 1.2's. ID reads 0x7F4D0003.
 Release 1.3's top GDS, netlist, timing views, SPEF and SDC replace release
 1.2's, and ``make handoff`` writes them with the partition's spare map and
 the top's, in which a column marks the spares now used.
+
+Release 1.4
+-----------
+
+Release 1.4 recovers power with release 1.3's function, registers, ports,
+pin places, outline and timing targets. Both levels are synthesized and laid
+out anew from release 1.3's RTL with ``eco/9-rtl.patch``: synthesis turns
+register enables into clock gates (the scan gate ``sg13g2_slgcp_1``, open in
+shift mode), and more registers load only with valid data (power notes).
+ID still reads 0x7F4D0003, and software sees no change. Release 1.4's GDS,
+LEF, netlists, timing views, SPEF, SDC and both spare maps replace release
+1.3's, and ``make handoff`` writes them with each level's power breakdown.
+
+For the chip's budgets:
+
+* Power over the bench's workload run at the typical corner is 113.54 mW in
+  sign-off (release 1.3: 175.6 mW): 15.27 mW in each partition, 52.46 mW in
+  the top's own cells with the image SRAMs and the ADC's 10.8 mW (an
+  estimate from the team's ADC view). Glitch power is outside the figure.
+* The clock tree ends in 1,212 clock gates at the top and 355 in each
+  partition, each with a small tree of its own, so the block's insertion
+  delay grows: the mean clock arrival at the top's registers is 2.392 ns
+  at the slow corner and 1.126 ns at the fast one (release 1.3: 2.107 and
+  0.942 ns), and the partition's own is 1.295 and 0.527 ns (1.171 and
+  0.482 ns). The chip's tree must be balanced for release 1.4's figures.
+  The port budgets count from that mean, as before.
+* Every flop but the reset synchronizer's is on a scan chain, the strobe
+  hold register among them: 950 and 951 flops on each partition's two
+  chains and 1,866, 1,867, 1,867 and 1,867 on the top's chains 8 to 11. One
+  load of the longest chain takes 1,867 shift cycles.
+* Spares follow release 1.2's rules: 60 groups at the top and 15 in each
+  partition, laid in before detailed routing, every cell within 250 um of a
+  group (233.7 um at the worst at the top, 240.8 um in the partition).
 
 Strobe hold
 -----------

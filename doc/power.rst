@@ -532,4 +532,41 @@ Open points
 Result
 ------
 
-This section is filled from release 1.4's sign-off.
+Release 1.4's sign-off (the record runs of ``tfm_part_power`` and
+``bomet_tfm_power``, run record Release 1.4 power recovery) gives 113.54 mW
+over the workload run at the typical corner, 35.3% below release 1.3's
+175.62 mW and 35.5 mW under the goal of 149.0 mW. Each partition draws
+15.27 mW (goal of its own: at most 16.0 mW) and the top's own cells with the
+ADC and the image SRAMs 52.46 mW.
+
+==================  ===========  ===========
+kind                release 1.3  release 1.4
+==================  ===========  ===========
+partitions (4)      91.37 mW     61.08 mW
+top's registers     40.90 mW     15.77 mW
+top's clock tree    17.28 mW     8.64 mW
+top's clock gates   0            3.14 mW
+top's logic         13.56 mW     12.40 mW
+ADC (estimate)      10.81 mW     10.81 mW
+image SRAMs         1.69 mW      1.69 mW
+total               175.62 mW    113.54 mW
+==================  ===========  ===========
+
+Inferred gating alone (measures 1 and 2, a trial on release 1.3's RTL) saved
+41.96 mW against the plan's 36.4 mW, and the RTL patch (measures 3 to 6)
+20.12 mW more against the plan's 18.0 mW. The clock tree did not end at the
+gates as estimated: the top's tree grew from 1,247 to 3,066 cells, and the
+clock trees with their gates came to 27.59 mW, not the estimated 17.7 mW.
+The registers gave more than estimated, since almost every register of both
+levels is now behind a gate (98.7% in the partition, 98.8% at the top; gating
+check, Project checks, section Clock gating). The run record gives the
+tables by unit and the timing before and after.
+
+The patched units ``tfm_band_sum``, ``tfm_term_pipe``, ``tfm_accumulate``,
+``tfm_acq_ctrl``, ``tfm_readout`` and ``tfm_regfile`` were also proved equal
+at their outputs to their release 1.3 forms, by model checking a miter of
+the two (SymbiYosys), once by hand outside the repository, at LANES 1 to 8
+where the unit has it, and the register file under the port's rule that a
+request holds until its acknowledge. ``tfm_filter_bank`` did not finish in
+30 minutes, and it, the SRAM wrappers and the partition's boundary registers
+rest on the bench runs and the gating-intent bench.
