@@ -396,6 +396,41 @@ those whose files the run read.
      - 0
      - 0
      - 0.931
+   * - release 1.4, sign-off of the top with ``--record`` on the recorded
+       checks
+     - top
+     - 1c294d5
+     - SIGNOFF PARTIAL (7 passed), 113.54 mW
+     - +0.183
+     - 0
+     - +0.068
+     - 0
+     - 16, all on the analog ports
+     - 6.948
+   * - release 1.4 (``release_1_4.rst``)
+     - partition / top
+     - 4d31c21
+     - release run: partition SIGNOFF PASS; top failed the record alone
+       (three figures not recorded); project checks, gating, spares and
+       released DEFs passing
+     - +0.346 / +0.183
+     - 0
+     - +0.073 / +0.068
+     - 0
+     - 0 / 16, all on the analog ports
+     - 0.931 / 6.948
+   * - release 1.4, both sign-offs repeated under the release bars
+       (``release_1_4.rst``)
+     - partition / top
+     - 8b9982f
+     - SIGNOFF PASS (30 / 31 passed, record included), analog supplies'
+       check passing
+     - +0.346 / +0.183
+     - 0
+     - +0.073 / +0.068
+     - 0
+     - 0 / 0
+     - 0.931 / 6.948
 
 
 Function runs:

@@ -11,68 +11,118 @@ four image SRAMs and readout, and places one hardened partition `tfm_part`
 four times; each partition filters and stores four elements and weights their
 terms in five lanes.
 
-![Top level after routing](runs/bomet_tfm_final.png)
+![Top level of release 1.4 after routing](runs/bomet_tfm_power_final.png)
 
-**Release 1.3 is commit d8aca24.** It adds the strobe hold: CTRL bit 2,
-`fire_hold`, keeps `fire` out while the host reloads the tables between
-frames, and ID reads 0x7F4D0003 (interface specification, section Strobe
-hold; integration notes, section Strobe hold). The change is made in metal
-alone on release 1.2's top: 16 spare cells of four groups are wired in, no
-cell is added, removed, moved or resized (fill included), and only Metal1,
-Via1, Metal2, Via2 and Metal3 change, while Via3, Metal4, Via4, Metal5,
-TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as release 1.2 drew them.
-37 nets are wired again, as planned: 16 new nets, 11 base nets cut or
-joined and the used groups' 10 tie nets ([ECO notes](doc/eco.rst), section
-Release 1.3; `runs/metal.rst`). The partition is release 1.2's.
-One `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone at
-d8aca24 with an empty build folder gave SIGNOFF PASS for release 1.2's
-partition and release 1.3's top, with every project check passing, and
-rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte-identical to their
-records; `make handoff` wrote release 1.3's views with the spare map. The
-run was made on the machine of the time (78 minutes, in a clone with no
-locked files beside it, so sign-off's lock check did not apply) and again
-on a new machine beside the locked files (44 minutes, lock passing), with
-the same verdicts and DEF checksums (`runs/release_1_3.rst`).
+**Release 1.4 is commit 4d31c21**, with its top's record completed at
+8b9982f. It recovers power with release 1.3's
+function, registers, ports, clock and targets: 113.54 mW over the bench's
+workload run at the typical corner in sign-off, against 175.6 mW in release
+1.3 and the goal of at most 149.0 mW (15% less). Each partition draws
+15.27 mW (22.84 mW) and the top's own cells with the image SRAMs and the ADC
+52.46 mW (84.25 mW). Both levels are synthesized and laid out anew from
+release 1.3's RTL with `eco/9-rtl.patch`: synthesis turns every register
+enable of three bits or more into a clock gate, which the layout swaps for
+the scan gate with its test enable on `scan_en`, and the patch gives more
+registers an enable for the cycles in which their value is used (SRAM read
+registers, boundary, filter, band-sum, term-pipe, accumulate, readout and
+register-port registers). The [power notes](doc/power.rst) hold release
+1.3's baseline by level, unit, kind and phase, and the plan; `runs/power.rst`
+holds the result against it. The release run (`make -j3 signoff SIGNOFF_FLAGS=--release` from a
+clean clone of 4d31c21) passed the partition, the project checks, the gating
+check, the spare rules and the released DEFs of releases 1.0 to 1.3, and
+failed the top on the record alone, three figures of which were not
+recorded; with them recorded at 8b9982f, both levels gave SIGNOFF PASS under
+the release bars, and `make handoff` wrote release 1.4's views
+(`runs/release_1_4.rst`).
 
-Changes since release 1.2:
+Changes since release 1.3:
 
-- `eco/5-rtl.patch` to `eco/8-bench.patch`: the hold register, strobe mask
-  and read-back in the RTL, the model, the bench's new run `hold` and the
-  unit benches; the design review's section Release 1.3 review with seven
-  findings and their fixes;
-- the metal-only stage `flow/bomet_tfm_metal` (`make metal`) and the
-  sign-off configuration `bomet_tfm_metal`, with frozen base layers and
-  masks and goals;
-- the floorplan check's spare rules count used spares as used and give the
-  free spares' reach; the scan check holds every chain at release 1.2's
-  length, since the hold register is on no chain (a test gap);
-- sign-off takes twelve bench runs at most, so release 1.3's sign-off runs
-  `hold` and eleven of release 1.1's, and `make bench-metal` runs `hold`
-  and `stall` in the simulator, in CI too.
+- `eco/9-rtl.patch`, the RTL power changes; the design review's section
+  Release 1.4 review, with eight findings and their fixes;
+- the levels `tfm_part_power` and `bomet_tfm_power` (`make power`), laid out
+  by release 1.0's stage scripts with their own settings
+  (`flow/tfm_part_power`, `flow/bomet_tfm_power`): clock gates moved to their
+  registers before the tree, double-spaced clock wires on the root nets only,
+  spares laid in before detailed routing by release 1.2's plan, a clock gate
+  moved off a clock net that the image SRAMs' clock pins leave over the
+  fanout limit, and delay cells on the last hold misses at the image SRAMs;
+- the top's router reports no marker at the 16 analog ports: release 1.4's
+  top is routed by release 1.0's stages, which keep the analog nets out of
+  the router and draw their wires after it; the markers of releases 1.1 to
+  1.3 came from the incremental routes of their ECO, spare and metal stages;
+- the strobe hold register is an ordinary register on scan chain 10, which
+  closes release 1.3's test gap; the chains hold 950 and 951 flops in each
+  partition and 1,866 and 1,867 at the top;
+- the gating check (`scripts/check_gating.py`: registers behind each gate and
+  the share of the workload's cycles each gate is closed), the bench of the
+  gating intent (`tests/power`, with eleven gates held open that it
+  catches), proofs of the inferred gates alone against release 1.3's RTL, and
+  the power breakdown (`scripts/power_breakdown.py`), which the hand-off
+  carries for each level;
+- the block's insertion delay grows by 0.285 ns at the slow corner (2.392
+  against 2.107 ns), as each gate has a small tree of its own: the chip's tree must be balanced for
+  release 1.4 ([integration notes](doc/integration.rst), section Release
+  1.4).
 
-**Release 1.2 is commit 6866cd7**, spare cells in the base layers of both
-levels (`runs/spare.rst`, `runs/release_1_2.rst`).
-**Release 1.1 is commit db717ba**, the refused writes to the tables during
-a frame, as a functional ECO on the release 1.0 top ([ECO
-notes](doc/eco.rst), `runs/release_1_1.rst`). **Release 1.0 is commit
-842fed6.** Make still builds releases 1.0, 1.1 and 1.2 exactly: the release
-1.3 run rebuilt their final DEFs byte-identical to their release records
+**Release 1.3 is commit d8aca24**, the strobe hold wired in metal on release
+1.2's top (`runs/release_1_3.rst`). **Release 1.2 is commit 6866cd7**, spare
+cells in the base layers of both levels (`runs/spare.rst`,
+`runs/release_1_2.rst`). **Release 1.1 is commit db717ba**, the refused
+writes to the tables during a frame, as a functional ECO on the release 1.0
+top ([ECO notes](doc/eco.rst), `runs/release_1_1.rst`). **Release 1.0 is
+commit 842fed6.** Make still builds releases 1.0 to 1.3 exactly: the release
+1.4 run rebuilt their final DEFs byte-identical to their release records
 (`make check-release-defs` compares them with `runs/release_defs.sha256`).
-`make signoff-1.0` was run once at 516539d in the working build: SIGNOFF
-PASS for `tfm_part` (30 passed) and `bomet_tfm` (31 passed) and every
-project check of release 1.0 passing, exit 0 in 5,744 s beside other runs.
 
 | release | builds | signs off | hand-off |
 |---|---|---|---|
 | 1.0 | `make finish-tfm_part finish-bomet_tfm` | `make signoff-1.0` | `make handoff RELEASE=1.0` |
 | 1.1 | `make eco` | `make signoff-1.1` | `make handoff RELEASE=1.1` |
 | 1.2 | `make spare` | `make signoff-1.2` | `make handoff RELEASE=1.2` |
-| 1.3 | `make metal` | `make signoff` | `make handoff` |
+| 1.3 | `make metal` | `make signoff-1.3` | `make handoff RELEASE=1.3` |
+| 1.4 | `make power` | `make signoff` | `make handoff` |
 
 Each release's documents are those of its commit; the commits after
-d8aca24 change documents and run records only. `signoff/pending` is empty.
+4d31c21 change documents and run records only. `signoff/pending` is
+empty.
 
 ## Targets and results
+
+### Release 1.4
+
+Figures come from the release 1.4 run at 4d31c21 (`runs/release_1_4.rst`)
+unless the row names another run; release 1.3's are in the table below.
+Limits are the specification's.
+
+| target | limit | tfm_part 1.4 | bomet_tfm 1.4 | run |
+|---|---|---|---|---|
+| power over the workload run, typical corner | top <= 149.0 mW; partition goal <= 16.0 mW | 15.27 mW (release 1.3: 22.84) | 113.54 mW, partitions and ADC included (release 1.3: 175.62) | sign-off |
+| setup slack, slow corner, 8.0 ns, 5% OCV, 0.24 ns uncertainty | >= 0 | +0.346 ns | +0.183 ns | sign-off |
+| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.073 ns | +0.068 ns | sign-off |
+| shift mode (20.0 ns), worst setup or recovery / hold | >= 0 | +7.792 / +0.073 ns | +3.002 / +0.068 ns | sign-off |
+| setup / hold slack in the flow, last stage | >= 0 | +0.277 / +0.074 ns | +0.111 / +0.068 ns | flow |
+| flat timing across both levels, func: slow setup / fast hold | >= 0 | | +0.111 / +0.068 ns | own check |
+| flat timing, ADC capture: slow setup / fast hold | >= 0 | | +3.030 / +0.100 ns | own check |
+| flat timing, shift: slow setup / fast hold | >= 0 | | +3.002 / +0.068 ns | own check |
+| top's Liberty against flat timing on the port paths | within 10 ps | | largest 3.7 ps (slow, reg_rdata[18]) | own check |
+| frame cycles at LANES 5 | <= 86,828 | 86,138 | 86,138 | bench in sign-off |
+| clock gates; registers behind a gate; clock edges removed | | 355; 1,877 of 1,901 (98.7%); 73.3% | 1,212; 7,377 of 7,469 (98.8%); 77.2% | gating check on the synthesized netlists |
+| partition utilization (plan's definition, routed) | 62% | 62.33% with spares (61.75% without) | | floorplan check |
+| spare cells: groups, share of standard-cell area | about 1%, partition <= 1% | 15, 0.940% | 60, 1.081% | spare check |
+| spare reach: every cell / control register / SRAM channel | 250 / 100 / 320 um | 240.8 um / none / none | 233.7 / 96.8 / 318.2 um | spare check |
+| channels between partitions; outline; aspect ratio | <= 40 um; <= 7 mm2; 1.25 to 1.35 | 0.931 mm2 (goal <= 0.935) | 40 um; 6.948 mm2; 1.313 | sign-off goals |
+| static IR drop on VDD / VSS (share of 2.5%) | 1.5% / 1.0% | 0.060% (worst) | 0.193% / 0.176% | sign-off |
+| AVDD/AVSS drop and current density | 2%, LEF limits | | 0.009 mV, every segment within its limit | own check |
+| router DRC markers, KLayout DRC, LVS | 0, clean | 0, 0, clean | 0, 0, clean | sign-off |
+| antennas: sign-off's check, and the kit's deck made stricter | 0 | 0 | 0, 0 markers in 31 rules | sign-off, own check |
+| scan chains shifted, mismatches | 0 | 2 chains, 950 and 951 flops, 0 | 12 chains, up to 1,867 flops, 0 | scan check |
+| synthesized cells | <= 75,000 (1.5 x 50,000) | 16,221 | 53,284 | sign-off |
+| line / branch coverage | >= 90% | 100% / 100% | 100% / 99.52% | sign-off |
+| mutants caught, all / control | >= 85% / 70% | 97% / 75% | 93% / 90% | sign-off |
+| sign-off verdict under the release bars | SIGNOFF PASS | **PASS** (4d31c21 and 8b9982f) | **PASS** (8b9982f; at 4d31c21 failed the record alone) | release run |
+| CI from an empty build folder | about 30 min | | 19.1 min (1,145 s at 4d31c21, beside the release run); 17.3 min at 1c294d5 | `.ci/run` |
+
+### Releases 1.0 to 1.3
 
 Figures of release 1.0's partition and top come from the final run at
 commit f396d8d unless the row names another, those of release 1.1's top
@@ -134,6 +184,15 @@ for both corners (`runs/bomet_tfm_signoff.rst`).
 
 Closed:
 
+- Release 1.4: release 1.3's baseline and the power plan (power notes),
+  reviewed once (design review, section Release 1.4 review: eight findings,
+  each with its fix or the reason for none, and its test or run); both
+  levels synthesized with inferred clock gates and laid out anew, 113.54 mW
+  against the goal of 149.0 mW; every run of the locked bench passes on
+  release 1.4's RTL; the gating check and the gating-intent bench (eleven
+  gates held open, each caught); proofs of both levels against release 1.4's
+  RTL, and of the inferred gates alone against release 1.3's; the strobe
+  hold register on a scan chain.
 - Release 1.3: the strobe hold specified to the cycle and reviewed (design
   review, section Release 1.3 review: seven findings, each with its fix and
   test); the bench's run `hold` drives a strobe in every cycle round both
@@ -185,6 +244,23 @@ Closed:
 
 Open:
 
+- Release 1.4: the block's insertion delay grew by 0.285 ns at the slow
+  corner, as the tree builder gives each clock gate a small tree of its own
+  (top: 3,066 tree cells against 1,247), so the chip's tree must be balanced
+  again and the tree's power came to 27.59 mW with the gates, not the
+  estimated 17.7 mW; the top's equivalence proofs against release 1.4's RTL
+  run without eqcheck's control rule, since a register that a gate's enable
+  reads has no partner of its own there (sign-off's own equivalence check
+  passes); `tfm_filter_bank`'s patched form was not proved equal to release
+  1.3's by model checking (it did not finish), and rests on the bench runs;
+  downsizing after routing and skipping the first firing's image SRAM reads
+  (1.6 mW by the plan) were not built; four gated register groups cannot
+  be told from a gate held open in RTL simulation, since they load only
+  values that they hold (Verification notes, section Gating intent bench);
+  sign-off runs twelve of the bench's thirteen runs, and `stall` runs in
+  `make bench-power`.
+- Release 1.3's open items below stand for release 1.3; its scan gap is
+  closed in release 1.4.
 - Release 1.3: the hold register is on no scan chain, a test gap of the
   metal-only plan; `read_data[4]` lost 0.33 ns (+0.371 ns left) because the
   CTRL address is tapped from `_4032_` of the read mux; the top's worst
@@ -249,7 +325,10 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels and on release 1.1's patched bench, sign-off's lock and design checks
-on the release 1.2 and 1.3 configurations, the model's self-tests of
+on the release 1.2, 1.3 and 1.4 configurations, release 1.4's synthesis and
+layout of both levels with the flow's gate, its equivalence proofs, the
+gating check, the gating-intent bench with its held-open gates, and its
+`stall` run in the simulator, the model's self-tests of
 releases 1.0, 1.1 and 1.3, release 1.3's hold run and its `stall` run in the
 simulator (`make bench-metal`), the layout flow at full size through
 detailed routing at both levels with its gate, the release 1.1 ECO on the
@@ -262,15 +341,16 @@ patches in `eco/` to a copy in `build/eco/tree` and runs the ECO on release
 1.0's top; `make spare` adds the spares to release 1.0's partition and
 release 1.1's top; `make metal` applies every patch to a copy in
 `build/metal/tree` and wires release 1.3's change on release 1.2's top.
-`make signoff` rebuilds every level of every release to GDS, runs the whole
-sign-off of release 1.2's partition and release 1.3's top, the project's own
-checks on release 1.3's top and the spare rules on both levels, and compares
-the final DEFs of releases 1.0, 1.1 and 1.2 with their records; it runs
-outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. `make handoff` then
-writes release 1.3's views into `build/handoff` ([hand-off
-notes](doc/handoff.rst)); the table above gives the targets of the earlier
-releases. Release 1.0 needs no patch: its RTL, bench and scripts
+`make power` applies every patch to a copy in `build/power/tree` and lays
+out both levels of release 1.4. `make signoff` rebuilds every level of every
+release to GDS, runs the whole sign-off of release 1.4's partition and top,
+the project's own checks on release 1.4, the gating check and the spare
+rules on both levels, and compares the final DEFs of releases 1.0 to 1.3
+with their records; it runs outside CI. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+`make handoff` then writes release 1.4's views into `build/handoff`
+([hand-off notes](doc/handoff.rst)); the table above gives the targets of
+the earlier releases. Release 1.0 needs no patch: its RTL, bench and scripts
 are the committed ones.
 
 The project needs the machine's `signoff` command, which is the project's
@@ -287,10 +367,10 @@ missing.
 | `model/` | bit-exact reference model |
 | `constraints/` | SDC per level and mode |
 | `views/` | the ADC macro's LEF and Liberty (generated, estimates) |
-| `flow/` | layout stages per level, the release 1.1 ECO (`flow/bomet_tfm_eco`), the release 1.2 spare stage (`flow/spare`) and the release 1.3 metal-only stage (`flow/bomet_tfm_metal`) |
+| `flow/` | layout stages per level, the release 1.1 ECO (`flow/bomet_tfm_eco`), the release 1.2 spare stage (`flow/spare`), the release 1.3 metal-only stage (`flow/bomet_tfm_metal`) and release 1.4's levels (`flow/tfm_part_power`, `flow/bomet_tfm_power`, `flow/power`) |
 | `scripts/` | the project's own checks |
-| `eco/` | patches of the RTL, model, cases and bench: release 1.1's (1 to 4) and release 1.3's (5 to 8) |
-| `designs/` | design descriptions of the partition and of releases 1.1 and 1.3 |
+| `eco/` | patches of the RTL, model, cases and bench: release 1.1's (1 to 4), release 1.3's (5 to 8) and release 1.4's RTL (9) |
+| `designs/` | design descriptions of the partition and of releases 1.1, 1.3 and 1.4 |
 | `signoff/` | sign-off configurations of every release's levels, locked limits, pending list |
 | `doc/` | specification, interface, plan, budgets, review, verification, checks |
 | `runs/` | run table, run records, pictures, sign-off figures |
@@ -302,6 +382,7 @@ missing.
 - [Implementation plan](doc/plan.rst): units, clocking, cycle budget, LANES, memories, floorplan, power.
 - [Partition budget sheet](doc/budgets.rst).
 - [Design review](doc/design_review.rst).
+- [Power notes](doc/power.rst): release 1.3's power baseline, the plan of release 1.4 and its result.
 - [ECO notes](doc/eco.rst): release 1.1 and release 1.3; release 1.2's spare cells are in the implementation plan, section Spare cells.
 - [Verification](doc/verification.rst) and [own checks](doc/checks.rst).
 - [Integration notes](doc/integration.rst) and [hand-off views](doc/handoff.rst).
