@@ -940,9 +940,11 @@ SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm
   signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal signoff-run-tfm_part_power signoff-run-bomet_tfm_power
 RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
   analog-em-1.0 analog-em-1.1 analog-em-1.2 analog-em-1.3 analog-em-1.4
-.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-release-defs \
+.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 check-release-defs \
   test-release-defs
-signoff: signoff-run-tfm_part_power signoff-run-bomet_tfm_power project-checks-1.4 analog-em-1.4 \
+signoff: signoff-1.4
+
+signoff-1.4: signoff-run-tfm_part_power signoff-run-bomet_tfm_power project-checks-1.4 analog-em-1.4 \
   check-spare-tfm_part_power check-spare-bomet_tfm_power check-gating-tfm_part_power check-gating-bomet_tfm_power \
   check-release-defs
 
@@ -1015,15 +1017,15 @@ analog-em-1.4: signoff-run-bomet_tfm_power
 	$(MAKE) check-analog-em RELEASE=1.4
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.3, rebuilt from the committed files,
+# The final DEFs of releases 1.0 to 1.4, rebuilt from the committed files,
 # must be the released ones: runs/release_defs.sha256 holds the SHA-256 that
 # their release records give.
 check-release-defs: finish-tfm_part finish-bomet_tfm finish-bomet_tfm_eco finish-tfm_part_spare finish-bomet_tfm_spare \
-  finish-bomet_tfm_metal
+  finish-bomet_tfm_metal finish-tfm_part_power finish-bomet_tfm_power
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256
 
 test-release-defs:
 	rm -rf $(BUILD)/checks_release_bad
-	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco tfm_part_spare bomet_tfm_spare bomet_tfm_metal,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
+	$(foreach level,tfm_part bomet_tfm bomet_tfm_eco tfm_part_spare bomet_tfm_spare bomet_tfm_metal tfm_part_power bomet_tfm_power,mkdir -p $(BUILD)/checks_release_bad/$(level) && \
 	  echo altered > $(BUILD)/checks_release_bad/$(level)/6_final.def &&) true
 	! (cd $(BUILD)/checks_release_bad && sha256sum --strict -c $(CURDIR)/runs/release_defs.sha256)

@@ -80,7 +80,7 @@ commit 842fed6.** Make still builds releases 1.0 to 1.3 exactly: the release
 | 1.1 | `make eco` | `make signoff-1.1` | `make handoff RELEASE=1.1` |
 | 1.2 | `make spare` | `make signoff-1.2` | `make handoff RELEASE=1.2` |
 | 1.3 | `make metal` | `make signoff-1.3` | `make handoff RELEASE=1.3` |
-| 1.4 | `make power` | `make signoff` | `make handoff` |
+| 1.4 | `make power` | `make signoff-1.4` | `make handoff` |
 
 Each release's documents are those of its commit; the commits after
 4d31c21 change documents and run records only. `signoff/pending` is
