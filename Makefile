@@ -323,6 +323,25 @@ $(POWER_TREE_STAMP):
 	$(PYTHON) $(POWER_TREE)/tests/cases/generate.py > $(BUILD)/power/cases.log
 	touch $@
 
+# Release 1.5's copy, in build/2k/tree, takes release 1.4's patches and the
+# 2,048-pixel derivative's after them. Its generator writes release 1.4's
+# cases again and the derivative's in tests/cases/2k.
+TWOK_TREE := $(BUILD)/2k/tree
+TWOK_PATCHES := $(POWER_PATCHES) $(sort $(wildcard eco/1[0-9]-*.patch))
+KEY_2k_tree := $(call content_hash,2k tree,$(TWOK_PATCHES) $(ECO_COPIED))
+TWOK_TREE_STAMP := $(BUILD)/2k/stamps/tree-$(KEY_2k_tree)
+.PHONY: 2k-tree
+
+2k-tree: $(TWOK_TREE_STAMP)
+
+$(TWOK_TREE_STAMP):
+	rm -rf $(TWOK_TREE) $(BUILD)/2k/stamps
+	mkdir -p $(TWOK_TREE) $(BUILD)/2k/stamps
+	cp -r rtl tb model tests $(TWOK_TREE)/
+	$(foreach patch,$(TWOK_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(TWOK_TREE) < $(patch) &&) true
+	$(PYTHON) $(TWOK_TREE)/tests/cases/generate.py > $(BUILD)/2k/cases.log
+	touch $@
+
 # The ECO's top has the views and constraints of release 1.0's.
 bomet_tfm_eco_SDC := $(bomet_tfm_SDC)
 bomet_tfm_eco_MACRO_LEFS := $(bomet_tfm_MACRO_LEFS)
@@ -832,6 +851,7 @@ include tools/equiv.mk
 include tools/spare.mk
 include tools/metal.mk
 include tools/power.mk
+include tools/twok.mk
 include tools/gating.mk
 include tools/intent.mk
 include tools/checks.mk

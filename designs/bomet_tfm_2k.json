@@ -54,22 +54,22 @@
     ],
     "inc": [],
     "data": [
-      "build/2k/tree/tests/cases"
+      "build/2k/tree/tests/cases/2k"
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload +cases=build/2k/tree/tests/cases",
-      "+test=backpressure +seed=11 +cases=build/2k/tree/tests/cases",
-      "+test=reset_acquire +cases=build/2k/tree/tests/cases",
-      "+test=reset_compute +cases=build/2k/tree/tests/cases",
-      "+test=reset_readout +cases=build/2k/tree/tests/cases",
-      "+test=registers +cases=build/2k/tree/tests/cases",
-      "+test=early +cases=build/2k/tree/tests/cases",
-      "+test=gate +cases=build/2k/tree/tests/cases",
-      "+test=saturate +cases=build/2k/tree/tests/cases",
-      "+test=geometry +cases=build/2k/tree/tests/cases",
-      "+test=refuse +cases=build/2k/tree/tests/cases",
-      "+test=hold +cases=build/2k/tree/tests/cases"
+      "+test=workload +cases=build/2k/tree/tests/cases/2k",
+      "+test=backpressure +seed=11 +cases=build/2k/tree/tests/cases/2k",
+      "+test=reset_acquire +cases=build/2k/tree/tests/cases/2k",
+      "+test=reset_compute +cases=build/2k/tree/tests/cases/2k",
+      "+test=reset_readout +cases=build/2k/tree/tests/cases/2k",
+      "+test=registers +cases=build/2k/tree/tests/cases/2k",
+      "+test=early +cases=build/2k/tree/tests/cases/2k",
+      "+test=gate +cases=build/2k/tree/tests/cases/2k",
+      "+test=saturate +cases=build/2k/tree/tests/cases/2k",
+      "+test=geometry +cases=build/2k/tree/tests/cases/2k",
+      "+test=refuse +cases=build/2k/tree/tests/cases/2k",
+      "+test=hold +cases=build/2k/tree/tests/cases/2k"
     ],
     "timescale": "1ns/1ps"
   },
