@@ -3,7 +3,8 @@ BOMET-TFM interface specification
 
 This document gives what is seen at the ports of both levels and at the
 registers. The function behind them (filters, geometry, lanes, accumulation
-and envelopes) is in the specification.
+and envelopes) is in the specification. Section BOMET-TFM-2K gives what the
+2,048-pixel derivative changes.
 
 Top-level ports
 ---------------
@@ -312,3 +313,68 @@ scan_out        out  2       chain outputs
 
 The timing of the pixel terms and band sums is in the specification,
 section Terms and lanes.
+
+BOMET-TFM-2K
+------------
+
+The derivative BOMET-TFM-2K keeps every port of both levels with its width
+and budget, the register port's protocol, every register but ID with its
+address, reset value and write rules, the refused writes and the strobe
+hold. The host sees these changes:
+
+=========================  =====================================  =====================================
+item                       release 1.4                            BOMET-TFM-2K
+=========================  =====================================  =====================================
+ID (0x000)                 0x7F4D0003                             0x7F4D8001
+beats a frame              1,024                                  2,048
+``img_last``               pixel 1,023                            pixel 2,047
+beat ``n``                 column ``n mod 32``, row ``n div 32``  column ``n mod 64``, row ``n div 64``
+PIX_X0, PIX_DX             columns 0 to 31                        columns 0 to 63
+PIX_Z0, PIX_DZ             depth rows 0 to 31                     depth rows 0 to 31
+GAIN[r]                    depth row ``r``, 32 pixels             depth row ``r``, 64 pixels
+end ``e`` of STATUS bit 9  ``c0 + 9 + floor(16383 / LANES)``      ``c0 + 9 + floor(32767 / LANES)``
+``e`` at five lanes        ``cs + 3,300``                         ``cs + 6,577``
+=========================  =====================================  =====================================
+
+The last column lies at ``PIX_X0 + 63 * PIX_DX``, so a grid of release 1.4's
+pitch spans twice the width. A term is still out of range where ``|dx|`` or
+``z_pix`` reaches 256 samples (specification, section Geometry). Software
+tells the derivative by ID. 0x7F4D8001 has the strobe hold, and its frames
+are 2,048 beats long, so a host that sizes its image buffer must read ID
+first.
+
+Where requests meet in BOMET-TFM-2K
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's rules apply to the longer frame unchanged (section Where
+requests meet). Where the outcome has a number, it becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Readout stalled past the cycle in which the next frame's first
+       compute would start
+     - That compute starts in the cycle after the frame's 2,048th beat
+       transfers. Its firing's STATUS bit 8 stays high until then, so table
+       and grid writes stay refused, and every strobe is dropped until the
+       compute has started.
+   * - Reset in mid-readout
+     - The pass ends after fewer than 2,048 beats, none with ``img_last``.
+       The next beat is pixel 0 of the first frame after reset, which
+       streams all 2,048.
+   * - DIR, TRANS or grid written during a frame
+     - Refused from cycle ``s + 2`` of the frame's first strobe to cycle
+       ``e`` of its last compute. With every strobe at its earliest accepted
+       cycle at five lanes, that is to ``s + 138,602 + 8G + a``, where ``a``
+       (0 to 7) aligns the first window to pair 0 (release 1.4:
+       ``s + 86,125 + 8G + a``).
+   * - GAIN written during readout
+     - Refused while STATUS bit 10 is high. A pass that follows an accepted
+       firing 15 runs from that firing's ``cs`` to at most 40 cycles after
+       the compute's last window, window ``ceil(32768 / LANES) - 1`` (6,553
+       at five lanes, 3,276 in release 1.4). A readout-only pass with
+       ``img_ready`` high ends at most 2,055 cycles after it starts (release
+       1.4: 1,031).

@@ -4,7 +4,8 @@ BOMET-TFM implementation plan
 This note is the plan that the RTL, the constraints and the layout follow:
 the units of each level, the clocking, the floorplan and the main budgets.
 The function is in the specification, and what is seen at the ports is in
-the interface specification.
+the interface specification. Section BOMET-TFM-2K gives what the 2,048-pixel
+derivative changes.
 
 Units
 -----
@@ -468,3 +469,267 @@ router markers, and its global route ended with every gcell edge holding free
 tracks, as in the run record Partition layout at five lanes (section
 Results). East-west tracks over the SRAMs (Metal5 between the grid's straps)
 were not counted.
+
+BOMET-TFM-2K
+------------
+
+BOMET-TFM-2K is release 1.4's design with an image of 2,048 pixels in four
+1024x64 image SRAMs (specification, section BOMET-TFM-2K). ``make 2k-tree``
+builds its copy of the RTL, bench, model and cases from release 1.4's with
+the derivative's patches. The clock, modes, constraints, port budgets, grid
+and IR shares, scan and release 1.4's power measures stay as they are, and
+so do the targets, with an outline of at most 8.0 mm2 at 1.25 to 1.35:1 and
+at most 149.0 mW over the workload run (BOMET-TFM-2K: derivative
+requirements, section Targets).
+
+Units and widths
+~~~~~~~~~~~~~~~~
+
+==================  ==================================================================
+unit                change
+==================  ==================================================================
+u_regs              ID reads 0x7F4D8001
+u_acq               the release counter is sized for ceil(32,768 / LANES) + 40 cycles
+u_compute           window counters, geometry, term issue, accumulate and readout
+                    count 2,048 pixels and 1,024 words. The geometry splits a pixel
+                    number into 64 columns and 32 rows, and its column position and
+                    ``dx`` are one bit wider. Readout streams 2,048 beats and takes
+                    the gain row from word bits 9:5
+u_img0..3           ``sram_1024x64`` on ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, with the
+                    read register loaded in the cycle after a read as in
+                    ``sram_512x64``
+u_part0..3          ``tfm_part`` is synthesized and laid out anew, because its term
+                    pipe's window count and its band sum's clipping of the last
+                    window follow the 32,768 terms. Its ports, element SRAMs,
+                    filters and lanes are unchanged
+u_reset, u_capture  unchanged
+u_dist, u_adc       unchanged
+==================  ==================================================================
+
+The signals that widen, at five lanes where the width depends on LANES:
+
+================================================================  ==============  ==============
+signal                                                            release 1.4     BOMET-TFM-2K
+================================================================  ==============  ==============
+pixel number (window counters, geometry, term issue, accumulate)  10              11
+column and depth row of a pixel number (geometry)                 bits 4:0, 9:5   bits 5:0, 10:6
+column position ``x_pixel`` (geometry, CORDIC)                    21, signed      22, signed
+``dx`` (CORDIC)                                                   22, signed      23, signed
+image SRAM address, accumulate and readout word                   9               10
+readout's word counters (next word, words written)                10              11
+gain row (readout)                                                word bits 8:4   word bits 9:5
+release counter (``u_acq``), clog2(WINDOWS + 41)                  12              13
+window count (``tfm_term_pipe``), clog2(WINDOWS)                  12              13
+terms in the last window (a constant)                             4               3
+================================================================  ==============  ==============
+
+Frame cycles
+~~~~~~~~~~~~
+
+LANES stays 5, so a firing's compute takes ceil(32768 / 5) = 6,554 windows,
+and with every strobe at its earliest accepted cycle the windows are
+
+.. code-block:: text
+
+   8 * ceil((2048 + 16 + 40 + 6554) / 8) = 8,664 cycles apart.
+
+As in release 1.4 the last firing adds its compute start, at most 30 cycles
+to the first term, its windows, the 6-cycle return and the readout tail of at
+most 40 cycles, and the first firing adds ``8 + 8G``:
+
+.. code-block:: text
+
+   8 + 8G + 15 * 8,664 + 2,064 + 30 + 6,554 + 6 + 40 = 138,662 + 8G cycles
+
+against the limit of 16 x (2,150 + 32,768 / 5) = 139,257.6, which leaves a
+gate of up to 74 samples for the first firing (the model's figure too). The
+specification, section BOMET-TFM-2K, gives every LANES from 1 to 8. The
+return path stays six register stages, since the read path's fix below adds
+none.
+
+Lane count
+~~~~~~~~~~
+
+A firing's compute and the limit's lane term both double, so every LANES from
+1 to 8 meets the limit with a first gate of at least 73 samples, and LANES 5
+stays. This plan counts no synthesis of the derivative. Its cells by LANES
+are taken as release 1.4's (section LANES above), to which the wider counters
+and coordinates add a few bits in each lane of the geometry engine.
+
+Image SRAM macros
+~~~~~~~~~~~~~~~~~
+
+The image SRAMs become ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The element
+SRAMs stay. From the kit's Liberty, slow at 1.08 V and 125 C, fast at 1.32 V,
+over the tables' clock slews (0.008 to 0.595 ns) and loads (0.0008 to
+0.064 pF):
+
+===========================  ======================  ======================
+figure                       512x64 (release 1.4)    1024x64
+===========================  ======================  ======================
+size                         784.48 x 191.34 um      784.48 x 336.46 um
+clock to ``A_DOUT``, slow    6.31 to 6.73 ns         7.16 to 7.58 ns
+clock to ``A_DOUT``, fast    2.32 to 2.48 ns         2.64 to 2.80 ns
+``A_DOUT`` transition, slow  0.043 to 0.234 ns       0.043 to 0.234 ns
+setup, slow, ``A_ADDR``      -1.27 to -0.07 ns       the same
+``A_DIN``                    -1.10 to -0.31 ns       the same
+``A_MEN``                    -0.21 to 0.97 ns        the same
+``A_WEN``                    -0.22 to 0.97 ns        the same
+``A_REN``                    -0.61 to 0.65 ns        the same
+hold, fast, ``A_ADDR``       -0.01 to 0.64 ns        the same
+``A_DIN``                    0.07 to 0.48 ns         the same
+``A_MEN``, ``A_WEN``         -0.14 to 0.48 ns        the same
+``A_REN``                    -0.12 to 0.49 ns        the same
+===========================  ======================  ======================
+
+Of the timing figures only the clock to output differs, by 0.86 ns at slow
+and 0.32 ns at fast. Each 1024x64 is 145.12 um taller than a 512x64, so the
+four add 0.455 mm2 of macro area.
+
+Image SRAM read path
+~~~~~~~~~~~~~~~~~~~~
+
+The macro's read data goes straight into the wrapper's read register, a
+``sg13g2_sdfrbpq_1``. At the slow corner, with a period of 8.0 ns, 0.24 ns of
+setup uncertainty and sign-off's 5% derate (1.05 on the data and the launch
+clock, 0.95 on the capture clock), the path leaves this much for wire and
+skew when the SRAM and its read registers are clocked together (ns):
+
+=============================  ===============  ===============  ===============
+item                           512x64, slowest  1024x64,         1024x64,
+                               point            fastest point    slowest point
+=============================  ===============  ===============  ===============
+period                         8.000            8.000            8.000
+setup uncertainty              -0.240           -0.240           -0.240
+clock to ``A_DOUT`` x 1.05     -7.061           -7.638           -7.959
+read register setup            -0.392           -0.331           -0.392
+left for wire and skew         +0.307           -0.209           -0.591
+=============================  ===============  ===============  ===============
+
+* The fastest point is the tables' least clock slew and load, the slowest
+  their largest. The rising output is the later one at both (7.274 and
+  7.580 ns before derate).
+* The read register's setup comes from its ``D`` table at the output's
+  transition (0.056 and 0.234 ns) and the table's least clock slew
+  (0.019 ns), where the setup is largest. Release 1.4's budget (section
+  Memories above) took 0.15 ns for it.
+* The wire costs almost nothing. A read register 50 um from its pin on
+  Metal2 (2.07 ohm/um, 0.173 fF/um) adds 0.7 ps of Elmore delay, and its
+  load with the ``D`` pin, 0.011 pF, lies inside the table.
+
+Without a change the 1024x64 misses by 0.21 to 0.59 ns. There are two ways to
+close it.
+
+(a) Clock the image SRAMs earlier than their read registers. With the
+common part of the two clock paths credited back (CRPR), a skew ``S`` gains
+``0.95 S - 0.10 a``, where ``a`` is the SRAM's own branch below the point at
+which the two paths part. Covering 0.591 ns with 0.10 ns of margin needs
+``S`` of at least 0.73 ns. We set 0.75 ns at slow, which covers it with
+``a`` up to 0.2 ns. Release 1.4's tree put each SRAM's pin on the net that
+feeds its leaf buffer, 0.15 to 0.25 ns ahead (run record Top with a north
+band, 1.31:1, section Image SRAM clocks), so the pins must go further up the
+tree. The skew costs the paths into the SRAMs:
+
+* At slow, the address, write data and enables are captured 0.75 ns earlier
+  and lose 0.95 x 0.75 = 0.71 ns of setup. At the Liberty's largest setup
+  they keep 6.07 ns (``A_MEN``, ``A_WEN``), 6.40 ns (``A_REN``), 7.12 ns
+  (``A_ADDR``) and 7.36 ns (``A_DIN``) for the launching register, the wire
+  and its buffers. They come from the accumulate's registers, with no logic
+  between but the wrapper's gate that forms ``A_REN``.
+* At fast, the same paths gain the skew in hold. If the skew scales as the
+  insertion delay does (2.392 ns slow and 1.126 ns fast in release 1.4,
+  integration notes, section Release 1.4), it is about 0.35 ns there, or
+  0.37 ns with the derate. Hold into the image SRAMs' address pins needed
+  delay cells in release 1.4 (run record Release 1.4 power recovery,
+  section Runs).
+* The read path's own hold at fast keeps about 2.0 ns, because the SRAM's
+  clock to output is at least 2.64 ns there.
+* The RTL needs no change for it. The SRAM read latency of one cycle, the
+  accumulate's read-modify-write with the old word in ``E(2w) + 3`` and its
+  forwarding of a word's high half are release 1.4's, and so are the bench
+  and the equivalence proof.
+
+(b) Give the read a second cycle. The read register loads two cycles after
+the address is presented, and the path becomes a multicycle path of two
+(setup 2, hold 1) from the SRAMs' clock pins to the read registers, which
+gains a whole period. The exception must be proved, because it holds only if
+the macro's output stays put through the second cycle:
+
+* No read of an image SRAM may follow another in the next cycle, and the read
+  register may load only two cycles after a read. Release 1.4's readout can
+  read in the cycle after an accumulator read, since its issue rule excludes
+  only an accumulator access in the same cycle, so the schedule changes and a
+  bench assertion checks both rules.
+* The old word reaches the accumulate in ``E(2w) + 4``. At LANES 6 to 8
+  pixel ``2w + 1`` can complete two cycles after pixel ``2w``, so its merge
+  in ``E(2w+1) + 1`` would come before the old word. The accumulate must
+  hold the odd pixel's sums until the word lands and write one cycle later,
+  and its forwarding of the high half must follow.
+* This puts one more cycle between the capture register and the image
+  write. Counted with the return path, that is seven register stages, within
+  the limit of 10 (BOMET-TFM-2K: derivative requirements, section Known
+  risks).
+
+We take (a). It changes the clock tree alone and leaves the RTL, the bench,
+the model and the proofs as they are, while (b) reworks the accumulate's
+schedule. The choice is judged on placed timing, whose figures the
+subsection Floorplan of the spine gives.
+
+Floorplan of the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read path's choice is judged on these placed figures: each image SRAM's
+clock arrival against its earliest read register at both corners, the read
+path's setup slack at slow, and the slack of the paths into the SRAMs, setup
+at slow and hold at fast. No layout of the derivative has been run for this
+plan, so none of them is given yet.
+
+Release 1.4 stacks its image SRAMs in one column under the 80 um north
+strip, in two facing pairs with 80 um channels and 20 um between the pairs.
+Stacked so, the four 1024x64 take 1,525.84 um of height (945.36 um in
+release 1.4). With the north strip above and the ADC with its 30 um ring
+(830 um) below, the die must then be at least 2,435.84 um high, with no room
+left for the geometry engine. A die of release 1.4's width, 3,020.16 um, may
+be at most 2,416.13 um high at 1.25:1, so the spine cannot keep release
+1.4's column at that width. The layout chooses the arrangement within 8.0
+mm2 and 1.25 to 1.35:1.
+
+Image SRAM power
+~~~~~~~~~~~~~~~~
+
+Only the image SRAMs change among the macros. The kit's typical Liberty
+gives the energy of an access as the internal power of ``A_CLK``'s rising
+edge by the state of the enables, and the cell's leakage:
+
+=============  ============  ============
+figure         512x64        1024x64
+=============  ============  ============
+read           68.90 pJ      91.83 pJ
+write          80.02 pJ      110.92 pJ
+leakage        0.396 uW      0.792 uW
+=============  ============  ============
+
+Each image SRAM's accesses in a frame double: 16 firings of one read and one
+write a word, and one readout read a word, give 17,408 reads and 16,384
+writes over 1,024 words (release 1.4: 8,704 and 8,192 over 512). With frames
+back to back at five lanes, 138,624 cycles a frame (release 1.4: 86,144),
+the four image SRAMs come to this estimate:
+
+===================================================  ===========  ============
+figure                                               release 1.4  BOMET-TFM-2K
+===================================================  ===========  ============
+energy a frame, each SRAM                            1,255 nJ     3,416 nJ
+power by the Liberty's energies                      7.29 mW      12.32 mW
+clock and enable pins, counted as sign-off does      1.41 mW      2.90 mW
+leakage                                              1.6 uW       3.2 uW
+===================================================  ===========  ============
+
+Sign-off weighs each ``A_CLK`` table by the product of the enables' duties
+(power notes, section Clock gates and SRAM reads of release 1.3). The same
+count at the workload run's access rates gives 0.351 mW for one macro,
+against the 0.3552 mW that sign-off's timer gave ``u_img0`` there. The image
+SRAMs therefore add about 5.0 mW by their energies, or 1.5 mW as sign-off
+counts them, while release 1.4 measured 35.5 mW under the goal of 149.0 mW.
+This rests on the Liberty alone. No power of the derivative has been
+measured, and the rest of the block, whose compute now takes a larger share
+of the frame, is not estimated here.

@@ -14,7 +14,8 @@ visible at the ports, and the partition boundary. The reference model in
 ``model/`` implements every formula below; where the two differ, this
 document is right and the model is a bug. Floorplan and clocking are in the
 implementation plan, and port and register behaviour is in the interface
-specification.
+specification. Section BOMET-TFM-2K gives what the 2,048-pixel derivative
+changes.
 
 Structure
 ---------
@@ -366,3 +367,143 @@ register on the top's chain 10. Partition ``p`` has chains ``2p`` and ``2p+1`` o
 ``scan_in[11:8]`` and ``scan_out[11:8]``. In the RTL, scan outputs are tied
 low. While ``scan_en`` is high the reset synchronizer holds its output
 inactive.
+
+BOMET-TFM-2K
+------------
+
+BOMET-TFM-2K is a derivative of release 1.4 for a wide-aperture probe holder.
+It forms an image of 2,048 pixels per band, 64 columns by 32 depth rows,
+over the 16 firings of a frame. The sections above hold for it except where
+this section replaces them. Its requirements are BOMET-TFM-2K: derivative
+requirements, read with BOMET-TFM requirements where that page is silent.
+
+Image grid
+~~~~~~~~~~
+
+Pixel ``P`` (0 to 2,047) lies in column ``ix = P mod 64`` and depth row
+``iz = P div 64``, so the pixel order runs along a row of 64 columns and then
+down. ``x_pix``, ``z_pix``, ``x_e`` and ``dx`` follow section Geometry with
+these ``ix`` and ``iz``. For every value that the grid registers can hold
+they lie in these ranges (units of Q.4) and are computed in these widths
+without overflow:
+
+=========  =========================  =================  ===========
+quantity   range                      width              release 1.4
+=========  =========================  =================  ===========
+x_pix      -2,097,152 to 2,097,088    22 bits, signed    21 bits
+z_pix      0 to 2,097,120             21 bits, unsigned  21 bits
+x_e        -524,288 to 524,272        20 bits, signed    20 bits
+dx         -2,621,424 to 2,621,376    23 bits, signed    22 bits
+=========  =========================  =================  ===========
+
+The bounds follow from the 16-bit registers. ``PIX_X0`` and ``PIX_DX`` lie
+in -32,768 to 32,767 and ``ix`` reaches 63, so ``x_pix`` lies between
+-64 x 32,768 and 64 x 32,767. ``PIX_Z0`` and ``PIX_DZ`` reach 65,535 and
+``iz`` reaches 31, so ``z_pix`` reaches 32 x 65,535. With ``e`` up to 15,
+``x_e`` lies between -16 x 32,768 and 16 x 32,767. The out-of-range rule
+(``|dx| >= 4096`` or ``z_pix >= 4096``) is unchanged.
+
+Terms and windows
+~~~~~~~~~~~~~~~~~
+
+A partition has TERMS = 16 x 2,048 = 32,768 terms per firing, numbered
+``t = 16P + 4b + i`` as before, and its compute runs
+WINDOWS = ceil(32,768 / LANES) windows. The last window holds the
+32,768 - (WINDOWS - 1) x LANES terms that are left, and its other lanes
+carry no term. At five lanes it holds three, band 3 of elements 1 to 3 of
+pixel 2,047 (release 1.4's last window held four). The newest pixel that
+window ``k`` needs is ``min(floor((k LANES + LANES - 1) / 16), 2047)``, and
+each element SRAM is read once per pixel, 2,048 times per firing.
+
+Compute releases the element SRAMs in cycle
+``R = cs + ceil(32768 / LANES) + 40``. With every strobe at its earliest
+accepted cycle and ``img_ready`` high, the windows of consecutive firings
+open ``8 * ceil((2104 + ceil(32768/LANES)) / 8)`` cycles apart (8,664 at five
+lanes). The timing of sections Terms and lanes and Accumulate holds for
+``P`` up to 2,047.
+
+Image SRAMs and readout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band's image is held in one SRAM of 1,024 words of 64 bits. Pixel ``P``
+is in word ``P div 2``, two pixels a word, packed as in section Accumulate,
+and each word sees the order of accesses given there.
+
+Readout streams 2,048 beats a frame, one per pixel in the order 0 to 2,047,
+with ``img_last`` high on pixel 2,047. Beat ``n`` carries pixel ``n``, at
+column ``n mod 64`` and depth row ``n div 64``. Its amplitudes take
+``GAIN[iz][b]`` with ``iz = P div 64``, so the gains stay 32 depth rows by
+four bands and one row of gains covers 64 pixels. A readout-only pass
+streams 2,048 beats, of zero amplitude when no firing of the frame was
+accepted. The bounds of section Readout hold: with ``img_ready`` high the
+last beat follows the compute's last window by at most 40 cycles, and the
+first beat of a readout-only pass is valid at most 8 cycles after the pass
+starts.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID reads 0x7F4D8001, a value that no BOMET-TFM release reads (release 1.0
+reads 0x7F4D0001, releases 1.1 and 1.2 0x7F4D0002, releases 1.3 and 1.4
+0x7F4D0003).
+
+Frame timing
+~~~~~~~~~~~~
+
+A frame takes at most 16 x (2,150 + 32,768 / LANES) cycles, readout
+included, at every LANES from 1 to 8 (BOMET-TFM-2K: derivative requirements,
+section Size). We count the frame as the implementation plan counts release
+1.4's (section Cycle budget), with every strobe at its earliest accepted
+cycle, ``img_ready`` high and W = ceil(32,768 / LANES) windows a firing.
+The windows open S = 8 ceil((2,104 + W) / 8) cycles apart. The first firing
+adds ``1 + 8G`` cycles from its strobe to its window and at most 7 of
+alignment. The last adds its compute start (2,064 cycles after its window
+opens), at most 30 cycles to its first term, W windows, the six-cycle return
+and a readout tail of at most 40 cycles:
+
+.. code-block:: text
+
+   frame = 8 + 8G + 15 S + 2,064 + 30 + W + 6 + 40 cycles
+
+=====  ======  ===========  ======  ============  =======  =========
+LANES  W       terms in     S       frame at      limit    largest G
+               last window          G = 0
+=====  ======  ===========  ======  ============  =======  =========
+1      32,768  1            34,872  557,996       558,688  86
+2      16,384  2            18,488  295,852       296,544  86
+3      10,923  2            13,032  208,551       209,162  76
+4      8,192   4            10,296  164,780       165,472  86
+5      6,554   3            8,664   138,662       139,257  74
+6      5,462   2            7,568   121,130       121,781  81
+7      4,682   1            6,792   108,710       109,298  73
+8      4,096   8            6,200   99,244        99,936   86
+=====  ======  ===========  ======  ============  =======  =========
+
+The limit is 16 x (2,150 + 32,768 / LANES) rounded down to a whole cycle,
+and the largest ``G`` is the largest gate of the first firing for which the
+frame stays within it. At five lanes the frame is at most 138,662 + 8G
+cycles against 139,257, so the limit holds for gates up to 74 samples. As
+in release 1.4, only the first firing's gate adds to the frame, and a hold
+inside a frame adds its length.
+
+The table is the sum above. The model's frame functions for 2,048 pixels
+(``Block.frame_limit`` and ``Block.largest_gate`` in ``model/block.py``)
+give the same windows, limits and largest gates at every LANES.
+
+Unchanged
+~~~~~~~~~
+
+Everything else is exactly as in release 1.4:
+
+* the ADC macro and its capture, strobes and acquisition, the filter bank
+  and the element SRAMs,
+* the geometry's formulas, the pixel terms, the lanes and the accumulate's
+  arithmetic with its saturation,
+* every register but ID, with its address, reset value and access, the
+  write rules, the refused writes and the strobe hold,
+* reset of the block's one clock domain (section Reset),
+* the ports of both levels, their widths and their timing,
+* the scan chains and their ports, with every flop but the reset
+  synchronizer's on a chain and every clock gate open in shift mode,
+* release 1.4's power measures: clock gates inferred from register enables,
+  and SRAM read registers loaded only in the cycle after a read.
