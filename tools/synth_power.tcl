@@ -21,7 +21,12 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 if {$level eq "tfm_part"} {
   read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$corner.lib
 } else {
-  read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$corner.lib
+  # IMAGE_SRAM names another image SRAM, for the 2,048-pixel derivative.
+  set image_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+  if {[info exists ::env(IMAGE_SRAM)]} {
+    set image_sram $::env(IMAGE_SRAM)
+  }
+  read_liberty $platform/lib/${image_sram}_$corner.lib
   read_liberty views/rxadc16_$corner.lib
 }
 
