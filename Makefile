@@ -700,6 +700,134 @@ power: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abst
 # CI's share: both levels through detailed routing, held to the flow's gate.
 power-flow: check-flow-tfm_part_power abstract-tfm_part_power check-flow-bomet_tfm_power
 
+# RELEASE 1.5: BOMET-TFM-2K
+# The 2,048-pixel derivative: release 1.4's design with eco/10 onwards, the
+# partition hardened anew on release 1.4's outline and the top on an outline
+# of its own, with four 1024x64 image SRAMs. Each level's stage scripts build
+# on release 1.4's, which build on release 1.0's.
+TWOK_LEVELS := tfm_part_2k bomet_tfm_2k
+TWOK_ABSTRACT := $(BUILD)/tfm_part_2k/abstract
+TWOK_IMAGE_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+TWOK_BASES_tfm_part_2k := tfm_part_power tfm_part
+TWOK_BASES_bomet_tfm_2k := bomet_tfm_power bomet_tfm
+tfm_part_2k_DESIGN := tfm_part
+bomet_tfm_2k_DESIGN := bomet_tfm
+
+tfm_part_2k_SDC := $(tfm_part_SDC)
+tfm_part_2k_MACRO_LEFS := $(tfm_part_MACRO_LEFS)
+$(foreach corner,$(CORNERS),$(eval tfm_part_2k_LIBS_$(corner) := $(tfm_part_LIBS_$(corner))))
+tfm_part_2k_GDS := $(tfm_part_GDS)
+tfm_part_2k_PICTURE_WIDTH := $(tfm_part_PICTURE_WIDTH)
+
+bomet_tfm_2k_SDC := $(bomet_tfm_SDC)
+bomet_tfm_2k_MACRO_LEFS := $(PLATFORM)/lef/$(TWOK_IMAGE_SRAM).lef views/rxadc16.lef $(TWOK_ABSTRACT)/tfm_part_2k.lef
+$(foreach corner,$(CORNERS),$(eval bomet_tfm_2k_LIBS_$(corner) := $(STD_LIBS_$(corner)) \
+  $(PLATFORM)/lib/$(TWOK_IMAGE_SRAM)_$(SRAM_SUFFIX_$(corner)).lib views/rxadc16_$(CORNER_NAME_$(corner)).lib \
+  $(TWOK_ABSTRACT)/tfm_part_2k_$(corner).lib))
+bomet_tfm_2k_GDS := $(PLATFORM)/gds/$(TWOK_IMAGE_SRAM).gds $(BUILD)/tfm_part_2k/6_final.gds
+bomet_tfm_2k_BLACK_BOXES := $(bomet_tfm_BLACK_BOXES)
+bomet_tfm_2k_PICTURE_WIDTH := $(bomet_tfm_PICTURE_WIDTH)
+bomet_tfm_2k_FINISH_AFTER = $(call stamp,tfm_part_2k,finish)
+
+# KEYS
+TWOK_RTL_PATCHES := $(POWER_RTL_PATCHES) $(wildcard eco/10-rtl.patch)
+twok_inputs = $(FLOW_COMMON) $(POWER_FLOW) $($(1)_SDC) $(foreach base,$(TWOK_BASES_$(1)),flow/$(base)/settings.tcl) \
+  flow/$(1)/settings.tcl $(foreach level,$(1) $(TWOK_BASES_$(1)),$(call stage_inputs,$(level),$(2)))
+KEY_tfm_part_2k_synth := $(call content_hash,2k tfm_part,$(RTL) $(TWOK_RTL_PATCHES) tools/synth_power.tcl $(tfm_part_SDC) $(TOOLS_MK))
+define twok_keys
+NETLIST_$(1) := $(BUILD)/$(1)/synth/$($(1)_DESIGN).v
+KEY_$(1)_floorplan := $$(call content_hash,$$(KEY_$(1)_synth),$$(call twok_inputs,$(1),floorplan))
+$$(foreach stage,$$(filter-out floorplan,$(LAYOUT_STAGES)),$$(eval KEY_$(1)_$$(stage) := $$(call content_hash,$$(KEY_$(1)_$$(PREVIOUS_$$(stage))),$$(call twok_inputs,$(1),$$(stage)))))
+ABSTRACT_FROM_$(1) := finish
+KEY_$(1)_abstract := $$(call content_hash,$$(KEY_$(1)_finish),$(FLOW_COMMON) $(ABSTRACT_INPUTS) $$($(1)_SDC))
+endef
+$(eval $(call twok_keys,tfm_part_2k))
+KEY_bomet_tfm_2k_synth := $(call content_hash,2k bomet_tfm $(KEY_tfm_part_2k_abstract),$(RTL) $(TWOK_RTL_PATCHES) tools/synth_power.tcl $(bomet_tfm_SDC) $(bomet_tfm_INPUTS) $(TOOLS_MK))
+$(eval $(call twok_keys,bomet_tfm_2k))
+
+$(foreach level,$(TWOK_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(TWOK_LEVELS),$(eval $(call abstract_rule,$(level))))
+
+# SYNTHESIS
+# As release 1.4's, with the derivative's RTL, image SRAM and partition views.
+TWOK_SYNTH_ENV := RTL_DIR=$(TWOK_TREE)/rtl CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) PARTITION_VIEWS=$(TWOK_ABSTRACT) \
+  IMAGE_SRAM=$(TWOK_IMAGE_SRAM)
+SYNTH_AFTER_tfm_part_2k :=
+SYNTH_AFTER_bomet_tfm_2k = $(call stamp,tfm_part_2k,abstract)
+
+define twok_level_rules
+.PHONY: synth-$(1) check-$(1) check-spare-$(1) check-flow-$(1) early-$(1) picture-$(1)
+synth-$(1): $(call stamp,$(1),synth)
+
+$(call stamp,$(1),synth): $(SYNTH_AFTER_$(1)) | $(TWOK_TREE_STAMP)
+	rm -f $(BUILD)/$(1)/stamps/synth-*
+	mkdir -p $(BUILD)/$(1)/stamps $(BUILD)/$(1)/logs $(BUILD)/$(1)/synth
+	$(TWOK_SYNTH_ENV) $(SYNTH_POWER) $($(1)_DESIGN) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/logs/synth.log
+	touch $$@
+
+check-$(1): place-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_place.def \
+	  --spare flow/spare/settings.tcl --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$($(1)_MACRO_LEFS))
+
+check-spare-$(1): finish-$(1)
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_final.def \
+	  --spare flow/spare/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)) \
+	  | tee $(BUILD)/$(1)/spare_check.txt
+
+check-flow-$(1): eco-$(1)
+	$(PYTHON) scripts/check_flow.py --level $(1) --results $(BUILD)/$(1) --pending signoff/pending
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def --out $(BUILD)/signoff/early_$(1)
+
+picture-$(1): place-$(1) finish-$(1)
+	mkdir -p runs
+	$(foreach stage,place final,LEVEL=$(1) DEF=$(BUILD)/$(1)/$(if $(filter place,$(stage)),3_place,6_final).def \
+	  IMAGE=runs/$(1)_$(stage).png WIDTH=$($(1)_PICTURE_WIDTH) \
+	  LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture_$(stage).log && \
+	  magick runs/$(1)_$(stage).png -colors 32 runs/$(1)_$(stage).png &&) true
+endef
+$(foreach level,$(TWOK_LEVELS),$(eval $(call twok_level_rules,$(level))))
+
+# SPINE STUDY
+# The top's arrangements of the four 1024x64 compared from the floorplan to
+# global routing, without spares: two upright facing pairs stacked in the
+# middle of the spine or against the east partitions, all four turned side by
+# side under the north edge, and the chosen one, the lower pair turned on
+# either side of the ADC. An arrangement that global routing cannot finish is
+# recorded as such, and the study goes on; runs/spine_study.rst holds the
+# result.
+STUDY_ARRANGEMENTS := column-centre column-east row flank
+STUDY := $(BUILD)/study_2k
+.PHONY: study-2k
+
+study-2k: $(call stamp,bomet_tfm_2k,synth) $(call stamp,tfm_part_2k,abstract)
+	rm -rf $(STUDY)
+	$(foreach arrangement,$(STUDY_ARRANGEMENTS),mkdir -p $(STUDY)/$(arrangement)/logs && \
+	  $(foreach stage,floorplan pdn place cts groute,IMAGE_ARRANGEMENT=$(arrangement) LEVEL=bomet_tfm_2k DESIGN=bomet_tfm \
+	  RESULTS=$(STUDY)/$(arrangement) NETLIST=$(NETLIST_bomet_tfm_2k) SDC=$(bomet_tfm_2k_SDC) \
+	  MACRO_LEFS="$(bomet_tfm_2k_MACRO_LEFS)" CORNERS="slow fast" LIBS_slow="$(bomet_tfm_2k_LIBS_slow)" \
+	  LIBS_fast="$(bomet_tfm_2k_LIBS_fast)" CLOCK_TREE_BUILT=$(if $(filter groute,$(stage)),1,0) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(if $(PREVIOUS_$(stage)),IN_DB=$(STUDY)/$(arrangement)/$(DB_$(PREVIOUS_$(stage))).odb) \
+	  $(PNR) -log $(STUDY)/$(arrangement)/logs/$(stage).log \
+	  $(if $(filter groute,$(stage)),flow/bomet_tfm/groute.tcl,flow/bomet_tfm_2k/$(stage).tcl) > /dev/null && ) \
+	  echo "$(arrangement): global route finished" >> $(STUDY)/summary.txt || \
+	  echo "$(arrangement): stopped, see $(STUDY)/$(arrangement)/logs" >> $(STUDY)/summary.txt;) true
+	$(foreach arrangement,$(STUDY_ARRANGEMENTS),$(foreach db,3_place 4_cts,\
+	  PLATFORM=$(PLATFORM) PARTITION_VIEWS=$(TWOK_ABSTRACT) DB=$(STUDY)/$(arrangement)/$(db).odb SDC=$(bomet_tfm_2k_SDC) \
+	  CLOCK_TREE_BUILT=$(if $(filter 4_cts,$(db)),1,0) $(PNR) $(abspath scripts/spine_figures.tcl) \
+	  | grep '^figure' | sed 's/^figure/$(arrangement) $(db):/' >> $(STUDY)/figures.txt &&)) true
+	cat $(STUDY)/summary.txt
+
+.PHONY: 2k 2k-flow
+2k: finish-tfm_part_2k abstract-tfm_part_2k finish-bomet_tfm_2k abstract-bomet_tfm_2k
+
+# CI's share: both levels synthesized.
+2k-flow: synth-tfm_part_2k synth-bomet_tfm_2k
+
 # HAND-OFF
 # The views that chip integration takes, named by full corner, from the final
 # databases of both levels. Every corner's Liberty and SPEF come from the

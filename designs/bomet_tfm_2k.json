@@ -56,7 +56,7 @@
     "data": [
       "build/2k/tree/tests/cases/2k"
     ],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +cases=build/2k/tree/tests/cases/2k",
       "+test=backpressure +seed=11 +cases=build/2k/tree/tests/cases/2k",

@@ -15,7 +15,10 @@ SPINE_UTILIZATION_MAX = 70.0
 SRAM_HALO = 10.0
 ADC_RING = 30.0
 PAIR_CHANNEL_MAX = 40.0
-DIE_AREA_MAX = 7.0                     # mm2, macros included
+DIE_AREA_MAX = {"bomet_tfm": 7.0, "bomet_tfm_2k": 8.0}   # mm2, macros included
+ASPECT_RANGE = (1.25, 1.35)
+# The derivative's levels keep the rules of the level that they derive from.
+LEVEL_KIND = {"tfm_part_2k": "tfm_part", "bomet_tfm_2k": "bomet_tfm"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PARTITION_PIN_LAYERS = {"Metal3", "Metal5"}
 GRID_LAYERS = {
@@ -252,7 +255,9 @@ def pin_edge(macro, orient):
             counts[side] += 1
     side = max(counts, key=counts.get) if counts else None
     flip = {"R0": {}, "MX": {"north": "south", "south": "north"}, "MY": {"east": "west", "west": "east"},
-            "R180": {"north": "south", "south": "north", "east": "west", "west": "east"}}
+            "R180": {"north": "south", "south": "north", "east": "west", "west": "east"},
+            "R90": {"south": "east", "east": "north", "north": "west", "west": "south"},
+            "R270": {"south": "west", "west": "north", "north": "east", "east": "south"}}
     return flip.get(ORIENT_NAMES.get(orient, orient), {}).get(side, side)
 
 
@@ -276,7 +281,7 @@ class Report:
 
 
 # CHECKS
-def check_level(level, design, macros, settings, report, spare=None, used=frozenset()):
+def check_level(level, design, macros, settings, report, spare=None, used=frozenset(), variant=None):
     die = design["die"]
     rows = [Box(x, y, x + count * step, y + 3.78) for x, y, count, step in design["rows"]]
     core = Box(min(r.x0 for r in rows), min(r.y0 for r in rows), max(r.x1 for r in rows), max(r.y1 for r in rows))
@@ -335,7 +340,7 @@ def check_level(level, design, macros, settings, report, spare=None, used=frozen
     if level == "tfm_part":
         check_partition(design, macros, blocks, core, settings, report)
     else:
-        check_top(design, macros, blocks, core, settings, report)
+        check_top(design, macros, blocks, core, settings, report, variant or level)
     spares = {name for name in design["components"] if spare and name.startswith(spare["prefix"])}
     check_scan(level, design, macros, report, leave_out=spares)
     if spare:
@@ -365,12 +370,17 @@ def check_partition(design, macros, blocks, core, settings, report):
                      f"{lower} and {upper} face a channel of {channel:.1f} um ({lower_edge}, {upper_edge})")
 
 
-def check_top(design, macros, blocks, core, settings, report):
+def check_top(design, macros, blocks, core, settings, report, variant):
     die = design["die"]
     width, height = die.x1 - die.x0, die.y1 - die.y0
-    report.figure("aspect ratio", f"{max(width, height) / min(width, height):.3f}")
-    report.check(die.area / 1e6 <= DIE_AREA_MAX,
-                 f"die {width:.2f} x {height:.2f} um, {die.area / 1e6:.3f} mm2, at most {DIE_AREA_MAX} mm2")
+    aspect = max(width, height) / min(width, height)
+    if variant == "bomet_tfm":
+        report.figure("aspect ratio", f"{aspect:.3f}")
+    else:
+        low, high = ASPECT_RANGE
+        report.check(low <= aspect <= high, f"aspect ratio {aspect:.3f}, within {low} to {high}")
+    report.check(die.area / 1e6 <= DIE_AREA_MAX[variant],
+                 f"die {width:.2f} x {height:.2f} um, {die.area / 1e6:.3f} mm2, at most {DIE_AREA_MAX[variant]} mm2")
     cx, cy = die.centre
     partitions = {n: v for n, v in blocks.items() if v[0]["master"] == "tfm_part"}
     report.check(len(partitions) == 4, f"{len(partitions)} partitions")
@@ -409,13 +419,27 @@ def check_top(design, macros, blocks, core, settings, report):
     report.check(bool(analog) and all(box.x0 >= adc_box.x0 and box.x1 <= adc_box.x1 and box.y0 <= die.y0 + 0.01
                                       for box in analog), "AVDD and AVSS run from the south edge to the ADC")
 
-    images = sorted(((n, v) for n, v in blocks.items() if v[0]["master"].startswith("RM_IHPSG13")),
-                    key=lambda item: item[1][1].y0)
-    for (lower, (lc, lbox)), (upper, (uc, ubox)) in zip(images[0::2], images[1::2]):
-        lower_edge = pin_edge(macros[lc["master"]], lc["orient"])
-        upper_edge = pin_edge(macros[uc["master"]], uc["orient"])
-        report.check(lower_edge == "north" and upper_edge == "south",
-                     f"{lower} and {upper} face a channel of {ubox.y0 - lbox.y1:.1f} um")
+    # Image SRAMs: upright ones in facing pairs, stacked; turned ones either side
+    # by side in facing pairs or one on each side of the ADC, pins towards it
+    # and clear of its ring.
+    images = [(n, v) for n, v in blocks.items() if v[0]["master"].startswith("RM_IHPSG13")]
+    upright = sorted(((n, v) for n, v in images if ORIENT_NAMES.get(v[0]["orient"], v[0]["orient"]) in
+                      ("R0", "MX", "MY", "R180")), key=lambda item: item[1][1].y0)
+    turned = sorted((item for item in images if item not in upright), key=lambda item: item[1][1].x0)
+    for (first, (fc, fbox)), (second, (sc, sbox)) in zip(upright[0::2], upright[1::2]):
+        edges = (pin_edge(macros[fc["master"]], fc["orient"]), pin_edge(macros[sc["master"]], sc["orient"]))
+        report.check(edges == ("north", "south"), f"{first} and {second} face a channel of {sbox.y0 - fbox.y1:.1f} um")
+    beside = [item for item in turned if item[1][1].y0 < adc_box.y1]
+    for name, (component, box) in beside:
+        edge = pin_edge(macros[component["master"]], component["orient"])
+        west = box.centre[0] < adc_box.centre[0]
+        gap = adc_box.x0 - box.x1 if west else box.x0 - adc_box.x1
+        report.check(edge == ("east" if west else "west") and gap >= ADC_RING + SRAM_HALO,
+                     f"{name} beside the ADC with its pins to the {edge}, {gap:.1f} um from it")
+    rest = [item for item in turned if item not in beside]
+    for (first, (fc, fbox)), (second, (sc, sbox)) in zip(rest[0::2], rest[1::2]):
+        edges = (pin_edge(macros[fc["master"]], fc["orient"]), pin_edge(macros[sc["master"]], sc["orient"]))
+        report.check(edges == ("east", "west"), f"{first} and {second} face a channel of {sbox.x0 - fbox.x1:.1f} um")
 
     spine_low = max(box.x1 for _, box in partitions.values() if box.centre[0] < cx)
     spine_high = min(box.x0 for _, box in partitions.values() if box.centre[0] > cx)
@@ -898,7 +922,7 @@ def clock_nets(design, macros, flops):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("--level", choices=["tfm_part", "bomet_tfm"])
+    parser.add_argument("--level", choices=["tfm_part", "bomet_tfm", "tfm_part_2k", "bomet_tfm_2k"])
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", help="folder that holds common/ and LEVEL/ settings, default flow")
@@ -913,9 +937,10 @@ def main():
     macros = read_lef(args.lef)
     design = read_def(args.def_file)
     settings = read_settings(Path(args.settings or "flow"), args.level)
-    spare = spare_settings(args.spare, args.level, report) if args.spare else None
+    kind = LEVEL_KIND.get(args.level, args.level)
+    spare = spare_settings(args.spare, kind, report) if args.spare else None
     used = read_used(Path(args.used), report) if args.used else frozenset()
-    check_level(args.level, design, macros, settings, report, spare, used)
+    check_level(kind, design, macros, settings, report, spare, used, variant=args.level)
     print(f"{len(report.failures)} failed" if report.failures else "floorplan check passed")
     return 1 if report.failures else 0
 

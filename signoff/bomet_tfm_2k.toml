@@ -1,9 +1,8 @@
 include = "signoff/bomet_tfm_2k.limits.toml"
 design = "designs/bomet_tfm_2k.json"
 
-# Release 1.4: the top synthesized and laid out anew from release 1.3's RTL
-# with the power changes, clock gates inferred from register enables. It
-# reads release 1.4's partition views.
+# Release 1.5: the top of BOMET-TFM-2K, with four 1024x64 image SRAMs on an
+# outline of its own. It reads the derivative's partition views.
 # A run on a copy of the layouts names their folders: -D layout=FOLDER -D partition=FOLDER.
 [vars]
 layout = "build/bomet_tfm_2k"

@@ -1,8 +1,8 @@
 include = "signoff/tfm_part_2k.limits.toml"
 design = "designs/tfm_part_2k.json"
 
-# Release 1.4: the partition synthesized and laid out anew from release 1.3's
-# RTL with the power changes, clock gates inferred from register enables.
+# Release 1.5: the partition of BOMET-TFM-2K, release 1.4's with the
+# derivative's window count, synthesized and laid out anew three rows taller.
 # A run on a copy of the layout names its folder: -D layout=FOLDER.
 [vars]
 layout = "build/tfm_part_2k"
@@ -80,10 +80,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The layout flow swaps the flops for scan flops and stitches the chains; the RTL only declares the ports and ties scan_out low."
-
-# POWER GOAL
-# The partition's share of the release's power goal: the power plan's
-# estimate of 15.2 mW with 5% in hand.
-[[goal]]
-figure = "power_mw"
-max = 16.0

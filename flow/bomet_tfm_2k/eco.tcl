@@ -1,0 +1,1 @@
+source flow/bomet_tfm_power/eco.tcl

@@ -1,0 +1,1 @@
+source flow/tfm_part_power/floorplan.tcl
