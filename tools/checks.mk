@@ -76,6 +76,8 @@ XCHECK_CASES_1.3 = cases=$(METAL_TREE)/tests/cases
 XCHECK_TREE_1.3 = $(METAL_TREE_STAMP)
 XCHECK_CASES_1.4 = cases=$(POWER_TREE)/tests/cases
 XCHECK_TREE_1.4 = $(POWER_TREE_STAMP)
+XCHECK_CASES_1.5 = cases=$(TWOK_TREE)/tests/cases/2k
+XCHECK_TREE_1.5 = $(TWOK_TREE_STAMP)
 
 check-xcheck: $(XCHECK_TREE_$(RELEASE))
 	mkdir -p $(CHECKS)
@@ -92,9 +94,9 @@ test-xcheck:
 # instances take its netlist and SPEF, and the clock is propagated once the
 # top has a tree.
 FLAT_LIBS_slow := $(STD_LIBS_slow) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_slow).lib \
-  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_slow).lib views/rxadc16_$(CORNER_NAME_slow).lib
+  $(PLATFORM)/lib/$(IMAGE_SRAM)_$(SRAM_SUFFIX_slow).lib views/rxadc16_$(CORNER_NAME_slow).lib
 FLAT_LIBS_fast := $(STD_LIBS_fast) $(PLATFORM)/lib/$(tfm_part_SRAM)_$(SRAM_SUFFIX_fast).lib \
-  $(PLATFORM)/lib/$(bomet_tfm_SRAM)_$(SRAM_SUFFIX_fast).lib views/rxadc16_$(CORNER_NAME_fast).lib
+  $(PLATFORM)/lib/$(IMAGE_SRAM)_$(SRAM_SUFFIX_fast).lib views/rxadc16_$(CORNER_NAME_fast).lib
 FLAT_SDC_func := constraints/bomet_tfm.sdc
 FLAT_SDC_shift := constraints/bomet_tfm_shift.sdc
 clock_tree = $(if $(filter 1_% 2_% 3_%,$(notdir $(1))),0,1)

@@ -23,6 +23,20 @@ check-gating-$(1): $(call gating_after,$(1)) | $(POWER_TREE_STAMP)
 endef
 $(foreach level,tfm_part_power bomet_tfm_power,$(eval $(call gating_rule,$(level))))
 
+# The derivative's levels run its bench with the 2,048-pixel workload.
+GATING_NETLIST_tfm_part_2k ?= $(BUILD)/tfm_part_2k/synth/tfm_part.v
+GATING_NETLIST_bomet_tfm_2k ?= $(BUILD)/bomet_tfm_2k/synth/bomet_tfm.v
+.PHONY: check-gating-tfm_part_2k check-gating-bomet_tfm_2k
+
+define gating_rule_2k
+check-gating-$(1): $(call gating_after,$(1)) | $(TWOK_TREE_STAMP)
+	mkdir -p $(BUILD)/$(1)
+	$(GATING) --level $(1) --netlist $(GATING_NETLIST_$(1)) --design designs/$(1).json \
+	  --settings scripts/gating.toml --relocate build/2k/tree=$(TWOK_TREE) \
+	  --plusargs "test=workload cases=$(TWOK_TREE)/tests/cases/2k" --work $(BUILD)/$(1)/gating | tee $(BUILD)/$(1)/gating.txt
+endef
+$(foreach level,tfm_part_2k bomet_tfm_2k,$(eval $(call gating_rule_2k,$(level))))
+
 test-gating:
 	$(GATING) --level gating_bad --netlist tests/cases/gating_bad/netlist.v --design tests/cases/gating_bad/design.json \
 	  --settings tests/cases/gating_bad/settings.toml --work $(BUILD)/power/gating_bad \

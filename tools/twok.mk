@@ -17,3 +17,13 @@ bench-2k: $(TWOK_TREE_STAMP)
 	$(foreach run,$(TWOK_SIM_RUNS),$(SIM) sim -f $(TWOK_SIM_DIR)/bench.f --top bomet_tfm_tb --timescale 1ns/1ps \
 	  --threads $(THREADS) +test=$(run) $(TWOK_SIM_SEED_$(run)) +cases=$(TWOK_TREE)/tests/cases/2k > $(TWOK_SIM_DIR)/$(run).log 2>&1 && \
 	  tail -n 1 $(TWOK_SIM_DIR)/$(run).log | grep -x 'BENCH PASS' && echo "$(run): passed" &&) true
+
+# RELEASE 1.5 EQUIVALENCE
+# As release 1.4's: each level's synthesized and final netlists against a reference read from the derivative's RTL,
+# with the hints that synthesis writes for its clock gates, and the top's proofs with the control rule off for the same
+# reason.
+POWER_EQUIV_SOURCES_tfm_part_2k = $(TWOK_TREE)/rtl/tfm_pkg.sv $(filter-out %/tfm_pkg.sv,$(sort $(wildcard $(TWOK_TREE)/rtl/*.sv)))
+POWER_EQUIV_SOURCES_bomet_tfm_2k = $(TWOK_TREE)/rtl/tfm_pkg.sv \
+  $(filter-out %/tfm_pkg.sv %/tfm_part.sv,$(sort $(wildcard $(TWOK_TREE)/rtl/*.sv)))
+CONTROL_RULE_bomet_tfm_2k := off
+$(foreach level,$(TWOK_LEVELS),$(eval $(call power_equiv_rules,$(level))))
