@@ -69,20 +69,23 @@ LEVELS := tfm_part bomet_tfm
 # The project checks and the hand-off read the newest release's levels unless
 # RELEASE names an earlier one: 1.0 the routed levels, 1.1 the ECO on the
 # release 1.0 top, 1.2 both with spare cells added, 1.3 the metal-only
-# change on the release 1.2 top, 1.4 both levels laid out anew for power.
-RELEASE ?= 1.4
+# change on the release 1.2 top, 1.4 both levels laid out anew for power,
+# 1.5 the 2,048-pixel derivative BOMET-TFM-2K.
+RELEASE ?= 1.5
 TOP_LEVEL_1.0 := bomet_tfm
 TOP_LEVEL_1.1 := bomet_tfm_eco
 TOP_LEVEL_1.2 := bomet_tfm_spare
 TOP_LEVEL_1.3 := bomet_tfm_metal
 TOP_LEVEL_1.4 := bomet_tfm_power
+TOP_LEVEL_1.5 := bomet_tfm_2k
 PART_LEVEL_1.0 := tfm_part
 PART_LEVEL_1.1 := tfm_part
 PART_LEVEL_1.2 := tfm_part_spare
 PART_LEVEL_1.3 := tfm_part_spare
 PART_LEVEL_1.4 := tfm_part_power
+PART_LEVEL_1.5 := tfm_part_2k
 TOP_LEVEL := $(TOP_LEVEL_$(RELEASE))
-$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE)))
+$(if $(TOP_LEVEL),,$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE)))
 TOP_DIR := $(BUILD)/$(TOP_LEVEL)
 PART_LEVEL := $(PART_LEVEL_$(RELEASE))
 PART_DIR := $(BUILD)/$(PART_LEVEL)
@@ -92,11 +95,16 @@ CHECKS_1.1 := $(BUILD)/checks_1.1
 CHECKS_1.2 := $(BUILD)/checks_1.2
 CHECKS_1.3 := $(BUILD)/checks_1.3
 CHECKS_1.4 := $(BUILD)/checks_1.4
+CHECKS_1.5 := $(BUILD)/checks_1.5
 DESIGN_JSON_1.0 := design.json
 DESIGN_JSON_1.1 := designs/bomet_tfm_eco.json
 DESIGN_JSON_1.2 := designs/bomet_tfm_eco.json
 DESIGN_JSON_1.3 := designs/bomet_tfm_metal.json
 DESIGN_JSON_1.4 := designs/bomet_tfm_power.json
+DESIGN_JSON_1.5 := designs/bomet_tfm_2k.json
+# The image SRAM of each release's top, for the checks that read the levels flat.
+IMAGE_SRAM_1.5 := RM_IHPSG13_1P_1024x64_c2_bm_bist
+IMAGE_SRAM := $(or $(IMAGE_SRAM_$(RELEASE)),$(bomet_tfm_SRAM))
 # The release's top-level views and libraries, set once each level is defined.
 TOP_MACRO_LEFS = $($(TOP_LEVEL)_MACRO_LEFS)
 TOP_LIBS_slow = $($(TOP_LEVEL)_LIBS_slow)
@@ -836,7 +844,8 @@ HANDOFF_1.0 := $(BUILD)/handoff_1.0
 HANDOFF_1.1 := $(BUILD)/handoff_1.1
 HANDOFF_1.2 := $(BUILD)/handoff_1.2
 HANDOFF_1.3 := $(BUILD)/handoff_1.3
-HANDOFF_1.4 := $(BUILD)/handoff
+HANDOFF_1.4 := $(BUILD)/handoff_1.4
+HANDOFF_1.5 := $(BUILD)/handoff
 HANDOFF := $(HANDOFF_$(RELEASE))
 HANDOFF_CHECKS := $(CHECKS_$(RELEASE))/handoff
 HANDOFF_MODES := func shift
@@ -919,7 +928,7 @@ project-check-tests: test-port-timing test-mode-sdc test-handoff-lef
 # VIEWS
 # The manifest names the commit and date of the build; doc/handoff.rst
 # describes each file.
-handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef $(if $(filter 1.4,$(RELEASE)),power-breakdown)
+handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef $(if $(filter 1.4 1.5,$(RELEASE)),power-breakdown)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/bomet_tfm.gds
@@ -929,10 +938,10 @@ handoff: $(HANDOFF_ABSTRACTS) handoff-sdc check-port-timing check-handoff-lef $(
 	$(foreach corner,$(CORNERS),cp $(TOP_ABSTRACT)/$(TOP_LEVEL)_$(corner).lib $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).lib && \
 	  cp $(TOP_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/bomet_tfm_$(CORNER_NAME_$(corner)).spef && \
 	  cp $(PART_ABSTRACT)/extracted_$(corner).spef $(HANDOFF)/tfm_part_$(CORNER_NAME_$(corner)).spef && ) true
-	$(if $(filter 1.2 1.3 1.4,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
+	$(if $(filter 1.2 1.3 1.4 1.5,$(RELEASE)),cp $(PART_DIR)/spare_map.tsv $(HANDOFF)/tfm_part_spare_map.tsv && \
 	  cp $(TOP_DIR)/spare_map.tsv $(HANDOFF)/bomet_tfm_spare_map.tsv)
-	$(if $(filter 1.4,$(RELEASE)),cp $(CHECKS_1.4)/power/tfm_part_power.rst $(HANDOFF)/tfm_part_power.rst && \
-	  cp $(CHECKS_1.4)/power/bomet_tfm_power.rst $(HANDOFF)/bomet_tfm_power.rst)
+	$(if $(filter 1.4 1.5,$(RELEASE)),cp $(CHECKS)/power/$(PART_LEVEL).rst $(HANDOFF)/tfm_part_power.rst && \
+	  cp $(CHECKS)/power/$(TOP_LEVEL).rst $(HANDOFF)/bomet_tfm_power.rst)
 	$(foreach mode,$(HANDOFF_MODES),cp $(HANDOFF_CHECKS)/sdc/bomet_tfm_$(mode).sdc $(HANDOFF)/ &&) true
 	mkdir -p $(HANDOFF)/rxadc16_estimates
 	cp views/rxadc16.lef views/rxadc16_*.lib tb/rxadc16.sv $(HANDOFF)/rxadc16_estimates/
@@ -1050,10 +1059,10 @@ ci: model-test model-test-eco model-test-metal function-tfm_part function-bomet_
 POWER_RUNS := $(BUILD)/signoff
 .PHONY: power-breakdown test-power-breakdown
 power-breakdown:
-	mkdir -p $(CHECKS_1.4)/power
-	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/tfm_part_power > $(CHECKS_1.4)/power/tfm_part_power.rst
-	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/bomet_tfm_power --partition $(POWER_RUNS)/tfm_part_power \
-	  > $(CHECKS_1.4)/power/bomet_tfm_power.rst
+	mkdir -p $(CHECKS)/power
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/$(PART_LEVEL) > $(CHECKS)/power/$(PART_LEVEL).rst
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUNS)/$(TOP_LEVEL) --partition $(POWER_RUNS)/$(PART_LEVEL) \
+	  > $(CHECKS)/power/$(TOP_LEVEL).rst
 
 test-power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --self-test tests/cases/power_breakdown_bad
@@ -1074,23 +1083,27 @@ eco-ci: check-flow-bomet_tfm_eco .WAIT equiv-eco
 
 # SIGN-OFF
 # Every level of every release from its committed files to GDS, the whole
-# sign-off of the newest release's levels (release 1.2's partition and
-# release 1.3's top) one at a time, the project's checks on its top, the
-# spare plan on both of its levels, and the final DEFs of releases 1.0, 1.1
-# and 1.2 against their release records. With -j 3 the layout checks run
-# beside the sign-offs; the analog supplies' check follows the top's
-# sign-off. signoff-1.0, signoff-1.1 and signoff-1.2 sign off an earlier
-# release in the same way.
+# sign-off of the newest release's levels (the derivative's partition and
+# top) one at a time, the project's checks on its top, the spare plan and the
+# gating check on both of its levels, and the final DEFs of releases 1.0 to
+# 1.4 against their release records. With -j 3 the layout checks run beside
+# the sign-offs; the analog supplies' check follows the top's sign-off.
+# signoff-1.0 to signoff-1.4 sign off an earlier release in the same way.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco signoff-run-tfm_part_spare \
-  signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal signoff-run-tfm_part_power signoff-run-bomet_tfm_power
+  signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal signoff-run-tfm_part_power signoff-run-bomet_tfm_power \
+  signoff-run-tfm_part_2k signoff-run-bomet_tfm_2k
 RELEASE_CHECKS := project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
-  analog-em-1.0 analog-em-1.1 analog-em-1.2 analog-em-1.3 analog-em-1.4
-.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 check-release-defs \
-  test-release-defs
-signoff: signoff-1.4
+  project-checks-1.5 analog-em-1.0 analog-em-1.1 analog-em-1.2 analog-em-1.3 analog-em-1.4 analog-em-1.5
+.PHONY: $(SIGNOFF_RUNS) $(RELEASE_CHECKS) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 \
+  check-release-defs test-release-defs
+signoff: signoff-1.5
+
+signoff-1.5: signoff-run-tfm_part_2k signoff-run-bomet_tfm_2k project-checks-1.5 analog-em-1.5 \
+  check-spare-tfm_part_2k check-spare-bomet_tfm_2k check-gating-tfm_part_2k check-gating-bomet_tfm_2k \
+  check-release-defs
 
 signoff-1.4: signoff-run-tfm_part_power signoff-run-bomet_tfm_power project-checks-1.4 analog-em-1.4 \
   check-spare-tfm_part_power check-spare-bomet_tfm_power check-gating-tfm_part_power check-gating-bomet_tfm_power \
@@ -1133,6 +1146,12 @@ signoff-run-tfm_part_power: finish-tfm_part_power power-tree
 signoff-run-bomet_tfm_power: finish-bomet_tfm_power power-tree signoff-run-tfm_part_power
 	signoff run signoff/bomet_tfm_power.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+signoff-run-tfm_part_2k: finish-tfm_part_2k 2k-tree
+	signoff run signoff/tfm_part_2k.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-run-bomet_tfm_2k: finish-bomet_tfm_2k 2k-tree signoff-run-tfm_part_2k
+	signoff run signoff/bomet_tfm_2k.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # Each release's checks start once its layouts and views are built.
 project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-bomet_tfm
 	$(MAKE) project-checks-layout RELEASE=1.0
@@ -1149,6 +1168,9 @@ project-checks-1.3: finish-tfm_part_spare abstract-tfm_part_spare finish-bomet_t
 project-checks-1.4: finish-tfm_part_power abstract-tfm_part_power finish-bomet_tfm_power abstract-bomet_tfm_power power-tree
 	$(MAKE) project-checks-layout RELEASE=1.4
 
+project-checks-1.5: finish-tfm_part_2k abstract-tfm_part_2k finish-bomet_tfm_2k abstract-bomet_tfm_2k 2k-tree
+	$(MAKE) project-checks-layout RELEASE=1.5
+
 analog-em-1.0: signoff-run-bomet_tfm
 	$(MAKE) check-analog-em RELEASE=1.0
 
@@ -1163,6 +1185,9 @@ analog-em-1.3: signoff-run-bomet_tfm_metal
 
 analog-em-1.4: signoff-run-bomet_tfm_power
 	$(MAKE) check-analog-em RELEASE=1.4
+
+analog-em-1.5: signoff-run-bomet_tfm_2k
+	$(MAKE) check-analog-em RELEASE=1.5
 
 # RELEASED LAYOUTS
 # The final DEFs of releases 1.0 to 1.4, rebuilt from the committed files,
