@@ -265,12 +265,12 @@ Amount
 The spares take about 1% of each level's standard-cell area, and at most 1%
 at the partition:
 
-=========  ======================  ======  ===========  ======
-level      standard-cell area      groups  spare area   share
-=========  ======================  ======  ===========  ======
-partition  302,983 um2             16      3,019.2 um2  0.996%
-top        1,077,001 um2           57      10,755.8 um2 0.999%
-=========  ======================  ======  ===========  ======
+=========  ======================  ======  ============  ======
+level      standard-cell area      groups  spare area    share
+=========  ======================  ======  ============  ======
+partition  302,983 um2             16      3,019.2 um2   0.996%
+top        1,077,001 um2           57      10,755.8 um2  0.999%
+=========  ======================  ======  ============  ======
 
 Sixteen groups are the most that the partition's 1% allows. By this plan's
 definition of utilization (in Floorplan above) the partition is at 62.16%
@@ -678,21 +678,83 @@ subsection Floorplan of the spine gives.
 Floorplan of the spine
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The read path's choice is judged on these placed figures: each image SRAM's
-clock arrival against its earliest read register at both corners, the read
-path's setup slack at slow, and the slack of the paths into the SRAMs, setup
-at slow and hold at fast. No layout of the derivative has been run for this
-plan, so none of them is given yet.
-
 Release 1.4 stacks its image SRAMs in one column under the 80 um north
 strip, in two facing pairs with 80 um channels and 20 um between the pairs.
 Stacked so, the four 1024x64 take 1,525.84 um of height (945.36 um in
 release 1.4). With the north strip above and the ADC with its 30 um ring
 (830 um) below, the die must then be at least 2,435.84 um high, with no room
-left for the geometry engine. A die of release 1.4's width, 3,020.16 um, may
-be at most 2,416.13 um high at 1.25:1, so the spine cannot keep release
-1.4's column at that width. The layout chooses the arrangement within 8.0
-mm2 and 1.25 to 1.35:1.
+left for the geometry engine below the stack. A die of release 1.4's width,
+3,020.16 um, may be at most 2,416.13 um high at 1.25:1, so the spine cannot
+keep release 1.4's column at that width.
+
+We compared four arrangements from the floorplan to global routing on the
+derivative's netlists (run record BOMET-TFM-2K spine arrangements): release
+1.4's column in the middle of a wider spine, the same column against the
+east partitions, all four turned a quarter side by side under the north
+edge, and the lower pair turned a quarter on either side of the ADC with the
+upper pair upright above the geometry band. Only the last finished global
+routing. The columns split the geometry band into tall columns beside the
+stack, whose table and lane nets then cross a cut of 1,600 tracks 2,500 to
+2,700 times, and the row puts every SRAM pin on an upright edge whose
+channel the die's 8.0 mm2 cannot make wide enough.
+
+The top therefore takes the flanking arrangement:
+
+* The partitions stay at release 1.4's corners, each three rows taller
+  (1,077.30 um of core, section Partition below), with 40 um channels.
+* The spine is 1,440.48 um wide and the north band 200 um high, which gives
+  a die of 3,174.24 x 2,409.72 um, 7.649 mm2 at 1.317:1.
+* ``u_img0`` (R90) and ``u_img1`` (R270) stand on the south edge beside the
+  ADC, 10 um from the partitions, with their pins facing the ADC across
+  99 um. Turned, their supply pins run east on Metal4, and the spine's
+  TopMetal1 straps take them by stacked vias.
+* ``u_img2`` (MX) and ``u_img3`` (R0) form an upright facing pair with an
+  80 um channel under a 60 um north strip. A 60 x 15 um pocket in the middle
+  of the channel stays free until the spares are laid in.
+* The geometry band, weights, term issue, angle tables and the read mux
+  that they feed, with the CORDIC pipelines that release 1.4 kept beside
+  the ADC, grows up from the ADC's ring across the whole spine at a density
+  of 0.62, next to the partitions' pins.
+* The read registers stand at their SRAM's pins: in two rows along an
+  upright SRAM's pin edge, in two columns along a turned one's.
+
+Partition
+~~~~~~~~~
+
+The derivative's partition synthesizes 0.3% larger than release 1.4's. On
+release 1.4's outline it stood at 62.4% by this plan's definition, and its
+sixteenth spare group, which the spare rule asks for at that area, made
+global routing overflow in the column east of its SRAMs. Three more rows
+(1,077.30 um of core) bring it to 60.95% without and 61.56% with its 16
+spare groups.
+
+Read path, placed
+~~~~~~~~~~~~~~~~~
+
+The read path's choice was judged on the placed top (flanking arrangement,
+``make study-2k``, slow corner):
+
+=====================================  ================  ================
+figure                                 (a) early SRAM    (b) second cycle
+                                       clock
+=====================================  ================  ================
+image read, placed, ideal clock        -0.342 ns         +7.658 ns
+image read after the tree              +0.183 ns
+image inputs after the tree            +2.989 ns         +3.970 ns
+SRAM clock ahead of its read           0.76 to 1.04 ns   0
+registers, after the tree
+RTL, bench and proofs                  release 1.4's     accumulate and
+                                                         readout reworked
+=====================================  ================  ================
+
+The figure for (b) is the placed figure of (a)'s netlist with the read given
+a second period, since (b) would add logic to the accumulate but leave the
+path itself as it is. Both close the read. (a) keeps 2.99 ns on the paths
+into the SRAMs and needs no change to the RTL, the bench or the proofs, so
+it stays the choice. The tree moves each SRAM's clock pin up, one level of
+the same polarity at a time, to the first net that arrives at least 0.75 ns
+ahead of the earliest of its read registers and has room under the fanout
+limit of eight.
 
 Image SRAM power
 ~~~~~~~~~~~~~~~~
