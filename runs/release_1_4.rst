@@ -125,3 +125,38 @@ synthesized cells                   17,739          61,236          16,221      
 coverage, lines / branches          100 / 100%      100 / 99.48%    100 / 100%      100 / 99.52%
 mutants, all / control              93 / 90%        90 / 80%        97 / 75%        93 / 90%
 ==================================  ==============  ==============  ==============  ==============
+
+Unbroken release run
+--------------------
+
+Release 1.4's sign-off was then run once, whole, as ``make signoff-1.4``
+(the release's sign-off under a name of its own, with release 1.4's final
+DEFs added to ``runs/release_defs.sha256``): ``make -j3 signoff-1.4
+SIGNOFF_FLAGS=--release`` from a clean clone of 8868711 with an empty build
+folder, then ``make handoff RELEASE=1.4``. It ran from 04:49:06 to 05:54:00
+UTC, 3,894 s (65 minutes), and exited 0. The derivative's work went on
+beside it on the same machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS tfm_part_power: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS bomet_tfm_power: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   clock gating of tfm_part_power passed / clock gating of bomet_tfm_power passed
+   port timing passed, xcheck passed, flat timing passed, ADC keep-out check passed
+   scan shift passed on 2 chains (950, 951) / on 12 chains (950 to 1,867)
+   strict antenna check passed: 0 markers in 31 rules
+   analog supply check passed (AVDD drop 0.009 mV against 24 mV)
+   tfm_part/6_final.def: OK ... tfm_part_power/6_final.def: OK, bomet_tfm_power/6_final.def: OK
+
+* Both sign-offs passed every check under the release bars, record and
+  goals included (power 15.27 and 113.54 mW, setup +0.346 and +0.183 ns,
+  hold +0.073 and +0.068 ns, as recorded).
+* The lock check was not applicable in this run: the clone stood in
+  ``/var/cache``, beside no copy of the locked files, and sign-off notes
+  "there is no ../shared/lock, so nothing was compared". The lock check
+  passed on every configuration in the working checkout at the same commit.
+* The final DEFs of all eight released levels, releases 1.0 to 1.4, were
+  byte-identical to ``runs/release_defs.sha256``.
+* ``make handoff RELEASE=1.4`` took 31 s and wrote release 1.4's 23 files
+  with both spare maps and both power breakdowns (at 8868711 into
+  ``build/handoff``; from release 1.5 on, ``build/handoff_1.4``).
