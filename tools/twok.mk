@@ -5,7 +5,11 @@ TWOK_SIM_RUNS := workload backpressure reset_acquire reset_compute reset_readout
   geometry refuse hold stall
 TWOK_SIM_SEED_backpressure := +seed=11
 TWOK_SIM_DIR := $(BUILD)/2k/sim
-.PHONY: bench-2k
+.PHONY: bench-2k bench-2k-ci
+
+# CI's short share: the register run and the stall run, which sign-off leaves out.
+bench-2k-ci:
+	$(MAKE) bench-2k TWOK_SIM_RUNS="registers stall"
 
 bench-2k: $(TWOK_TREE_STAMP)
 	mkdir -p $(TWOK_SIM_DIR)
