@@ -1031,7 +1031,7 @@ function-power: power-tree
 	signoff run signoff/tfm_part_power.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_power
 	signoff run signoff/bomet_tfm_power.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_power
 
-.PHONY: model-test model-test-eco model-test-metal
+.PHONY: model-test model-test-eco model-test-metal model-test-2k
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -1044,13 +1044,17 @@ model-test-eco: eco-tree
 model-test-metal: metal-tree
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(METAL_TREE)/tests/test_model.py
 
+# The derivative's model, which also writes release 1.4's cases again and compares them.
+model-test-2k: 2k-tree
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(TWOK_TREE)/tests/test_model.py
+
 # CONTINUOUS INTEGRATION
 # The test command. The flow runs at full size through detailed routing and
 # the final netlist at every level, which the proofs then compare with the RTL.
 .PHONY: ci signoff
 ci: model-test model-test-eco model-test-metal function-tfm_part function-bomet_tfm function-bomet_tfm_eco function-spare \
   function-metal bench-metal ci-flow finish-tfm_part finish-bomet_tfm early equiv-tfm_part equiv-bomet_tfm eco-ci spare-ci \
-  metal-ci power-ci project-check-tests test-release-defs
+  metal-ci power-ci 2k-ci project-check-tests test-release-defs
 
 # POWER BREAKDOWN
 # Power by unit, kind and phase from a sign-off run's power reports. The
@@ -1071,6 +1075,14 @@ test-power-breakdown:
 # spare rules, both proved against release 1.4's RTL and their inferred gates
 # against release 1.3's, the gating check on both, the bench of the gating
 # intent with its mutants, and the bench's one run that sign-off leaves out.
+# The derivative's configurations, its synthesis of both levels proved against its RTL, the model and a short bench.
+.PHONY: 2k-ci function-2k
+function-2k: 2k-tree
+	signoff run signoff/tfm_part_2k.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_tfm_part_2k
+	signoff run signoff/bomet_tfm_2k.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function_bomet_tfm_2k
+
+2k-ci: function-2k model-test-2k 2k-flow bench-2k-ci .WAIT equiv-synth-tfm_part_2k equiv-synth-bomet_tfm_2k
+
 .PHONY: power-ci
 power-ci: function-power power-flow check-spare-tfm_part_power check-spare-bomet_tfm_power bench-power-ci \
   check-gating-tfm_part_power check-gating-bomet_tfm_power test-gating test-power-breakdown bench-intent test-intent \

@@ -978,13 +978,14 @@ def read_used(path, report):
 def self_test(case, lefs, spare_path=None):
     def check():
         level = (case / "level").read_text().strip()
+        kind = LEVEL_KIND.get(level, level)
         report = Report()
         macros = read_lef(lefs + [str(p) for p in sorted(case.glob("*.lef"))])
         design = read_def(case / "case.def")
         path = spare_path or (case / "flow" / "spare" / "settings.tcl")
-        spare = spare_settings(path, level, report) if spare_path or path.exists() else None
+        spare = spare_settings(path, kind, report) if spare_path or path.exists() else None
         used = read_used(case / "used.tsv", report) if (case / "used.tsv").exists() else frozenset()
-        check_level(level, design, macros, read_settings(case / "flow", level), report, spare, used)
+        check_level(kind, design, macros, read_settings(case / "flow", level), report, spare, used, variant=level)
         return 1 if report.failures else 0
 
     return expect_failure.run(check, expect_failure.case_texts(case), str(case))
