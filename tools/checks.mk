@@ -44,6 +44,9 @@ SCAN_LENGTHS_bomet_tfm_1.3 := $(SCAN_LENGTHS_bomet_tfm_1.2)
 # Release 1.4's chains, stitched anew, hold every register, the strobe hold's among them.
 SCAN_LENGTHS_tfm_part_1.4 := 950,951
 SCAN_LENGTHS_bomet_tfm_1.4 := 950,951,950,951,950,951,950,951,1866,1867,1867,1867
+# The derivative's chains take its one new partition register and fourteen new top registers.
+SCAN_LENGTHS_tfm_part_1.5 := 951,951
+SCAN_LENGTHS_bomet_tfm_1.5 := 951,951,951,951,951,951,951,951,1870,1870,1870,1871
 
 check-scan: export-tfm_part export-bomet_tfm
 	mkdir -p $(CHECKS)
