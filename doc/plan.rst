@@ -499,9 +499,10 @@ u_img0..3           ``sram_1024x64`` on ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, wi
                     read register loaded in the cycle after a read as in
                     ``sram_512x64``
 u_part0..3          ``tfm_part`` is synthesized and laid out anew, because its term
-                    pipe's window count and its band sum's clipping of the last
-                    window follow the 32,768 terms. Its ports, element SRAMs,
-                    filters and lanes are unchanged
+                    pipe's window count and the clipping of the last window in its
+                    lanes and band sum follow the 32,768 terms (at five lanes lane 3
+                    is clipped too, since the last window holds 3 terms, not 4).
+                    Its ports, element SRAMs and filters are unchanged
 u_reset, u_capture  unchanged
 u_dist, u_adc       unchanged
 ==================  ==================================================================
@@ -630,16 +631,17 @@ feeds its leaf buffer, 0.15 to 0.25 ns ahead (run record Top with a north
 band, 1.31:1, section Image SRAM clocks), so the pins must go further up the
 tree. The skew costs the paths into the SRAMs:
 
-* At slow, the address, write data and enables are captured 0.75 ns earlier
-  and lose 0.95 x 0.75 = 0.71 ns of setup. At the Liberty's largest setup
-  they keep 6.07 ns (``A_MEN``, ``A_WEN``), 6.40 ns (``A_REN``), 7.12 ns
-  (``A_ADDR``) and 7.36 ns (``A_DIN``) for the launching register, the wire
-  and its buffers. They come from the accumulate's registers, with no logic
+* At slow, the address, write data and enables are captured 0.75 ns earlier.
+  Their launching registers' clock takes the late derate, so they lose
+  1.05 x 0.75 + 0.10 ``a`` = 0.79 ns of setup and more. At the Liberty's
+  largest setup they keep 6.00 ns (``A_MEN``, ``A_WEN``), 6.33 ns
+  (``A_REN``), 7.05 ns (``A_ADDR``) and 7.28 ns (``A_DIN``), less 0.10
+  ``a``, for the launching register, the wire and its buffers. They come from the accumulate's registers, with no logic
   between but the wrapper's gate that forms ``A_REN``.
 * At fast, the same paths gain the skew in hold. If the skew scales as the
   insertion delay does (2.392 ns slow and 1.126 ns fast in release 1.4,
   integration notes, section Release 1.4), it is about 0.35 ns there, or
-  0.37 ns with the derate. Hold into the image SRAMs' address pins needed
+  0.34 ns with the derate (0.95 on the SRAM's earlier capture clock). Hold into the image SRAMs' address pins needed
   delay cells in release 1.4 (run record Release 1.4 power recovery,
   section Runs).
 * The read path's own hold at fast keeps about 2.0 ns, because the SRAM's

@@ -792,3 +792,248 @@ stopped at the first failure on the part_pix case, ``a_pix_hold`` at the same
 clock edge as in the simulator (22,140 ns). Verilator runs the action block
 before the checkers' cycle count is updated, so its message gives cycle 2766
 for that edge. These were run by hand and are not make targets.
+
+BOMET-TFM-2K (release 1.5)
+--------------------------
+
+The derivative BOMET-TFM-2K forms 2,048 pixels a band, 64 columns by 32
+depth rows, and streams 2,048 beats a frame (specification, section
+BOMET-TFM-2K). It is release 1.4 with four more patches:
+
+=====================  ==========================================================
+patch                  contents
+=====================  ==========================================================
+``10-rtl.patch``       the RTL, with four 1024x64 image SRAMs and ID 0x7F4D8001
+``11-model.patch``     the image size as a parameter of the model
+``12-cases.patch``     the derivative's cases, nine model tests, and the LANES
+                       sweep at 2,048 pixels
+``13-bench.patch``     2,048 beats a frame and the header checks
+=====================  ==========================================================
+
+``make 2k-tree`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
+``build/2k/tree``, applies patches 1 to 13 in order and runs the patched
+generator there. The generator writes release 1.4's cases in ``tests/cases``
+of the copy as before, and the derivative's in ``tests/cases/2k``. Every run
+in this section was made with the patches and make files of commit 7d51467,
+in a build folder of its own, unless the text names another run.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The model takes the pixel count, 1,024 or 2,048, and refuses any other
+value. The columns, terms, windows, ID, readout and image words follow from
+it. The module's constants keep release 1.4's values, so every call that
+does not give the count behaves as before. Two figures of the schedule
+depend on the size:
+
+* The drain that the bench assumes after a stall is two cycles a pixel plus
+  64, which is 4,160 cycles at 2,048 pixels.
+* The frame limit. Release 1.4 rounds each firing's compute down, giving
+  16 x (2,150 + floor(16,384 / LANES)). The derivative's requirement rounds
+  the whole frame once, 34,400 + floor(524,288 / LANES). At five lanes this
+  is 139,257 cycles, where rounding per firing would give 139,248.
+
+The generator takes ``--pixels`` once or twice and writes both sizes by
+default, with the same builders and seeds. The derivative's header carries
+the frame size (2,048) in its address field, and its tag line and summary
+name the size. Release 1.4's header leaves that field zero, so its files
+stay as they were. The test ``test_release_cases_unchanged`` writes release
+1.4's cases again at LANES 5 into a temporary folder and compares the
+sha256 of each of the 52 files with release 1.4's. It then flips one beat
+and deletes one file, and expects exactly those two to be reported. In our
+run the copy's 52 release 1.4 files were also identical, byte for byte, to
+those that ``make power-tree`` writes.
+
+Each derivative case keeps the builder, seed and plan of its release 1.4
+counterpart, and its grids keep all 64 columns in range unless the case
+says otherwise:
+
+==============  ==============================================================
+run             in the derivative
+==============  ==============================================================
+workload        two frames as in release 1.4, with a fifth reflector at x 45
+                and z 88 samples, which lies in columns 32 to 63
+backpressure    as in release 1.4 (seed 11)
+reset_acquire   as in release 1.4, with the fifth reflector
+reset_compute   as in release 1.4, with the fifth reflector
+reset_readout   as in release 1.4, with the fifth reflector
+registers       as in release 1.4, with ID read as 0x7F4D8001
+early           as in release 1.4, with the fifth reflector, and a
+                readout-only pass of 2,048 beats
+gate            frame A at gate 74, the largest that keeps the derivative's
+                limit (78 in release 1.4), and frame B at gate 200 and probe
+                offset 30, where 710 pixels fall below -256 (376)
+saturate        173 pixel values pass the 16-bit range before saturation (169)
+geometry        frame A as in release 1.4, then frames B and C with the grid
+                at the ends of its range (below)
+stall           ``img_ready`` low for 4,000 cycles from cycle 139,207, before
+                the first frame's last beat
+refuse          the edges of release 1.4 at the derivative's compute end
+                ``e = cs + 6,577``, and ID read as 0x7F4D8001
+hold            as in release 1.3, with ID read as 0x7F4D8001
+==============  ==============================================================
+
+Frames B and C of the geometry run are set up after frame A's compute and
+readout. Frame B has PIX_X0 and PIX_DX both at 0x8000 and frame C both at
+0x7FFF, which puts column 63 at -2,097,152 and 2,097,088 (Q.4), the ends of
+the 22-bit range of ``x_pix``. The generator checks that every term is out
+of range and every beat is zero. It also checks that a column coordinate of
+21 bits, release 1.4's width, would wrap 464 terms of column 63 back into
+range in each frame, so such an RTL shows in the beats. We made that RTL by
+hand from the copy, with ``PIXEL_X_W`` one bit narrower. It failed the
+geometry run with 32 errors, the first at pixel 63 of frame B, and passed
+the workload run.
+
+``tests/test_model.py`` adds nine tests to release 1.4's 22:
+
+* the 64 by 32 grid at pixels 63, 64 and 2,047, and release 1.4's grid
+  unchanged
+* delays near the ends of the coordinate range, with the corner pixel of a
+  wide grid just inside 256 samples, and every term out of range where
+  column 63 lies at 2,097,088 or -2,097,152 or row 31 at 2,097,120
+* readout with one row of gains for 64 pixels, and the 1,024 image words
+  of a band
+* a readout-only pass of 2,048 beats and the next frame's first beat
+* the frame limit at every LANES from 1 to 8, and the largest gate at five
+  lanes (74)
+* the window spacing at one, five and eight lanes (34,872, 8,664 and 6,200
+  cycles)
+* the terms of the last window at every LANES, and the lane sums against
+  the direct sum
+* both sizes in one process, with 6,554 and 3,277 windows and both IDs
+* release 1.4's cases written again and compared, as above
+
+``python3 -m pytest -q`` in the copy's ``tests`` folder gave 31 passed in
+24 s. ``make model-test-2k`` runs the same file.
+
+LANES sweep at 2,048 pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/lanes_sweep.py --pixels 2048`` builds the derivative's RTL at each
+LANES from 1 to 8 and runs one frame of 2,048 pixels against the model, with
+the probe of section LANES sweep. At this size the probe follows 1,024 image
+words a band with 10-bit addresses. Our run in the copy took 2.5 minutes in
+Verilator with four jobs and passed at every value, with the 6-cycle return
+and a readout tail of 8 cycles throughout:
+
+=====  ========  ========  ======  ==========
+LANES  frame     limit     margin  ``c0-cs``
+=====  ========  ========  ======  ==========
+1      557,954   558,688   734     27
+2      295,802   296,544   742     19
+3      208,499   209,162   663     17
+4      164,726   165,472   746     15
+5      138,608   139,257   649     15
+6      121,076   121,781   705     15
+7      108,656   109,298   642     15
+8      99,188    99,936    748     13
+=====  ========  ========  ======  ==========
+
+Testbench of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``13-bench.patch`` sets the frame to 2,048 beats, so ``img_last`` is
+checked on beat 2,048, and makes room for 32,768 expected beats. Before the
+first cycle the bench now checks the case file's header. It prints a line
+naming the file and ends with ``BENCH FAIL`` in these cases:
+
+* the frame size is not 2,048, or the expected beats are not a whole number
+  of frames, or they exceed 32,768
+* LANES lies outside 1 to 8, or the frame limit is not
+  34,400 + floor(524,288 / LANES)
+
+The rest of the bench is release 1.4's.
+
+``make bench-2k`` runs all 13 runs in the simulator on the copy's RTL with
+the cases of ``tests/cases/2k``. Each passes when its last line is
+``BENCH PASS``. Our run (``make 2k-tree bench-2k``, about a minute and a
+half together) passed all 13:
+
+=============  ========  ======  ======
+run            cycles    beats   errors
+=============  ========  ======  ======
+workload       277,983   4,096   0
+backpressure   287,144   4,096   0
+reset_acquire  157,751   2,048   0
+reset_compute  171,447   2,048   0
+reset_readout  278,111   4,096   0
+registers      16,143    0       0
+early          236,699   4,096   0
+gate           280,447   4,096   0
+saturate       138,855   2,048   0
+geometry       417,335   6,144   0
+refuse         105,591   12,288  0
+hold           144,101   10,240  0
+stall          275,311   4,096   0
+=============  ========  ======  ======
+
+The workload's frames took 138,608 and 138,615 cycles at LANES 5, against
+the limit of 139,257, so 642 cycles are left. Frame A of the gate run, at
+the largest gate, took 139,205.
+
+Sign-off takes twelve runs at most, so ``designs/bomet_tfm_2k.json`` lists
+every run but ``stall``, as release 1.4's design file does. ``make
+bench-2k`` runs ``stall`` in the simulator, and CI runs ``registers`` and
+``stall`` through ``make bench-2k-ci``. Sign-off was not run for this
+section.
+
+Bad inputs of the derivative's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each header check was seen to fail on a bad input. These runs were made by
+hand in the simulator, with the file list of ``make bench-2k`` and edited
+copies of the workload case. No make target repeats them, and the edited
+files are not kept. An unedited copy passed, as in the table above.
+
+==========================================  ==============================================
+header                                      bench's message before ``BENCH FAIL``
+==========================================  ==============================================
+release 1.4's workload case (size 0)        frames of 0 pixels and 2048 beats
+size 1,024                                  frames of 1024 pixels and 4096 beats
+4,095 expected beats                        frames of 2048 pixels and 4095 beats
+34,816 expected beats (17 frames)           frames of 2048 pixels and 34816 beats
+limit 139,248, rounded per firing           a frame limit of 139248 at LANES 5
+LANES 4 with the limit of LANES 5           a frame limit of 139257 at LANES 4
+LANES 9                                     a frame limit of 139257 at LANES 9
+LANES 0                                     a frame limit of 139257 at LANES 0
+==========================================  ==============================================
+
+The simulator exits with 0 in each of these runs. They fail by their last
+line, which is what ``make bench-2k`` judges.
+
+Benches not adapted
+~~~~~~~~~~~~~~~~~~~
+
+Two benches of release 1.4 are not carried over to the derivative:
+
+* The compute bench, ``tests/compute/tb_compute.sv``. It is written for
+  1,024 pixels and instantiates ``sram_512x64``, which ``10-rtl.patch``
+  deletes from the copy, so its part of ``tests/compute/run_lanes.sh``
+  cannot build there. The geometry lane bench in the same folder does not
+  depend on the image size. Run by hand on the copy, it passed (9,734 terms
+  checked). The LANES sweep above stands in for the compute bench, with the
+  terms, band sums and image SRAM slots at every LANES.
+* The gating intent bench, ``tests/power``. Its stand-in defines only the
+  256x64 and 512x64 macros, and a checker is bound to ``sram_512x64``, so
+  it does not build against the derivative's 1024x64 wrapper. ``make
+  bench-intent`` runs on release 1.4's copy only.
+
+For the gating, the checks of both levels run the derivative's workload on
+the synthesized netlists (``make check-gating-tfm_part_2k`` and ``make
+check-gating-bomet_tfm_2k``), with a floor of 95% of registers behind a
+gate. In the run recorded with commit 3305672 the workload passed on both
+netlists (277,983 cycles, 4,096 beats), with 1,878 of 1,902 registers
+behind a gate in the partition (98.7%) and 7,391 of 7,483 at the top
+(98.8%). The equivalence proofs of the synthesized and final netlists of
+both levels against the derivative's RTL were all equivalent in that run.
+We did not repeat these runs. The gating check fails a gate that never
+closes, but not an enable that is wider than its intent, which only the
+intent bench looks for. The derivative has no check of that kind.
+
+The register file's unit bench, ``tests/top/tb_regfile.sv``, compares ID
+with 0x7F4D0003 and no patch changes it. Run by hand on the copy, it failed
+1 of its 43,911 checks, the ID (read as 0x7F4D8001), and passed all
+others. The acquisition control's unit bench and the partition's bench
+(``tests/part/run.sh 5``) passed on the copy at five lanes, also by hand.
+None of the unit benches is a make target, and none was run at other
+LANES for the derivative.
