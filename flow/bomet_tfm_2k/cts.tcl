@@ -21,10 +21,11 @@ estimate_parasitics -placement
 # IMAGE SRAM CLOCKS
 # The 1024x64's read takes up to 7.6 ns at the slow corner, so each image
 # SRAM is clocked image_clock_lead ahead of the earliest of its read
-# registers. Its clock pin climbs the tree from its leaf net, one level of
-# the same polarity at a time, until it arrives that early, and is taken by
-# the first such net with room under the fanout limit. A leaf buffer left
-# with no load goes.
+# registers. A buffer of its own at the SRAM's clock pin climbs the tree from
+# the SRAM's leaf net, one level of the same polarity at a time, until the
+# pin's clock arrives that early, and takes the first such net with room
+# under the fanout limit. The buffer keeps the pin's slew within the SRAM's
+# table over the longer wire. A leaf buffer left with no load goes.
 set block [ord::get_db_block]
 set images {}
 foreach inst [$block getInsts] {
@@ -81,6 +82,7 @@ proc pin_arrival {inst pin} {
 }
 
 set fanout_limit 8
+set buffer_master [[ord::get_db] findMaster $image_clock_buffer]
 foreach inst $images {
   set pin [$inst findITerm A_CLK]
   set leaf_net [$pin getNet]
@@ -97,9 +99,27 @@ foreach inst $images {
   }
   set earliest [tcl::mathfunc::min {*}[lmap flop $registers {pin_arrival $flop CLK}]]
   set target [expr {$earliest - $image_clock_lead}]
+
+  # The buffer stands at the pin and drives it alone.
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block ${name}_clock]
+  $pin disconnect
+  $pin connect $pin_net
+  [$buffer findITerm X] connect $pin_net
+  set buffer_input [$buffer findITerm A]
+  $buffer_input connect $leaf_net
+
   set net $leaf_net
   set inverted 0
-  while {[pin_arrival $inst A_CLK] > $target} {
+  while {1} {
+    estimate_parasitics -placement
+    if {$net ne $leaf_net && [pin_arrival $inst A_CLK] <= $target} {
+      break
+    }
     set driver [clock_driver $net]
     if {$driver eq "" || [clock_input [$driver getInst]] eq ""} {
       error "cts: [$inst getName] reaches the clock's root at [format %.3f [pin_arrival $inst A_CLK]] ns, above its target of [format %.3f $target] ns"
@@ -111,18 +131,18 @@ foreach inst $images {
     if {$inverted || [load_count $net] >= $fanout_limit} {
       continue
     }
-    $pin disconnect
-    $pin connect $net
-    estimate_parasitics -placement
+    $buffer_input disconnect
+    $buffer_input connect $net
   }
-  puts [format "cts: %s A_CLK on %s at %.3f ns, read registers from %.3f ns" [$inst getName] [[$pin getNet] getName] \
-    [pin_arrival $inst A_CLK] $earliest]
-  if {[$pin getNet] ne $leaf_net && [load_count $leaf_net] == 0} {
+  puts [format "cts: %s A_CLK by %s from %s at %.3f ns, read registers from %.3f ns, %.3f ns ahead" [$inst getName] \
+    [$buffer getName] [$net getName] [pin_arrival $inst A_CLK] $earliest [expr {$earliest - [pin_arrival $inst A_CLK]}]]
+  if {[load_count $leaf_net] == 0} {
     set leaf [[clock_driver $leaf_net] getInst]
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $leaf_net
   }
 }
+detailed_placement
 
 # SETUP REPAIR
 # scan_en is freed for the electrical repair, so that its tree is kept.

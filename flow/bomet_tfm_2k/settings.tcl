@@ -49,6 +49,7 @@ switch -- $image_arrangement {
 # The image SRAMs' clock pins lead their read registers by this much at the
 # slow corner, for the 1024x64's longer read.
 set image_clock_lead 0.75
+set image_clock_buffer sg13g2_buf_4   ;# one at each image SRAM's clock pin
 
 # PLACEMENT
 set spare_pocket {60.0 15.12}        ;# um, kept free in each upright pair's channel for a spare group
