@@ -967,6 +967,9 @@ ci-flow: eco-tfm_part abstract-tfm_part eco-bomet_tfm checks
 checks: check-tfm_part check-bomet_tfm check-flow-tfm_part check-flow-bomet_tfm flow-gate-test
 	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan_bad \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(tfm_part_MACRO_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --self-test tests/cases/floorplan_2k_bad \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM)/lef/$(TWOK_IMAGE_SRAM).lef --lef views/rxadc16.lef
 
 # The gate must fail on a level whose reports hold every kind of fault.
 flow-gate-test:
