@@ -649,3 +649,98 @@ IR drop, sign-off's power, slack and clock checks, the typical corner and
 the mutant check were not run for release 1.4. The new enables leave a
 stuck-at-1 mutant with no visible effect, so those mutants rest on
 sign-off's proof.
+
+Release 1.5 review
+------------------
+
+Release 1.5 is the derivative BOMET-TFM-2K. This review read the
+derivative's sections of the specification, the interface specification and
+the plan at their edges, with release 1.4's design taken as right where the
+derivative leaves it. Each case was worked on the derivative's RTL
+(``eco/10-rtl.patch``) and model: a readout of 2,048 beats stalled into the
+next frame's first compute, the two pixels of a word completing close
+together at every LANES from 1 to 8, the first firing's writes, the last
+window's clipping at 32,768 terms, refused writes and the strobe hold across
+the longer compute, reset in mid-readout, and the gates in shift mode. The
+derivative's thirteen bench runs and 31 model tests passed, and the LANES
+sweep at 2,048 pixels passed at every LANES, once as written and once with
+its assertions on. The read budget was recomputed from the kit's Liberty, the
+spine study's databases and the routed top of 05:42 were timed at the slow
+and fast corners, and the frame table, widths, outline, IR shares and SRAM
+power estimate were redone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R15-1
+     - The tree stage moved each image SRAM's clock pin itself up the tree,
+       bounding neither its slew nor its lead. ``u_img1``'s pin ended on
+       ``clknet_3_0__f_clk`` at the end of a 0.48 ns wire with a slew of
+       1.22 ns, over the pin's 0.595 ns limit and beyond the Liberty's
+       clock slew index, so the timer extrapolated the clock to output to
+       8.02 ns. Its lead was 1.49 ns against the plan's 0.75 ns, and the
+       paths into it kept 2.00 ns, not the plan's 2.99 ns.
+     - medium
+     - Made (812e2fa): each image SRAM's clock pin gets a buffer of its own
+       at the pin, which climbs the tree in the SRAM's place. The leads are
+       0.754 to 0.840 ns at the tree stage and 0.78 to 1.00 ns on the
+       routed top, and no clock pin of an image SRAM breaks its slew limit.
+     - The tree stage's electrical report and the derivative's sign-off
+       (electrical and slack checks) on the routed top.
+   * - R15-2
+     - The plan's cost of the lead on the paths into the SRAMs used the
+       early derate on the launching registers' clock. They take the late
+       one, so a 0.75 ns lead costs 1.05 x 0.75 + 0.10 a = 0.79 ns, and the
+       margins are 6.00, 6.33, 7.05 and 7.28 ns, not 6.07 to 7.36. The hold
+       gain at fast is 0.34 ns, not 0.37.
+     - low
+     - Made: the plan's figures are corrected.
+     - The flat timing check's paths into the image SRAMs.
+   * - R15-3
+     - The plan said the partition's lanes are unchanged. At five lanes the
+       last window holds 3 terms, not 4, so lane 3 is clipped too.
+     - low
+     - Made: the plan's units table names the lanes' clipping.
+     - The partition's equivalence proofs against the derivative's RTL and
+       the LANES sweep at 2,048 pixels.
+   * - R15-4
+     - The floorplan check pairs the image SRAMs two at a time, so an odd
+       SRAM left in a group, or a fifth SRAM, passes unchecked.
+     - low
+     - Not made: the derivative's top has four SRAMs in two groups of two,
+       and sign-off's macro check counts the macros.
+     - Listed under the floorplan check's known gaps.
+   * - R15-5
+     - The register file's unit bench (``tests/top/tb_regfile.sv``) expects
+       ID 0x7F4D_0003 and fails on the derivative's RTL, which reads
+       0x7F4D_8001. The compute bench and the gating intent bench are
+       written for the 512x64 and do not build on the derivative.
+     - low
+     - Not made: the derivative keeps release 1.4's unit benches as they
+       are. Its top-level bench reads the new ID (``registers``), and its
+       gating check and equivalence proofs stand in for the gating intent
+       bench.
+     - ``make bench-2k``, ``check-gating-*_2k``, ``equiv-*_2k``.
+   * - R15-6
+     - The simulator exits 0 when the bench's header check stops a run with
+       BENCH FAIL.
+     - low
+     - None needed: ``make bench-2k`` and sign-off judge a run by its last
+       line, BENCH PASS.
+     - The bad inputs run by hand (verification notes, section
+       BOMET-TFM-2K).
+
+The review found the function sound at every edge it worked. A stalled
+readout holds the next frame's compute until its last beat, and no word is
+overwritten before it is read. The two pixels of a word complete at least
+two cycles apart at every LANES, so the one-cycle read and the forwarding of
+the high half stay as release 1.4's. The clipped lanes always fall past pixel
+2,047. The frame table, the largest gates, the widths, the outline and the
+IR shares were recomputed without a fault. The derivative's static IR and
+its power were not estimated by the review; sign-off measures them.
