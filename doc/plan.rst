@@ -758,6 +758,17 @@ the same polarity at a time, to the first net that arrives at least 0.75 ns
 ahead of the earliest of its read registers and has room under the fanout
 limit of eight.
 
+Clock
+~~~~~
+
+The derivative keeps release 1.4's tree, with a clock gate and its small
+tree behind every register enable. Its insertion delay, the mean clock
+arrival at the top's registers that the chip's tree must balance, must be no
+worse than release 1.4's: 2.392 ns at the slow corner and 1.126 ns at the fast
+one (sign-off's clock arrival figure). Each image SRAM's clock pin leads the
+earliest of its read registers by at least 0.75 ns at the slow corner, through
+a buffer of its own at the pin (section Read path, placed, above).
+
 Image SRAM power
 ~~~~~~~~~~~~~~~~
 
