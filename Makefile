@@ -1107,6 +1107,9 @@ eco-ci: check-flow-bomet_tfm_eco .WAIT equiv-eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
+# Checks that sign-off runs side by side. The derivative's bench runs are
+# twice release 1.4's, and SIGNOFF_JOBS=8 runs its checks eight at a time.
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RUNS := signoff-run-tfm_part signoff-run-bomet_tfm signoff-run-bomet_tfm_eco signoff-run-tfm_part_spare \
   signoff-run-bomet_tfm_spare signoff-run-bomet_tfm_metal signoff-run-tfm_part_power signoff-run-bomet_tfm_power \
   signoff-run-tfm_part_2k signoff-run-bomet_tfm_2k
@@ -1162,10 +1165,10 @@ signoff-run-bomet_tfm_power: finish-bomet_tfm_power power-tree signoff-run-tfm_p
 	signoff run signoff/bomet_tfm_power.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-run-tfm_part_2k: finish-tfm_part_2k 2k-tree
-	signoff run signoff/tfm_part_2k.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/tfm_part_2k.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-run-bomet_tfm_2k: finish-bomet_tfm_2k 2k-tree signoff-run-tfm_part_2k
-	signoff run signoff/bomet_tfm_2k.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/bomet_tfm_2k.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Each release's checks start once its layouts and views are built.
 project-checks-1.0: finish-tfm_part abstract-tfm_part finish-bomet_tfm abstract-bomet_tfm

@@ -98,6 +98,20 @@ tfm_part,setup_slack_ns,0.453875
 tfm_part,synth_cells,17739
 tfm_part,timed_endpoints,11772
 tfm_part,wire_length_um,1.17518e+06
+tfm_part_2k,bench_frame_cycles,138615
+tfm_part_2k,bench_lanes,5
+tfm_part_2k,cell_area_um2,307900
+tfm_part_2k,core_area_um2,925616
+tfm_part_2k,die_area_um2,940443
+tfm_part_2k,excepted_endpoints,0
+tfm_part_2k,exceptions,2
+tfm_part_2k,hold_slack_ns,0.10777
+tfm_part_2k,period_ns,8
+tfm_part_2k,power_mw,17.0036
+tfm_part_2k,setup_slack_ns,0.163448
+tfm_part_2k,synth_cells,16558
+tfm_part_2k,timed_endpoints,12502
+tfm_part_2k,wire_length_um,1.1804e+06
 tfm_part_power,bench_frame_cycles,86138
 tfm_part_power,bench_lanes,5
 tfm_part_power,cell_area_um2,303827
