@@ -16,6 +16,23 @@ bomet_tfm,setup_slack_ns,0.117473
 bomet_tfm,synth_cells,60990
 bomet_tfm,timed_endpoints,38945
 bomet_tfm,wire_length_um,4.77136e+06
+bomet_tfm_2k,bench_frame_cycles,138615
+bomet_tfm_2k,bench_lanes,5
+bomet_tfm_2k,cell_area_um2,1.05532e+06
+bomet_tfm_2k,core_area_um2,7.60069e+06
+bomet_tfm_2k,die_area_um2,7.64903e+06
+bomet_tfm_2k,die_aspect_ratio,1.31727
+bomet_tfm_2k,excepted_endpoints,8
+bomet_tfm_2k,exceptions,6
+bomet_tfm_2k,frame_cycles_margin,642.6
+bomet_tfm_2k,hold_slack_ns,0.078132
+bomet_tfm_2k,max_delays_ns,4
+bomet_tfm_2k,period_ns,8
+bomet_tfm_2k,power_mw,128.941
+bomet_tfm_2k,setup_slack_ns,0.149466
+bomet_tfm_2k,synth_cells,53260
+bomet_tfm_2k,timed_endpoints,41479
+bomet_tfm_2k,wire_length_um,4.53193e+06
 bomet_tfm_eco,bench_frame_cycles,86138
 bomet_tfm_eco,bench_lanes,5
 bomet_tfm_eco,cell_area_um2,1.077e+06
