@@ -2,7 +2,7 @@ BOMET-TFM integration notes
 ===========================
 
 These notes are for the chip team that places ``bomet_tfm`` in the flaw
-detector ASIC. Release 1.4 is the current release (section Release 1.4). The block is one hard macro with its own power grid and clock
+detector ASIC. Release 1.4 is the current release of BOMET-TFM (section Release 1.4), and release 1.5 is the 2,048-pixel derivative BOMET-TFM-2K (section BOMET-TFM-2K). The block is one hard macro with its own power grid and clock
 tree. It holds the analog team's ADC macro ``rxadc16`` at its south edge and
 four copies of the partition ``tfm_part``.
 
@@ -62,6 +62,74 @@ Release 1.3). The partition is release 1.2's. ID reads 0x7F4D0003.
 Release 1.3's top GDS, netlist, timing views, SPEF and SDC replace release
 1.2's, and ``make handoff`` writes them with the partition's spare map and
 the top's, in which a column marks the spares now used.
+
+BOMET-TFM-2K
+------------
+
+BOMET-TFM-2K, release 1.5, is the derivative for the wide-aperture probe holder. It forms
+a 2,048-pixel image, 64 columns by 32 depth rows per band, in four 1024x64
+image SRAMs, and keeps release 1.4's ADC, partitions, element memories,
+clock, modes, ports, port budgets and power measures (specification, section
+BOMET-TFM-2K). For software, ID reads 0x7F4D8001, and the image stream
+carries 2,048 beats a frame in pixel order (pixel P at column P mod 64 and
+depth row P div 64). Every other register, address and write rule is
+release 1.4's. A frame takes at most 16 x (2,150 + 32,768 / LANES) cycles,
+139,257 at the five lanes built, and the bench's workload frame takes
+138,615.
+
+For the chip's floorplan, the derivative is a block of its own, with its own
+views (``make handoff``):
+
+==========================  ===================================================
+item                        derivative, flow at 812e2fa
+==========================  ===================================================
+die                         3,174.24 x 2,409.72 um, 7.649 mm2, 1.317:1
+partitions                  release 1.4's corners, each 866.88 x 1,084.86 um
+                            (three rows taller), 40 um channels
+ADC macro ``u_adc``         (1,312.32, 0) to (1,862.32, 800.00) um, R0
+image SRAMs                 ``u_img0`` R90 and ``u_img1`` R270 on the south
+                            edge either side of the ADC, ``u_img2`` and
+                            ``u_img3`` upright under the north edge
+signal pins, north edge     x = 877.44 to 2,297.28 um, over the spine
+analog inputs, south edge   x = 1,438.57 to 1,738.57 um, under the ADC
+``AVDD``, ``AVSS``          south edge, 1,332.32 to 1,352.32 and 1,822.32 to
+                            1,842.32 um, TopMetal1 and TopMetal2
+VDD and VSS straps          60 of each on each of the west and east edges,
+                            TopMetal2, 4.0 um wide, 40 um apart
+==========================  ===================================================
+
+The ports, their names, layers and budgets are release 1.4's; only their
+places along the north edge follow the wider spine. The south edge must face
+the analog pads, as before.
+
+For the chip's budgets:
+
+* Power over the bench's workload run at the typical corner is 128.94 mW in
+  sign-off (release 1.4: 113.54 mW), within the block's budget of 149.0 mW:
+  17.00 mW in each partition and 60.93 mW in the top's own cells with the
+  image SRAMs and the ADC's 10.8 mW (an estimate from the team's ADC view).
+  Glitch power is outside the figure.
+* The insertion delay, the mean clock arrival at the top's registers, is
+  2.254 ns at the slow corner and 1.048 ns at the fast one, within release
+  1.4's 2.392 and 1.126 ns; the partition's own is 1.216 and 0.521 ns. The
+  port budgets count from that mean, as before.
+* Each image SRAM's clock pin is driven by a buffer of its own from a net
+  higher in the tree, so that the SRAM is clocked ahead of its read
+  registers: on the routed top ``u_img0`` at 1.600 ns against its read
+  registers' 2.415 to 2.497 ns at the slow corner, ``u_img1`` at 1.330 ns
+  (2.334 to 2.504), ``u_img2`` and ``u_img3`` at 1.530 ns (2.310 to
+  2.497). This is inside the block and asks nothing of the chip.
+* Static IR drop in the block is 0.228% of VDD at the worst (the top's share
+  is 1.0%), and AVDD/AVSS drop 0.009 mV.
+* Every flop but the reset synchronizer's is on a scan chain: 951 and 951 on
+  each partition's chains and 1,870, 1,870, 1,870 and 1,871 on the top's
+  chains 8 to 11.
+* Spares follow release 1.2's rules: 56 groups at the top and 16 in each
+  partition.
+
+Figures come from the derivative's sign-off runs recorded at f54a4ed
+(partition) and 953e80e (top), the floorplan check and the project's checks on
+the same layouts (flow at 812e2fa).
 
 Release 1.4
 -----------

@@ -432,6 +432,51 @@ those whose files the run read.
      - 0 / 0
      - 0.931 / 6.948
 
+   * - BOMET-TFM-2K, spine study: column in the middle, column east, row
+       turned, lower pair flanking the ADC (``spine_study.rst``)
+     - top
+     - c02ff81
+     - global route: three stopped (GRT-0116), the flanking one finished
+     - +0.411 / +0.049 / +0.009 / +0.183 after the tree
+     - 0
+     - -0.020 / +0.050 / +0.009 / +0.005
+     - 5% / 15% / 3% of the die over; 1,452 edges over the adjusted capacity
+       with free tracks
+     - not routed
+     - 7.967 / 7.967 / 7.958 / 7.649
+   * - BOMET-TFM-2K partition on release 1.4's outline, 16 spare groups
+     - partition
+     - c02ff81
+     - global route stopped: 3% of the die over, 141% near the column east
+       of the SRAMs; three rows more closed it
+     - +0.382 (15 groups, routed)
+     - 0
+     - +0.100
+     - 301 nets across a cut of 183 tracks
+     - 0 with 15 groups
+     - 0.931
+   * - BOMET-TFM-2K top, image SRAM clock pins on upper tree nets without a
+       buffer
+     - top
+     - c02ff81
+     - routed; A_CLK slew 1.22 ns at ``u_img1`` (limit 0.595), lead 1.49 ns
+       (design review R15-1)
+     - +0.139
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 7.649
+   * - BOMET-TFM-2K, sign-off with ``--record`` of both levels
+     - partition / top
+     - f54a4ed / 812e2fa
+     - SIGNOFF PASS (28 / 30 passed), 17.00 / 128.94 mW
+     - +0.163 / +0.149
+     - 0
+     - +0.108 / +0.078
+     - 0
+     - 0 / 0
+     - 0.940 / 7.649
 
 Function runs:
 

@@ -11,7 +11,29 @@ four image SRAMs and readout, and places one hardened partition `tfm_part`
 four times; each partition filters and stores four elements and weights their
 terms in five lanes.
 
-![Top level of release 1.4 after routing](runs/bomet_tfm_power_final.png)
+![Top level of BOMET-TFM-2K after routing](runs/bomet_tfm_2k_final.png)
+
+**BOMET-TFM-2K, release 1.5,** is the derivative for the instrument's
+wide-aperture probe holder: release 1.4's design with a 2,048-pixel image,
+64 columns by 32 depth rows per band, in four 1024x64 image SRAMs, on an
+outline of its own (3,174.24 x 2,409.72 um, 7.649 mm2, 1.317:1). Its RTL,
+model, cases and bench are patches after release 1.4's (`eco/10-rtl.patch`
+to `eco/13-bench.patch`); `make 2k` builds both levels, `tfm_part_2k` on
+release 1.4's partition flow three rows taller and `bomet_tfm_2k` with the
+lower image SRAMs turned a quarter on either side of the ADC, the upper pair
+upright above the geometry band (`runs/spine_study.rst` compares four
+arrangements). The 1024x64's slower read is closed in the clock tree: each
+image SRAM is clocked 0.78 to 1.00 ns ahead of its read registers through a
+buffer of its own, so the RTL keeps release 1.4's one-cycle read. Both levels
+give SIGNOFF PASS (`tfm_part_2k` 28 passed, `bomet_tfm_2k` 30 passed, runs
+recorded at f54a4ed and 953e80e): 128.94 mW over the workload run against
+149.0 mW, setup +0.149 ns and hold +0.078 ns at the top, frame 138,615
+cycles against 139,257. Release 1.5's one unbroken release run is the next
+step; until it has passed, release 1.4 is the current release. The
+[specification](doc/specification.rst), [interface](doc/interface.rst) and
+[plan](doc/plan.rst) each have a section BOMET-TFM-2K, the design review a
+section Release 1.5 review, and the [integration notes](doc/integration.rst)
+a section BOMET-TFM-2K.
 
 **Release 1.4 is commit 4d31c21**, with its top's record completed at
 8b9982f. It recovers power with release 1.3's
@@ -80,13 +102,46 @@ commit 842fed6.** Make still builds releases 1.0 to 1.3 exactly: the release
 | 1.1 | `make eco` | `make signoff-1.1` | `make handoff RELEASE=1.1` |
 | 1.2 | `make spare` | `make signoff-1.2` | `make handoff RELEASE=1.2` |
 | 1.3 | `make metal` | `make signoff-1.3` | `make handoff RELEASE=1.3` |
-| 1.4 | `make power` | `make signoff-1.4` | `make handoff` |
+| 1.4 | `make power` | `make signoff-1.4` | `make handoff RELEASE=1.4` |
+| 1.5, BOMET-TFM-2K | `make 2k` | `make signoff` | `make handoff` |
 
 Each release's documents are those of its commit; the commits after
 4d31c21 change documents and run records only. `signoff/pending` is
 empty.
 
 ## Targets and results
+
+### BOMET-TFM-2K (release 1.5)
+
+Figures come from the sign-off runs with `--record` of both levels
+(partition at f54a4ed, top recorded at 953e80e, layouts of 812e2fa) unless
+the row names another run. Limits are the derivative's requirements'.
+
+| target | limit | tfm_part_2k | bomet_tfm_2k | run |
+|---|---|---|---|---|
+| power over the workload run, typical corner | <= 149.0 mW (block) | 17.00 mW | 128.94 mW, partitions and ADC included | sign-off |
+| setup slack, slow corner, 8.0 ns, 5% OCV, 0.24 ns uncertainty | >= 0 | +0.163 ns | +0.149 ns | sign-off |
+| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.108 ns | +0.078 ns | sign-off |
+| setup / hold slack in the flow, last stage | >= 0 | +0.102 / +0.103 ns | +0.059 / +0.084 ns | flow |
+| flat timing across both levels, func / shift: slow setup, fast hold | >= 0 | | +0.059 / +0.081 ns; +2.988 / +0.081 ns | own check |
+| frame cycles at LANES 5; every LANES 1 to 8 | <= 139,257; 16 x (2,150 + 32,768 / LANES) | 138,615 | 138,615 (margin 642.6); all eight within, 642 to 748 cycles to spare | bench in sign-off; lanes sweep |
+| outline; aspect ratio | <= 8.0 mm2; 1.25 to 1.35 | 0.940 mm2 | 7.649 mm2 (3,174.24 x 2,409.72 um); 1.317 | sign-off goals |
+| channels between partitions | <= 40 um | | 40 um | floorplan check |
+| partition utilization (plan's definition, routed) | 62% | 61.56% with spares (60.95% without) | | floorplan check |
+| insertion delay, slow / fast (mean clock arrival at the registers) | no worse than 2.392 / 1.126 ns | 1.216 / 0.521 ns | 2.254 / 1.048 ns | sign-off |
+| image SRAM clock ahead of its read registers, slow | >= 0.75 ns | | 0.78 to 1.00 ns (routed) | flow |
+| static IR drop (shares of 2.5%) | 1.5% / 1.0% | 0.058% | 0.228% | sign-off |
+| AVDD/AVSS drop | 2% | | 0.009 mV | own check |
+| router DRC markers, KLayout DRC, LVS, antennas | 0, clean | 0, clean, clean, 0 | 0, clean, clean, 0; 0 markers in 31 rules of the stricter deck | sign-off, own check |
+| clock gates: registers behind a gate | >= 95% | 1,878 of 1,902 (98.7%) | 7,391 of 7,483 (98.8%) | gating check |
+| spare cells: groups, share | about 1%, partition <= 1% | 16, 0.990% | 56, 1.011% | spare check |
+| scan chains shifted, mismatches | 0 | 951, 951 flops, 0 | 12 chains up to 1,871 flops, 0 | scan check |
+| equivalence, synthesized and final netlists against the derivative's RTL | EQUIVALENT | both | both | `make equiv-*_2k` |
+| synthesized cells | <= 75,000 | 16,558 | 53,260 | sign-off |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 75% | 93.3% / 90% | sign-off |
+| sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | sign-off, `--record` |
+| release run (`make signoff SIGNOFF_FLAGS=--release`) | SIGNOFF PASS | not yet run | not yet run | |
+| CI from an empty build folder | about 30 min | | 27.0 min (1,617 s at f54a4ed, beside sign-off) | `.ci/run` |
 
 ### Release 1.4
 
@@ -244,6 +299,14 @@ Closed:
 
 Open:
 
+- Release 1.5 (BOMET-TFM-2K): its one unbroken release run and hand-off
+  from a clean checkout are still to be made and recorded; both levels'
+  sign-offs pass in the working build. The floorplan check pairs the image
+  SRAMs two at a time and does not report an unpaired one (design review,
+  R15-4). Release 1.4's register file unit bench, compute bench and gating
+  intent bench are not adapted to the derivative, whose gating check and
+  proofs stand in (R15-5). The partition keeps release 1.4's mutant
+  survivors (96.7% and 75% caught).
 - Release 1.4: the block's insertion delay grew by 0.285 ns at the slow
   corner, as the tree builder gives each clock gate a small tree of its own
   (top: 3,066 tree cells against 1,247), so the chip's tree must be balanced
