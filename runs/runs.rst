@@ -477,6 +477,17 @@ those whose files the run read.
      - 0
      - 0 / 0
      - 0.940 / 7.649
+   * - release 1.5, BOMET-TFM-2K (``release_1_5.rst``)
+     - partition / top
+     - 659c196
+     - release run: SIGNOFF PASS (29 / 31 passed), every project check,
+       gating, spares, released DEFs of 1.0 to 1.4 OK; hand-off
+     - +0.163 / +0.149
+     - 0
+     - +0.108 / +0.078
+     - 0
+     - 0 / 0
+     - 0.940 / 7.649
 
 Function runs:
 

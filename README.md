@@ -13,7 +13,7 @@ terms in five lanes.
 
 ![Top level of BOMET-TFM-2K after routing](runs/bomet_tfm_2k_final.png)
 
-**BOMET-TFM-2K, release 1.5,** is the derivative for the instrument's
+**Release 1.5 is commit 659c196: BOMET-TFM-2K,** the derivative for the instrument's
 wide-aperture probe holder: release 1.4's design with a 2,048-pixel image,
 64 columns by 32 depth rows per band, in four 1024x64 image SRAMs, on an
 outline of its own (3,174.24 x 2,409.72 um, 7.649 mm2, 1.317:1). Its RTL,
@@ -24,12 +24,15 @@ lower image SRAMs turned a quarter on either side of the ADC, the upper pair
 upright above the geometry band (`runs/spine_study.rst` compares four
 arrangements). The 1024x64's slower read is closed in the clock tree: each
 image SRAM is clocked 0.78 to 1.00 ns ahead of its read registers through a
-buffer of its own, so the RTL keeps release 1.4's one-cycle read. Both levels
-give SIGNOFF PASS (`tfm_part_2k` 28 passed, `bomet_tfm_2k` 30 passed, runs
-recorded at f54a4ed and 953e80e): 128.94 mW over the workload run against
+buffer of its own, so the RTL keeps release 1.4's one-cycle read. The
+release run (`make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from
+a clean clone of 659c196 with an empty build folder, 2,697 s, then `make
+handoff` in 18 s) gave SIGNOFF PASS for `tfm_part_2k` (29 passed) and
+`bomet_tfm_2k` (31 passed) under the release bars, with every project check
+passing and the final DEFs of releases 1.0 to 1.4 byte-identical to their
+records (`runs/release_1_5.rst`): 128.94 mW over the workload run against
 149.0 mW, setup +0.149 ns and hold +0.078 ns at the top, frame 138,615
-cycles against 139,257. Release 1.5's one unbroken release run is the next
-step; until it has passed, release 1.4 is the current release. The
+cycles against 139,257. The
 [specification](doc/specification.rst), [interface](doc/interface.rst) and
 [plan](doc/plan.rst) each have a section BOMET-TFM-2K, the design review a
 section Release 1.5 review, and the [integration notes](doc/integration.rst)
@@ -113,9 +116,10 @@ empty.
 
 ### BOMET-TFM-2K (release 1.5)
 
-Figures come from the sign-off runs with `--record` of both levels
-(partition at f54a4ed, top recorded at 953e80e, layouts of 812e2fa) unless
-the row names another run. Limits are the derivative's requirements'.
+Figures come from the release 1.5 run at 659c196 (`runs/release_1_5.rst`),
+whose sign-off figures equal those recorded by the runs with `--record`
+(partition at f54a4ed, top at 953e80e, layouts of 812e2fa), unless the row
+names another run. Limits are the derivative's requirements'.
 
 | target | limit | tfm_part_2k | bomet_tfm_2k | run |
 |---|---|---|---|---|
@@ -140,7 +144,8 @@ the row names another run. Limits are the derivative's requirements'.
 | synthesized cells | <= 75,000 | 16,558 | 53,260 | sign-off |
 | mutants caught, all / control | >= 85% / 70% | 96.7% / 75% | 93.3% / 90% | sign-off |
 | sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | sign-off, `--record` |
-| release run (`make signoff SIGNOFF_FLAGS=--release`) | SIGNOFF PASS | not yet run | not yet run | |
+| release run (`make signoff SIGNOFF_FLAGS=--release`) | SIGNOFF PASS | **PASS** (29 passed) | **PASS** (31 passed) | release run at 659c196 |
+| released DEFs of releases 1.0 to 1.4 | byte-identical | all eight OK | | release run |
 | CI from an empty build folder | about 30 min | | 27.0 min (1,617 s at f54a4ed, beside sign-off) | `.ci/run` |
 
 ### Release 1.4
@@ -299,9 +304,9 @@ Closed:
 
 Open:
 
-- Release 1.5 (BOMET-TFM-2K): its one unbroken release run and hand-off
-  from a clean checkout are still to be made and recorded; both levels'
-  sign-offs pass in the working build. The floorplan check pairs the image
+- Release 1.5 (BOMET-TFM-2K): its final DEFs are not yet in
+  `runs/release_defs.sha256` (the next release adds them; their SHA-256 are
+  in `runs/release_1_5.rst`). The floorplan check pairs the image
   SRAMs two at a time and does not report an unpaired one (design review,
   R15-4). Release 1.4's register file unit bench, compute bench and gating
   intent bench are not adapted to the derivative, whose gating check and
