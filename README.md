@@ -109,7 +109,7 @@ commit 842fed6.** Make still builds releases 1.0 to 1.3 exactly: the release
 | 1.5, BOMET-TFM-2K | `make 2k` | `make signoff` | `make handoff` |
 
 Each release's documents are those of its commit; the commits after
-4d31c21 change documents and run records only. `signoff/pending` is
+659c196 change documents and run records only. `signoff/pending` is
 empty.
 
 ## Targets and results
