@@ -146,7 +146,7 @@ names another run. Limits are the derivative's requirements'.
 | sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | sign-off, `--record` |
 | release run (`make signoff SIGNOFF_FLAGS=--release`) | SIGNOFF PASS | **PASS** (29 passed) | **PASS** (31 passed) | release run at 659c196 |
 | released DEFs of releases 1.0 to 1.4 | byte-identical | all eight OK | | release run |
-| CI from an empty build folder | about 30 min | | 27.0 min (1,617 s at f54a4ed, beside sign-off) | `.ci/run` |
+| CI from an empty build folder | about 30 min | | 17.3 min (1,039 s at 17d28e3); 27.0 min (1,617 s at f54a4ed, beside sign-off) | `.ci/run` |
 
 ### Release 1.4
 
