@@ -34,9 +34,9 @@ First review
      - high
      - The next strobe may come during the previous compute, so only the
        first firing's gate is serial. The specification gives the earliest
-       accepted strobe, and the plan the largest gate (78 samples at five
+       accepted strobe, and the plan the largest gate (80 samples at five
        lanes).
-     - ``gate`` at the largest gate; ``early`` at all eight
+     - ``gate`` at 78 samples, the model's largest; ``early`` at all eight
        pair phases.
    * - DR3
      - A per-pixel sum in the partition made the return path 21 cycles at one
@@ -188,8 +188,7 @@ bench expects. The first predates the change.
        the design. A clear acknowledged in ``s + 2`` failed the same way.
      - medium
      - The model lets a drop win over a clear acknowledged in the same cycle
-       or earlier, and refuses a case with a clear in ``s + 2``, which the
-       specification leaves open.
+       or earlier, and refuses a case with a clear in ``s + 2``.
      - ``registers``; model self-test
        ``test_status_clear_next_to_drop``.
    * - LR2

@@ -219,8 +219,8 @@ Open items
 * A refusal and a clear of STATUS bit 1 in the same cycle cannot be made at
   the port or inside the register file, so the refusal's priority in the RTL
   is not exercised.
-* The end of computing, ``e``, is exact at five lanes only, where the
-  specification gives ``c0``; the ``refuse`` run needs five lanes.
+* The model holds the end of computing, ``e``, at five lanes only, and the
+  ``refuse`` run needs five lanes.
 * A readout pass of zeros (a frame with no accepted firing) is not covered,
   as in release 1.0.
 

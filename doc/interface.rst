@@ -93,6 +93,8 @@ which its last beat transfers. A pass that follows an accepted firing 15
 starts in that firing's ``cs``. A readout-only pass starts in cycle ``e + 1``
 of the frame's last accepted firing, or in cycle ``s + 2`` of the strobe of
 firing 15 when no firing of the frame is still acquiring or computing.
+Passes run in frame order: a pass that would start while an earlier frame's
+pass runs or is due starts in the cycle after that pass's last beat transfers.
 Readout reads GAIN only while bit 10 is high.
 
 Writes refused during a frame
@@ -220,17 +222,17 @@ Image stream
 
 A beat transfers in a cycle in which ``img_valid`` and ``img_ready`` are both
 high. Once high, ``img_valid`` stays high, with ``img_data`` and ``img_last``
-unchanged, until its beat transfers. Every frame streams exactly 1,024 beats
-in pixel order, the last with ``img_last`` high. ``img_ready`` may be low for
-any time; readout then waits, and the next frame's first compute waits for
-the readout to finish.
+unchanged, until its beat transfers. Every frame that gets a pass streams
+exactly 1,024 beats in pixel order, the last with ``img_last`` high.
+``img_ready`` may be low for any time; readout then waits, and the next
+frame's first compute waits for the readout to finish.
 
 Reset
 -----
 
-While ``rst_n`` is low, ``reg_ack``, ``reg_rdata``, ``img_valid``,
-``img_last`` and ``img_data`` are low, requests and strobes are ignored, and
-every register returns to its reset value. The logic leaves reset at the
+From the fall of ``rst_n`` until the logic leaves reset, ``reg_ack``,
+``reg_rdata``, ``img_valid``, ``img_last`` and ``img_data`` are low, requests
+and strobes are ignored, and every register returns to its reset value. The logic leaves reset at the
 second rising edge of ``clk`` after ``rst_n`` rises. A request or a strobe in
 the cycle that starts at that edge is served like any other. A reset in
 mid-traffic abandons the acquisition, compute and readout in progress, and the
@@ -271,9 +273,9 @@ Where requests meet
      - refused, as above
    * - Write refused in the acknowledge cycle of a STATUS write that clears bit 1
      - cannot occur at the port (transfers are four cycles apart); the logic keeps the bit 1
-   * - DROP_COUNT write acknowledged in cycle ``s + 1`` of a dropped strobe
+   * - DROP_COUNT write acknowledged in cycle ``s + 1`` or ``s + 2`` of a dropped strobe
      - the write clears the count and the drop is counted after it (DROP_COUNT reads 1)
-   * - STATUS bit 0 cleared in that cycle
+   * - STATUS bit 0 cleared in either of those cycles
      - the drop wins (the bit stays 1)
    * - Accumulator and readout on one image SRAM
      - fixed slot order, specification section Accumulate

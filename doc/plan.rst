@@ -82,9 +82,8 @@ therefore at most
    8 + 8G + 15 * 5,384 + 2,064 + 30 + 3,277 + 6 + 40 = 86,185 + 8G cycles
 
 against the limit of 16 x (2,150 + 16,384 / 5) = 86,828, which leaves a gate
-of up to 78 samples for the first firing (the model's figure, with the limit
-rounded down to 86,816). At four lanes the same sum gives 6,200-cycle firings
-and a gate of up to 86 samples.
+of up to 80 samples for the first firing. At four lanes the same sum gives
+6,200-cycle firings and a gate of up to 86 samples.
 
 The return path from the top's term register to its capture register is six
 register stages (term register, partition input register, SRAM address, SRAM

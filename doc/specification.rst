@@ -50,8 +50,9 @@ one channel pair per cycle. At every rising edge of ``CLK`` it advances its
 pair counter ``k`` (modulo 8), or sets it to 0 when ``SYNC`` is high, and
 drives ``DPAIR = k`` and ``DOUT = {ch[2k+1], ch[2k]}`` (12 bits each,
 two's complement). With ``EN`` low the pair counter runs on and ``DOUT`` is
-zero. The top holds ``EN`` at ``CTRL.adc_en`` and pulses ``SYNC`` for one
-cycle when ``CTRL.adc_sync`` is written with 1. The host changes neither
+zero. The top holds ``EN`` at ``CTRL.adc_en`` and pulses ``SYNC`` in the
+acknowledge cycle of a CTRL write with ``adc_sync`` 1, so the capture register
+holds pair 0 two cycles after that acknowledge. The host changes neither
 while a firing acquires.
 
 The top registers ``DOUT`` and ``DPAIR`` in the capture register with no logic
@@ -80,15 +81,17 @@ A strobe is accepted when, in cycle ``s + 1``, all of these hold:
   earlier firing is in progress);
 * no compute is waiting to start;
 * either no compute is running, or the running compute releases the element
-  SRAMs no later than the cycle in which the new window would open.
+  SRAMs no later than the cycle in which the new window would open;
+* fewer than 255 ended frames wait for readout.
 
 Otherwise it is dropped: ``STATUS.dropped`` is set and ``DROP_COUNT``
-increments (saturating at 65,535). A dropped firing contributes nothing to
-the image.
+increments (saturating at 65,535). A drop is decided in cycle ``s + 1``, and
+``STATUS.dropped`` and ``DROP_COUNT`` show it from cycle ``s + 2``. A dropped
+firing contributes nothing to the image.
 
 An accepted strobe latches ``f``, ``GATE`` (``G``) and ``PROBE_OFFSET``
 (``O``) for its firing, as they stand in cycle ``s`` (a write acknowledged in
-cycle ``s`` counts). A drop happens in cycle ``s + 1``. Its window opens in cycle ``w``, the first cycle at or
+cycle ``s`` counts). Its window opens in cycle ``w``, the first cycle at or
 after ``s + 1 + 8G`` with ``cap_pair(w) = 0``, and covers cycles ``w`` to
 ``w + 2047``. Window sample ``n`` (0 to 255) of channel ``2k + j`` is the
 sample held in the capture register in cycle ``w + 8n + k``.
@@ -108,7 +111,7 @@ cycles apart (6,200 at four lanes). The earliest accepted strobe of firing
 
 The first cycle in which a strobe is accepted after reset is the first cycle
 after reset (see Reset). Only the first firing's gate delay adds to the frame,
-and at five lanes the frame limit holds for gates up to 78 samples (the
+and at five lanes the frame limit holds for gates up to 80 samples (the
 implementation plan derives it). The limit is for a frame with no hold
 between its first and last strobe: a hold inside a frame adds its length,
 and the strobe after it pays its gate and alignment again.
@@ -123,7 +126,8 @@ Frame bookkeeping is done at the strobe, in strobe order:
   dropped, a readout-only pass runs after the compute of the frame's last
   accepted firing ends (at once when none is pending). If no firing of the
   frame was accepted, the readout-only pass streams 1,024 beats of zero
-  amplitude.
+  amplitude. A frame that ends while 255 ended frames wait for readout gets
+  no pass.
 * The next frame's first compute starts only after readout has finished.
 
 Sample distribution
@@ -266,10 +270,12 @@ never holds one band of two pixels.
 
 The timing is fixed. The top presents pixel ``P`` in its term register in
 cycle ``I(P) = c0 + floor(16P / LANES)``, where ``c0`` is set by the top for
-each firing, at most 30 cycles after the compute start ``cs``. The partition registers the pixel in cycle ``I(P) + 1``, reads
-the element SRAMs (address presented in that cycle), holds the words in the
-read registers in ``I(P) + 3``, and runs window ``k`` through the lane stage
-in cycle ``c0 + 3 + k``. Windows run back to back, one per cycle, from window
+each firing, at most 30 cycles after the compute start ``cs``. ``c0 - cs`` is
+27, 19, 17, 15, 15, 15, 15 and 13 cycles at LANES 1 to 8. The partition
+registers the pixel in cycle ``I(P) + 1``, reads the element SRAMs (address
+presented in that cycle), holds the words in the read registers in
+``I(P) + 3``, and runs window ``k`` through the lane stage in cycle
+``c0 + 3 + k``. Windows run back to back, one per cycle, from window
 0 to the last, and the pixel whose term 0 first appears in window ``k`` is the
 one presented in ``c0 + k``. The newest pixel that window ``k`` needs is
 ``min(floor((k LANES + LANES - 1) / 16), 1023)``. A window may need the pixel before that one as

@@ -119,12 +119,13 @@ early           strobes inside a window, one cycle before the earliest, at
                 every pair phase, in the store gap and in a gate count; the
                 strobe of firing 15 dropped, so a readout-only pass streams
                 the other firings
-gate            the largest gate that keeps the frame limit (78 samples at
-                five lanes), and a gate of 200 with probe offset 30, where
-                376 pixels have a transmit delay less gate and offset below
-                -256. Frame B's grid is written after frame A's compute and
-                readout, before B's first strobe. In release 1.0 it is
-                written while B's first firing acquires.
+gate            the model's largest gate at five lanes (78 samples, against
+                its limit of 16 x floor(2,150 + 16,384 / 5) = 86,816), and
+                a gate of 200 with probe offset 30, where 376 pixels have a
+                transmit delay less gate and offset below -256. Frame B's
+                grid is written after frame A's compute and readout, before
+                B's first strobe. In release 1.0 it is written while B's
+                first firing acquires.
 saturate        a full-scale echo train in all 16 firings; 169 pixel values
                 pass the 16-bit range before saturation
 geometry        pixels at the elements' faces and past 256 samples, opposite
@@ -254,9 +255,9 @@ The run also covers these cases:
   which is never acknowledged, with bit 1 clear after the reset
 * ID read as 0x7F4D0002
 
-The run needs ``e`` to the cycle, which the interface specification gives at
-five lanes only. At any other LANES the generator writes the other eleven
-runs and then stops at this one with a message.
+The run needs ``e`` to the cycle, and the model holds ``c0`` at five lanes
+only. At any other LANES the generator writes the other eleven runs and then
+stops at this one with a message.
 
 Not covered
 -----------
@@ -265,11 +266,10 @@ These parts of release 1.1 are not checked by any run:
 
 * A zero readout pass. Its branch in ``tfm_readout`` (``zero_q``) stays
   uncovered, as in release 1.0.
-* The cycle from which a drop shows in STATUS bit 0. The specification does
-  not give it, so the bench masks bit 0 where a read samples ``s + 1`` or
-  ``s + 2`` of a dropped strobe.
-* Refusals at LANES other than 5. ``e`` is exact only at five lanes, and the
-  refuse run is not generated at other values.
+* The cycle from which a drop shows in STATUS bit 0. The bench masks bit 0
+  where a read samples ``s + 1`` or ``s + 2`` of a dropped strobe.
+* Refusals at LANES other than 5. The model holds ``c0`` at five lanes only,
+  and the refuse run is not generated at other values.
 * A refusal and a clear of bit 1 in the same cycle. It cannot be made at the
   register port, where transfers start four cycles apart, nor inside the
   register file, where one write has one address. The back-to-back cases are

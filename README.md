@@ -204,7 +204,7 @@ testbench's workload run. Limits are the specification's.
 | flat timing, shift: slow setup / fast hold | >= 0 | | | +2.662 / +0.065 ns | +2.662 / +0.065 ns | +2.662 / +0.067 ns | +2.662 / +0.067 ns | own check |
 | top's Liberty against flat timing on the port paths | within 10 ps | | | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.8 ps (slow, reg_rdata[4]) | largest 2.7 ps (slow, reg_rdata[4]) | own check |
 | frame cycles at LANES 5 | <= 86,828 | 86,138 (margin 690.8) | 86,138 | | 86,138 (margin 690.8) | 86,138 | 86,138 | bench in sign-off |
-| largest first-firing gate within the frame limit | stated | 78 samples | | | | |  | model, c773e8c |
+| largest first-firing gate within the frame limit | stated | 80 samples (the model gives 78 against its 86,816) | | | | |  | plan, section Cycle budget; model, c773e8c |
 | partition utilization (plan's definition, routed) | 62% | 62.16% | 62.78% with spares | | | |  | floorplan check |
 | spine standard-cell utilization (plan's definition, routed) | <= 70% | | | 57.60% | | 58.22% with spares | 58.22% with spares | floorplan check |
 | spare cells: groups, share of standard-cell area | about 1%, partition <= 1% | | 16, 0.996% | | | 57, 0.999% | 57, 0.999%, 16 used | spare check |
